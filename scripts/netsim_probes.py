@@ -148,7 +148,93 @@ def leaf_clocks(netlist, ordered):
     return leaves, counts
 
 
-def write_capture(path, netlist, leaves, counts, longest):
+def ring_registers(netlist, ordered):
+    """Every register of the ring domain: the ring chain in order, then those on no chain."""
+    chains = [chain for chain in sorted(ordered) if CHAIN_DOMAIN[chain] == "ring"]
+    if len(chains) != 1:
+        fail(f"{len(chains)} chains of the ring domain, expected one")
+        return None, []
+    chain = chains[0]
+    listed = {name for names in ordered.values() for name in names}
+    off_chain = []
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        if not master.startswith(("DFF", "SDF")) or name in listed:
+            continue
+        root, _, _ = trace_clock(netlist, pins.get("CLK"), ROOTS)
+        if root == "ring":
+            off_chain.append(name)
+    registers = []
+    for position, name in enumerate(ordered[chain]):
+        registers.append((name, position))
+    registers += [(name, -1) for name in off_chain]
+    for name, position in registers:
+        master, pins = netlist.instances[name]
+        if "D" not in pins or not ({"QN", "Q"} & set(pins)):
+            fail(f"ring register {name} ({master}) has no D pin or no Q or QN pin")
+        if position >= 0 and "SE" not in pins:
+            fail(f"ring register {name} ({master}) is on chain {chain} but has no SE pin")
+    return chain, registers
+
+
+def controller_outputs(netlist):
+    """The clock gate output and the clock output of each controller."""
+    outputs = []
+    for prefix in ("u_clock_controller_a.", "u_clock_controller_b."):
+        found = {}
+        for kind, pin in (("ICG", "GCLK"), ("AO22", "Y")):
+            cells = [name for name, (master, _) in netlist.instances.items()
+                     if name.startswith(prefix) and master.startswith(kind)]
+            if len(cells) != 1:
+                fail(f"{len(cells)} {kind} cells in {prefix.rstrip('.')}, expected one")
+                return []
+            found[kind] = (cells[0], pin)
+        outputs.append((prefix.rstrip("."), found["ICG"], found["AO22"]))
+    return outputs
+
+
+def write_ring(output, netlist, chain, registers, controllers):
+    count = len(registers)
+    output.write(f"\nlocalparam int RING_CHAIN = {chain};\n")
+    output.write(f"localparam int RING_CHAIN_LENGTH = {sum(1 for _, position in registers if position >= 0)};\n")
+    output.write(f"localparam int RING_REGISTERS = {count};\n")
+    output.write(f"localparam int RING_POSITION [RING_REGISTERS] = '{{{', '.join(str(position) for _, position in registers)}}};\n\n")
+    output.write("logic [RING_REGISTERS-1:0] ring_data;\n")
+    output.write("logic [RING_REGISTERS-1:0] ring_state;\n")
+    output.write("logic [RING_REGISTERS-1:0] ring_scan_enable;\n")
+    output.write("logic [RING_REGISTERS-1:0] ring_scan_in;\n\n")
+
+    # The state is read as QN, which every stage of a chain passes on.
+    for index, (name, position) in enumerate(registers):
+        pins = netlist.instances[name][1]
+        instance = f"{INSTANCE}.{escaped(name)}"
+        state = f"{instance}.QN" if "QN" in pins else f"~{instance}.Q"
+        output.write(f"assign ring_data[{index}] = {instance}.D;\n")
+        output.write(f"assign ring_state[{index}] = {state};\n")
+        enable, scan_in = (f"{instance}.SE", f"{instance}.SI") if position >= 0 else ("1'b0", f"{instance}.D")
+        output.write(f"assign ring_scan_enable[{index}] = {enable};\n")
+        output.write(f"assign ring_scan_in[{index}] = {scan_in};\n")
+    output.write("\nfunction automatic string ring_name(int index);\n  case (index)\n")
+    for index, (name, _) in enumerate(registers):
+        output.write(f"    {index}: return \"{name}\";\n")
+    output.write("    default: return \"?\";\n  endcase\nendfunction\n")
+
+    output.write("\nlogic [1:0] controller_gate;\n")
+    output.write("logic [1:0] controller_clock;\n\n")
+    for index, (_, (gate, gate_pin), (mux, mux_pin)) in enumerate(controllers):
+        output.write(f"assign controller_gate[{index}] = {INSTANCE}.{escaped(gate)}.{gate_pin};\n")
+        output.write(f"assign controller_clock[{index}] = {INSTANCE}.{escaped(mux)}.{mux_pin};\n")
+    output.write("\nfunction automatic string controller_name(int index);\n  case (index)\n")
+    for index, (name, _, _) in enumerate(controllers):
+        output.write(f"    {index}: return \"{name}\";\n")
+    output.write("    default: return \"?\";\n  endcase\nendfunction\n")
+
+    on_chain = sum(1 for _, position in registers if position >= 0)
+    print(f"capture probes: ring: {count} registers, {on_chain} on chain {chain} and {count - on_chain} on no chain")
+    for name, (gate, gate_pin), (mux, mux_pin) in controllers:
+        print(f"capture probes: {name}: {gate}/{gate_pin} and {mux}/{mux_pin}")
+
+
+def write_capture(path, netlist, leaves, counts, longest, ring, controllers):
     per_domain = defaultdict(lambda: [0, 0, 0])
     for name, pin, root, _, gated in leaves:
         if pin == "CLK":
@@ -174,10 +260,13 @@ def write_capture(path, netlist, leaves, counts, longest):
         for index, (name, pin, *_) in enumerate(leaves):
             output.write(f"    {index}: return \"{name}/{pin}\";\n")
         output.write("    default: return \"?\";\n  endcase\nendfunction\n")
+        write_ring(output, netlist, *ring, controllers)
     for domain in DOMAINS:
         ungated, gated, registers = per_domain[domain]
         print(f"capture probes: {domain}: {ungated} ungated and {gated} gated leaf nets, {registers} registers behind them")
     print(f"capture probes: SRAM clock pins: {len(srams)}")
+    if len(ring[1]) != per_domain["ring"][2]:
+        fail(f"{len(ring[1])} ring registers found, but {per_domain['ring'][2]} registers behind the ring leaf nets")
 
 
 # RESET PROBES
@@ -349,7 +438,12 @@ def main():
         write_scan(arguments.output, ordered)
     else:
         leaves, counts = leaf_clocks(netlist, ordered)
-        write_capture(arguments.output, netlist, leaves, counts, max(len(names) for names in ordered.values()))
+        ring = ring_registers(netlist, ordered)
+        controllers = controller_outputs(netlist)
+        if failures:
+            stop(label)
+        write_capture(arguments.output, netlist, leaves, counts, max(len(names) for names in ordered.values()),
+                      ring, controllers)
     if failures:
         os.remove(arguments.output)
         stop(label)
