@@ -162,6 +162,22 @@ needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/resul
 release = true
 
 [[fault]]
+name = "ring_window_gate_open"
+build = "python3 tests/faults/netlist_fault.py open-gate build/flow/results/asap7/ranchi_mta/base/6_final.v u_clock_controller_b"
+command = "make capture-sim"
+says = "edges at its gate output in window 3, expected 0"
+needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/scan_chain_order.txt"]
+release = true
+
+[[fault]]
+name = "ring_scan_enable_high"
+build = "python3 tests/faults/netlist_fault.py scan-enable-high build/flow/results/asap7/ranchi_mta/base/6_final.v u_status_bridge.copy_count[138]"
+command = "make capture-sim"
+says = "u_status_bridge.copy_count[138]$_DFFE_PP_: SE 1"
+needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/scan_chain_order.txt"]
+release = true
+
+[[fault]]
 name = "delay_cell_on_clock_leaf"
 build = "python3 tests/faults/netlist_fault.py slow-leaf build/flow/results/asap7/ranchi_mta/base/6_final.v u_passthrough_bus.out_valid"
 command = "make -o finish clock-report"

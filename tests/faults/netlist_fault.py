@@ -143,14 +143,38 @@ def slow_leaf(netlist, text, prefix):
     return text, f"{buffer}, the {master} in front of {flop}, is now a {DELAY_CELL}"
 
 
-FAULTS = {"drop-reset": drop_reset, "drop-clear": drop_clear, "hold-window": hold_window, "slow-leaf": slow_leaf}
+def open_gate(netlist, text, controller):
+    """Ties the enable of a controller's functional clock gate high, so it passes its clock in every window."""
+    gates = [name for name, (master, _) in netlist.instances.items()
+             if name.startswith(controller + ".") and master.startswith("ICG")]
+    if len(gates) != 1:
+        raise FaultError(f"{len(gates)} clock gates in {controller}")
+    return rewire(text, gates[0], "ENA", "1'b1"), f"ENA of {gates[0]} tied to 1'b1"
+
+
+def hold_clock(netlist, text, prefix):
+    """Ties the clock pin of a register low."""
+    flop = register(netlist, prefix)
+    return rewire(text, flop, "CLK", "1'b0"), f"CLK of {flop} tied to 1'b0"
+
+
+def scan_enable_high(netlist, text, prefix):
+    """Ties the scan enable of a scan flop high, so it takes SI in every capture."""
+    flop = register(netlist, prefix)
+    if not netlist.instances[flop][0].startswith("SDF"):
+        raise FaultError(f"{flop} is a {netlist.instances[flop][0]}, not a scan flop")
+    return rewire(text, flop, "SE", "1'b1"), f"SE of {flop} tied to 1'b1"
+
+
+FAULTS = {"drop-reset": drop_reset, "drop-clear": drop_clear, "hold-window": hold_window, "slow-leaf": slow_leaf,
+          "open-gate": open_gate, "hold-clock": hold_clock, "scan-enable-high": scan_enable_high}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Plants one fault in a routed netlist, in place.")
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("netlist")
-    parser.add_argument("instance", help="register, or the controller for hold-window")
+    parser.add_argument("instance", help="register, or the controller for hold-window and open-gate")
     arguments = parser.parse_args()
 
     try:
