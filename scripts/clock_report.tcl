@@ -173,7 +173,8 @@ if {![info exists ::env(CLOCK_MODE)]} {
     $broken sessions without a result, [expr {[clock seconds] - $started}] s, $out/clock_report.csv"
   puts "clock report: limits $insertion_limit ps insertion and $skew_limit ps skew, on late rising arrivals with the SDC's derates"
   if {[llength [dict get $tables scan_window]]} {
-    puts "clock report: scan_en and capture select times in ps after the fall of scan_en at its port, the hold side after it rises eight periods later"
+    puts "clock report: scan_en and capture select times in ps after the fall of scan_en at its port, the hold side after it rises eight periods later,"
+    puts "clock report: or for scan_clk after it rises half a period after the ring pulse"
   }
   if {[llength [dict get $tables reset_bypass]]} {
     puts "clock report: with test_mode at 1 each reset synchronizer stage must end at the next stage or at a gate input that no output depends on"
@@ -526,21 +527,79 @@ proc scan_window_rows {corner} {
   }
 
   # Enables left over
-  # The ring domain runs on scan_clk, which the tester holds low through
-  # capture, so its scan enables see no pulse in the window.
   set left {}
+  set ring_pins {}
   foreach pin [lmap enable $enable_pins { get_full_name $enable }] {
     if {[dict exists $covered $pin]} continue
-    dict lappend left [expr {[dict exists $elsewhere $pin] ? [dict get $elsewhere $pin] : "no clock"}] $pin
-  }
-  dict for {clock pins} $left {
-    if {$clock eq "scan_clk"} {
-      puts "scan_en: [llength $pins] enables on scan_clk, which is not pulsed in capture, for example [lindex $pins 0]"
+    set clock [expr {[dict exists $elsewhere $pin] ? [dict get $elsewhere $pin] : "no clock"}]
+    if {$clock eq "scan_clk" && [dict exists $scan_enables $pin]} {
+      lappend ring_pins [dict get $scan_enables $pin]
       continue
     }
+    dict lappend left $clock $pin
+  }
+  dict for {clock pins} $left {
     lappend rows [dict create check scan_window corner $corner clock $clock side - class - pins [llength $pins] \
       arrival_ps - limit_ps - margin_ps - worst "no window for [lindex $pins 0]" result FAIL]
   }
+
+  # Ring window
+  # The ring domain runs on scan_clk, which the tester pulses once in a window
+  # of its own, ring_delay after the fall of scan_en. scan_en rises once that
+  # pulse has fallen, half a scan_clk period after its rise. Both edges reach
+  # the SE pins without a synchronizer, so the fall is timed against the pulse
+  # as a launch one period before it, and the rise against the pulse itself.
+  if {![llength $ring_pins]} {
+    lappend rows [dict create check scan_window corner $corner clock scan_clk side - class SE pins 0 \
+      arrival_ps - limit_ps - margin_ps - worst "no scan enable on scan_clk" result FAIL]
+    return $rows
+  }
+  set ring_delay [setting CLOCK_RING_DELAY 5000.0]
+  set scan_period [expr {[[lindex [get_clocks scan_clk] 0] period] * 1e12}]
+  set fall_delay [expr {$scan_period - $ring_delay}]
+  set rise_delay [expr {$scan_period / 2.0}]
+  unset_path_exceptions -from $scan_enable
+  unset_input_delay $scan_enable
+  set_input_delay -fall -max $fall_delay -clock scan_clk $scan_enable
+  set_input_delay -rise -min $rise_delay -clock scan_clk $scan_enable
+  set count [expr {[llength $ring_pins] + 100}]
+  foreach {side offset searches} [list \
+      setup [expr {-$fall_delay}] [list -fall_from $scan_enable -to $ring_pins -path_delay max -group_path_count $count] \
+      hold $ring_delay [list -rise_from $scan_enable -to $ring_pins -path_delay min -group_path_count $count]] {
+    set entries {}
+    foreach figure [path_figures {*}$searches -endpoint_path_count 1] {
+      dict with figure {}
+      if {!$checked || $clock ne "scan_clk" || $start ne "scan_en"} { error "the path to $pin is not checked against scan_clk" }
+      lappend entries [list $slack [expr {$arrival + $offset}] [expr {$required + $offset}] $pin]
+    }
+    set row [dict create check scan_window corner $corner clock scan_clk side $side class SE]
+    if {[llength $entries] != [llength $ring_pins]} {
+      lappend rows [dict merge $row [list pins [llength $entries] arrival_ps - limit_ps - margin_ps - \
+        worst "[llength $entries] of [llength $ring_pins] ring scan enables timed" result FAIL]]
+      continue
+    }
+    set worst [lindex [lsort -real -index 0 $entries] 0]
+    set arrivals [lmap entry $entries { lindex $entry 1 }]
+    set limits [lmap entry $entries { lindex $entry 2 }]
+    if {$side eq "setup"} {
+      set arrival [tcl::mathfunc::max {*}$arrivals]
+      set limit [tcl::mathfunc::min {*}$limits]
+      puts [format "scan_clk: the ring pulse must follow the fall of scan_en by %.1f ps, and the sequence gives %.1f ps" \
+        [expr {$ring_delay - [lindex $worst 0]}] $ring_delay]
+    } else {
+      set arrival [tcl::mathfunc::min {*}$arrivals]
+      set limit [tcl::mathfunc::max {*}$limits]
+    }
+    dict set row pins [llength $entries]
+    dict set row arrival_ps [format %.1f $arrival]
+    dict set row limit_ps [format %.1f $limit]
+    dict set row margin_ps [format %.1f [lindex $worst 0]]
+    dict set row worst [lindex $worst 3]
+    dict set row result [expr {[lindex $worst 0] >= 0 ? "PASS" : "MISS"}]
+    lappend rows $row
+  }
+  report_checks -fall_from $scan_enable -to $ring_pins -path_delay max -format full_clock_expanded
+  report_checks -rise_from $scan_enable -to $ring_pins -path_delay min -format full_clock_expanded
   return $rows
 }
 
