@@ -86,11 +86,13 @@ design.json), the own check or the flow run that covers the finding.
        and the ring domain ran on in capture.
      - medium
      - The mux is selected by ``test_mode`` alone, the ring domain stays on
-       ``scan_clk``, held low in capture, and the capture SDC declares
+       ``scan_clk``, held low in the core and line windows and pulsed once
+       in a ring window of its own, and the capture SDC declares
        ``scan_clk``.
      - ``make capture-sim`` and ``make scan-shift`` on the routed netlist
-       (no ring clock pulse in capture); the bench run ``ring`` checks the
-       capture windows at the ports
+       (no ring clock pulse in the core and line windows, one in the ring
+       window); the bench run ``ring`` checks the capture windows at the
+       ports
    * - DR-10
      - The ``clk_core`` insertion delay reached 412 ps with RVT clock cells.
      - high

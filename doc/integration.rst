@@ -420,7 +420,10 @@ specification derives (Clocks, modes and resets). The fall of ``scan_en``
 must reach every scan enable (SE) and clock gate test enable (TE) inside
 the window, and its rise must come after the late capture edge. Times count
 from the fall of ``scan_en`` at its pin, and the capture selects are taken to
-change no later than that fall. ``make clock-report`` gives on run 12:
+change no later than that fall. For the ring window the window is the
+5 ns that the sequence gives between the fall of ``scan_en`` and the ring
+pulse, and the hold side counts from the rise of ``scan_en`` 5 ns after the
+ring pulse. ``make clock-report`` gives on run 12:
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +459,17 @@ change no later than that fall. ``make clock-report`` gives on run 12:
      - 2,914.6 ps
      - 2,643.4 and 2,603.5 ps
      -
+   * - ``scan_clk`` (ring window), SE of 322 flops
+     - 711.5 ps
+     - 5,005.4 ps
+     - 4,296.0 and 4,530.2 ps
+     - 5,090.5 and 5,021.1 ps
 
 Each column is the extreme over the pins of its row, so a margin need not
-equal the window less the latest arrival. ``clk_line`` has no clock gates,
-and the ring domain takes no capture pulse.
+equal the window less the latest arrival. ``clk_line`` has no clock gates.
+The ring row comes from ``make clock-report`` at commit 873eb37 on the
+layout of run 12, the others from its run in ``make signoff`` of run 12.
+The two runs agree on every row they share.
 
 Resets
 ------
@@ -616,7 +626,8 @@ one clock domain, so no lockup latch is needed.
    * - 15
      - ring
      - 322
-     - ``scan_clk`` through the ring mux, held low in ``capture``
+     - ``scan_clk`` through the ring mux, one ``scan_clk`` pulse in the
+       ring window
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,139 flops in all.
 SDFH has only QN, so every stage inverts, and chain 14, of odd length,
@@ -627,9 +638,11 @@ every layout. ``scan_en`` drives the scan enables and the test enables of the
 functional clock gates through a buffer tree. ``scan_out`` is driven by a
 buffer.
 
-The ring domain takes no capture pulse, because ``scan_clk`` stays low
-through ``capture``. Its logic is therefore covered by no capture, and its
-flops act as static sources for the core and line windows.
+Each capture window takes one domain. The core and line windows take the
+pulses of their controllers while ``scan_clk`` stays low, so there the ring
+flops act as static sources. The ring window takes one ``scan_clk`` pulse
+through the ring mux while neither controller pulses, and captures the 322
+flops of chain 15 and the two stages of the ring reset synchronizer.
 
 Programming sequence
 ~~~~~~~~~~~~~~~~~~~~
@@ -727,7 +740,7 @@ through shift and through every capture window unless a pattern sets them,
 and never change inside a window. The functional data inputs are set during
 the load and held through the window.
 
-**Capture in one domain**
+**Capture in the core or line domain**
 
 .. list-table::
    :header-rows: 1
@@ -766,6 +779,46 @@ the load and held through the window.
 
 The two domains are never captured in one window, because the capture
 constraints declare their clocks as unrelated.
+
+**Capture in the ring domain**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 58
+
+   * - Step
+     - Pins
+     - Timing
+   * - 1
+     - ``test_capture_core`` and ``test_capture_line`` at 0
+     - set while ``scan_en`` is 1, during the load, and held until
+       ``scan_en`` has risen again. Neither controller then opens its gate
+   * - 2
+     - the last load pulse of ``scan_clk``
+     -
+   * - 3
+     - ``scan_en`` to 0
+     - while ``scan_clk`` is low
+   * - 4
+     - one ``scan_clk`` pulse, 5 ns high
+     - rising at least 10 ns after the last load pulse rose and at least
+       5 ns after ``scan_en`` fell (specification, Clocks, modes and
+       resets). The ring registers take their functional inputs, and
+       neither controller gives a pulse
+   * - 5
+     - ``scan_en`` to 1
+     - after the ring pulse has fallen, while ``scan_clk`` is low
+   * - 6
+     - 1,177 ``scan_clk`` pulses
+     - unload, overlapped with the next pattern's load. Chain 15 shows its
+       captured state at ``scan_out[15]`` in the first 322 of them
+
+``scan_en`` reaches the ring flops through its buffer tree without a
+synchronizer, so the 5 ns must cover its fall at every SE pin. On run 12
+the ring pulse must follow the fall by 704.0 ps at SS and 469.8 ps at FF
+(``make clock-report``, see Port budgets). The 10 ns from the last load
+pulse are the period at which the capture constraints time the ring
+domain.
 
 **Return to functional mode**
 
@@ -808,8 +861,9 @@ shifted value.
   would cut the ``scan_clk`` pulse in the core and line domains.
 - ``test_mode`` changing while ``scan_en`` is 1. The muxes would switch under
   a running functional clock and cut its pulse.
-- A ``scan_clk`` pulse while ``scan_en`` is 0 in a test mode, which clocks the
-  ring domain during a window.
+- A ``scan_clk`` pulse in a core or line window, or in any window with a
+  capture select at 1. The ring domain would then be captured together
+  with a controller's domain.
 - A capture select, reset or data input changing inside a window.
 - Stopping ``clk_core`` or ``clk_line`` while ``test_mode`` is 1, since the
   controllers then see no fall of ``scan_en``.
@@ -819,21 +873,31 @@ shifted value.
 **Simulation of the sequence**
 
 ``make capture-sim`` runs this sequence on the routed netlist, zero delay
-and four-state from X, and watches one register clock pin on every leaf
-clock net and every SRAM clock pin. It releases the resets ring first, runs
-40 ns in functional mode, enters shift, and makes a ``clk_core`` window and
-a ``clk_line`` window, each after a whole load of the longest chain. Then it
-adds a third window with both capture selects at 1, which the sequence
-forbids (see Forbidden). This window is not part of the programming
-sequence. The simulation adds it after the sequence's own windows to show
-that controller B stays off and only ``clk_core`` pulses. It then unloads
-and returns to functional mode with the resets held. It does not program the
-ring, and it changes the mode pins while ``clk_ring`` is low, so the cut
-ring pulse of step 2 of the entry is not simulated. It passes when every
-pulse has whole high and low phases, every ungated leaf takes a pulse at each
-port clock edge in functional mode, the selected domain takes exactly two
-pulses one period apart starting at the fourth edge after ``scan_en`` falls,
-and no other domain pulses.
+and four-state from X. It watches one register clock pin on every leaf
+clock net, every SRAM clock pin, the gate and clock outputs of both
+controllers, and every register of the ring domain, which it finds from the
+chain order and the clock trace of the netlist. It releases the resets ring
+first, runs 40 ns in functional mode, enters shift, and makes a
+``clk_core`` window, a ``clk_line`` window and a ring window, each after a
+whole load of the longest chain. Then it adds a fourth window with both
+capture selects at 1, which the sequence forbids (see Forbidden). This
+window is not part of the programming sequence. The simulation adds it
+after the sequence's own windows to show that controller B stays off and
+only ``clk_core`` pulses. It then unloads and returns to functional mode
+with the resets held. It does not program the ring, and it changes the mode
+pins while ``clk_ring`` is low, so the cut ring pulse of step 2 of the entry
+is not simulated.
+
+It passes when every pulse has whole high and low phases, every ungated
+leaf takes a pulse at each port clock edge in functional mode, the selected
+domain takes exactly two pulses one period apart starting at the fourth
+edge after ``scan_en`` falls, and no other domain pulses. Each controller's
+gate and clock outputs must move in its own windows only, with four edges
+there. In the ring window every ring leaf must take the one ``scan_clk``
+pulse. Before the pulse every ring register must have SE at 0 and a known D,
+and after it every one must hold the value that its D pin had, compared bit
+by bit. The unload that follows must show that state at ``scan_out[15]``,
+one bit a shift.
 
 .. list-table::
    :header-rows: 1
@@ -845,22 +909,72 @@ and no other domain pulses.
      - 1,209 (222 core ungated with the 8 SRAMs, 939 core gated, 32 line,
        16 ring)
    * - ``scan_clk`` pulses at every leaf
-     - 4,708 (four loads of 1,177)
-   * - Capture pulses, at functional edges 4 and 5 in each window
-     - 1,112
+     - 5,885 (five loads of 1,177)
+   * - Capture pulses, at functional edges 4 and 5 in the core and line
+       windows and at the ring pulse
+     - 1,147
    * - Functional pulses, before entry and after return
-     - 29,351
+     - 28,360
+   * - Ring registers compared after the ring pulse
+     - 324 (322 on chain 15 and the two ring reset synchronizer stages),
+       none wrong
+   * - Ring registers changed by the ring pulse
+     - 23
+   * - ``scan_out[15]`` bits compared in the unload
+     - 322, none wrong
+   * - Controller edges in the ring window
+     - 0 at the gate and clock outputs of A and B
    * - Errors
      - 0
 
-``make capture-sim`` as part of ``make signoff`` of run 12, with the bench
-of commit 331f5bd (unchanged since), 68 seconds on two threads.
-In each window every ungated ``clk_core`` leaf and all eight SRAM clock pins,
-or all 32 ``clk_line`` leaves, took exactly the two pulses, at 1.000 ns and
-1.280 ns apart, and the other domains none. On the netlist of run 09, a copy
-with controller A's gate enable taken from the wrong net, and a bench copy
-that raises ``scan_en`` together with ``test_mode``, each made it fail. That
-was not repeated on run 11 or run 12.
+``make -o finish capture-sim`` on a copy of the build folder of run 12,
+with the bench of commit 46394c2, 90 seconds on two threads (the bench
+before the ring window took 63 seconds on the same copy). In the core
+and line windows every ungated ``clk_core`` leaf and all eight SRAM clock
+pins, or all 32 ``clk_line`` leaves, took exactly the two pulses, at
+1.000 ns and 1.280 ns apart, and the other domains none. In the ring window
+all 16 ring leaves took the one pulse, 10.2 ns after the fall of
+``scan_en`` and 20.0 ns after the last load pulse, and ``scan_en`` rose
+14.8 ns after the pulse fell.
+
+The load is random, and most ring registers are configuration registers
+and status copies that change only on a register write or a status
+handshake, so the pulse changed 23 of the 324. For the others the compare
+cannot tell a missing pulse, which the watch on their leaf net shows
+instead. 165 had a scan input unlike D, so for those the compare also tells
+a scan enable left high, which the SE check before the pulse shows for
+every one.
+
+Each of these made it fail on the netlist of run 12, in copies of the
+project:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Fault
+     - Printed
+   * - the planted fault ``capture_window_held`` (controller A's pulse
+       window never empties)
+     - ``core pulse 3:`` in windows 1 and 4, and 53 edges at each output of
+       controller A there
+   * - the planted fault ``ring_window_gate_open`` (controller B's gate
+       enable tied high)
+     - 46 or 47 edges at each output of controller B in every window, the
+       ring window included
+   * - the planted fault ``ring_scan_enable_high`` (SE of
+       ``u_status_bridge.copy_count[138]`` tied high)
+     - ``SE 1 and D 0 before the ring pulse`` for that register
+   * - a bench copy that gives no ring pulse
+     - 0 pulses at all 16 ring leaves, 23 registers wrong after the window
+       and 23 wrong bits at ``scan_out[15]``
+   * - the clock pin of ``u_ring_node.packet_address[0]`` tied low
+     - the probe list refuses it (``is listed in ring but clocked from
+       None``) and the simulation does not start
+
+On the netlist of run 09, a copy with controller A's gate enable taken from
+the wrong net, and a bench copy that raises ``scan_en`` together with
+``test_mode``, each made the earlier bench fail.
 
 Sign-off and open items
 -----------------------
@@ -891,7 +1005,8 @@ What run 12 leaves open or estimated:
 - Timing through the SRAMs uses a typical-only view, and their power is the
   4 mW an SRAM assumed above, so SRAM paths, power and IR drop are estimates.
 - The Liberty views model the functional mode only.
-- The ring domain is never captured.
+- The ring window of ``make capture-sim`` takes one random pattern, which
+  changes 23 of the 324 ring registers (see Simulation of the sequence).
 
 What these notes could not settle:
 

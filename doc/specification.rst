@@ -1366,7 +1366,8 @@ Clocks, modes and resets
      - ring node, configuration, status copies
    * - ``scan_clk``
      - 10.0 ns
-     - tester, pulsed in ``shift`` only
+     - tester, pulsed in ``shift`` and once in the ring window of
+       ``capture``
      - every chain, through A, B and the ring mux
 
 In ``func``, ``test_mode`` is 0 and the controllers pass their clocks. In
@@ -1376,7 +1377,9 @@ In ``func``, ``test_mode`` is 0 and the controllers pass their clocks. In
 functional pulses through its clock gate and stops. Controller B's select is
 ``test_capture_line`` and not ``test_capture_core``, so the two domains are
 never pulsed in one window. The ring mux is selected by ``test_mode`` alone,
-and the tester holds ``scan_clk`` low through capture.
+so the ring domain stays on ``scan_clk``. The tester holds ``scan_clk`` low
+through the core and line windows and captures the ring domain in a window
+of its own, with both capture selects at 0 and one ``scan_clk`` pulse.
 
 Each controller is a functional clock gate on its clock and a clock mux that
 selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1. The
@@ -1426,10 +1429,9 @@ margin is at least 3T less d(sync, max) and about 0.4 ns.
 The routed figures are below. The window is the shortest of any pin in the
 row and the margin the least of any pin. The hold side is given at both
 corners, because the late capture edge, which follows the slow ``scan_en``
-tree, makes SS the worse one. The ring domain is left out, as ``scan_clk`` is
-held low through capture, and ``clk_line`` has no clock gates. The hand-over
-of the controllers' muxes and the rise of ``scan_en`` before the first shift
-edge are not timed.
+tree, makes SS the worse one. The ring window follows the table, and
+``clk_line`` has no clock gates. The hand-over of the controllers' muxes and
+the rise of ``scan_en`` before the first shift edge are not timed.
 
 .. list-table::
    :header-rows: 1
@@ -1467,6 +1469,41 @@ edge are not timed.
 
 The figures come from ``make clock-report`` on the layout of commit 1d0dd2e
 (run 12) and its SPEF.
+
+The ring window has no controller and no synchronizer. ``scan_en`` reaches
+the SE pins of the ring flops through its buffer tree, and ``scan_clk``
+reaches their clock pins through the ring mux, so the tester sets both
+edges of the window. The ring pulse must come at least one ``scan_clk``
+period (10 ns) after the last load pulse, because the capture constraints
+time the ring domain at that period. It must also come at least
+
+``R = d(SE, max) - L(ring, min) + setup(SE) + u``
+
+after the fall of ``scan_en`` at its port, and the rise of ``scan_en`` must
+reach no SE pin before the ring pulse at that flop plus its hold time and
+the hold uncertainty. On run 12, with the 5% OCV derate, R is 704.0 ps at
+SS (d(SE, max) is 711.5 ps) and 469.8 ps at FF. The sequence gives 5 ns for
+R and raises ``scan_en`` only after the ring pulse has fallen, 5 ns after its
+rise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Latest arrival, SS
+     - Limit, SS
+     - Setup margin, SS and FF
+     - Hold margin, SS and FF
+   * - ``scan_clk``, SE of the 322 ring flops
+     - 712 ps
+     - 5,005 ps
+     - 4,296 and 4,530 ps
+     - 5,091 and 5,021 ps
+
+The hold margin counts from the rise of ``scan_en``, so a rise at the same
+instant as the ring pulse would still leave 91 ps at SS and 21 ps at FF.
+The figures come from ``make clock-report`` at commit 873eb37 on the layout
+of run 12 and its SPEF.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``: 1.0 ns for Gray pointers launched on ``clk_core``,
@@ -1704,10 +1741,14 @@ for capture mode, the requirements' case that admits the exception.
 The FIFO bounds take the period of the launching clock, and the ring and
 status bounds one ``clk_core`` period. The Gray pointer bounds are within the
 specification's limit of one ``clk_line`` period.
-In ``capture`` the ring domain runs on ``scan_clk``, which the tester holds
-low through the capture window, so the ring and status crossings are bounded
-but never exercised there. ``clk_core``, ``clk_line`` and ``scan_clk`` come
-from the chip PLL, the MTN shim and the tester, and are unrelated.
+In ``capture`` the ring domain runs on ``scan_clk``, which the tester pulses
+only in the ring window, where neither controller pulses. A crossing
+between the ring and the core is therefore launched by the last load pulse
+and captured at least 8 ns later (half a ``scan_clk`` period before
+``scan_en`` falls and three functional periods after it, or 10 ns before
+the ring pulse), so its bound of one ``clk_core`` period holds there too.
+``clk_core``, ``clk_line`` and ``scan_clk`` come from the chip PLL, the MTN
+shim and the tester, and are unrelated.
 
 The layout reads a constraint set of its own. It times the functional mode
 with ``test_mode`` and ``scan_en`` left free, so that shift paths get their
@@ -1789,6 +1830,17 @@ the functional clock gates through a buffer tree. The layout writes the
 order of every chain, which the shift simulation of the routed netlist
 checks flop by flop.
 
+Each capture window takes one domain: the core and line windows through
+their controllers, and the ring window through the ring mux. The ring
+window captures the 322 flops of chain 15 and the two stages of the ring
+reset synchronizer, which are on no chain. ``make
+capture-sim`` on the layout of run 12 compared all 324 ring registers after
+the ring pulse with the value at their D pins before it, and the 322 of
+chain 15 again at ``scan_out[15]`` in the unload, with no difference. Its
+random load changed 23 of them, as most ring registers load only on a
+register write or a status handshake (integration notes, Programming
+sequence).
+
 Floorplan
 ---------
 
@@ -1868,7 +1920,9 @@ Besides the sign-off command, own checks run on the routed layout:
    * - ``make capture-sim``
      - each controller gives exactly two full pulses one functional period
        apart in its window, no other domain pulses, and no pulse is cut at
-       the hand-over from or to ``scan_clk`` (zero delay)
+       the hand-over from or to ``scan_clk`` (zero delay). In the ring
+       window every ring register takes the value at its D pin and the
+       unload shows it, and neither controller moves its outputs
    * - ``make clock-report``
      - every domain meets 350 ps of insertion and 80 ps of skew in every mode
        at SS and FF
