@@ -173,7 +173,7 @@ release = true
 name = "ring_scan_enable_high"
 build = "python3 tests/faults/netlist_fault.py scan-enable-high build/flow/results/asap7/ranchi_mta/base/6_final.v u_status_bridge.copy_count[138]"
 command = "make capture-sim"
-says = "u_status_bridge.copy_count[138]$_DFFE_PP_: SE 1"
+says = "SE 1 and D"
 needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/scan_chain_order.txt"]
 release = true
 
