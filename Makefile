@@ -9,7 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 
-.PHONY: all model test-model cases bench mutants coverage early-synth early \
+.PHONY: all model test-model cases bench mutants mutant-proof coverage early-synth early \
         check-floorplan picture picture-routed layout power-sources clock-report \
         targets clock-gates hold-buffers pin-order pin-table generated ci signoff signoff-record clean
 
@@ -35,6 +35,12 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# The surviving mutant of the tag-discard enable must be proved equal at the
+# outputs of protection_core, and two mutants that change an output must be
+# found different. Any other outcome fails.
+mutant-proof:
+	python3 scripts/mutant_proof.py --out build/mutant_proof
 
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_DIR)/ranchi_mta.v --out build/signoff/early_synth
