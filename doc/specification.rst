@@ -1875,6 +1875,89 @@ Besides the sign-off command, own checks run on the routed layout:
    * - ``make targets``
      - SLVT cells are at most 35% of the cells
 
+Mutants
+~~~~~~~
+
+The sign-off's mutant check (``make mutants``) draws RTL mutants and reruns
+the bench on each. One control mutant survives it: ``read_slot`` stuck at 0
+in the enable of ``tag_discard`` in the aligner, so that the register loads
+``!room`` in every cycle instead of only in the decision cycle. The other
+read tags keep their enable. This mutant changes no output, and no bench case
+can kill it, so ``make mutant-proof`` proves that instead.
+
+Only the selector reads ``tag_discard``, and only where it is valid:
+
+- ``tag_valid`` is set only in the cycle after a decision cycle without reset.
+  At the end of that decision cycle both versions load ``tag_discard`` from
+  the same ``room``, so the two agree whenever ``tag_valid`` is set.
+- The three read-tag stages of ``protection_core`` carry ``tag_discard``
+  beside ``tag_valid``. The selector loads ``sel_discard`` from
+  ``word_discard`` only when it delivers a word, which needs ``word_valid``.
+  Otherwise ``sel_discard`` holds or clears, so it never shows a tag that was
+  loaded in a read slot.
+
+The proof compares the original and the mutant at the outputs of
+``protection_core``, the smallest module that holds both the aligner and the
+selector register where the difference ends:
+
+- ``scripts/mutate_aligner.py`` writes the mutant from ``rtl/aligner.sv`` into
+  the build folder. It fails if the read-tag block is not found exactly once,
+  so that a change of the RTL cannot leave the proof on an old copy.
+- Both versions are read with Yosys. The delay buffers and SEC-DED decoders
+  are black boxes whose outputs are free in every cycle and the same for
+  both versions, and whose inputs are compared like outputs. The proof thus
+  covers any behaviour of the buffers and SRAMs.
+- Both versions power up in the same state, which is otherwise free. The
+  first cycle is a reset cycle, and every input is free after it.
+- The claim is that every output of the unit and every box input is equal in
+  every cycle. It is proved by induction (SymbiYosys, smtbmc with Yices, depth
+  2) together with its invariant: every other register is equal, and
+  ``tag_discard`` and each ``stage_discard`` bit are equal while their valid
+  bit is set. Without the guarded part the induction fails up to depth 4
+  and passes at depth 5, which spans the path from the load of
+  ``tag_discard`` to ``sel_discard``.
+
+The same target must find a difference in two control mutants that change an
+output. For each, the proof must not pass, and a bounded search of 16 cycles
+from reset, with every register at zero at power-up, must reach a cycle in
+which an output of the unit differs. The target passes only if all three
+cases end as expected. At commit 6679025 it took 19 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Mutant
+     - Expected
+     - Result
+   * - ``discard_every_cycle`` (the survivor)
+     - equal
+     - proved in 3 s
+   * - ``discard_inverted`` (``tag_discard`` loads ``room``)
+     - different
+     - the induction fails on the ``tag_discard`` invariant, and
+       ``sel_discard`` differs ten cycles after the reset cycle
+   * - ``cut_stuck_at_zero`` (``tag_cut`` stuck at 0)
+     - different
+     - the proof fails on ``tag_cut`` in the cycle after reset, and
+       ``sel_cut`` differs ten cycles after the reset cycle
+
+The proof has these limits:
+
+- It is a proof of the RTL as Yosys reads it, not of a netlist.
+- The contents of the boxes are not modelled. They are the same files in
+  both versions, and the proof shows that they see the same inputs.
+- It covers the mutant as the script writes it, which restates the
+  sign-off's mutant in source form. The sign-off does not read the proof, so
+  its report still lists the mutant as surviving (19 of 20 caught in the
+  control draw of ``make mutants`` at 95b3f20).
+- The equivalence checker of the netlist flow was tried first. It takes a
+  netlist as the candidate, not a second RTL version, so the mutant of
+  ``protection_core`` was synthesized and compared with the original RTL
+  from reset. In three settings for the registers that have no reset, it
+  found no relation for ``tag_discard`` and ended without an answer after
+  six to nine minutes (Tools, Mutant proof).
+
 RTL freeze
 ----------
 
