@@ -78,11 +78,12 @@ generated: finish
 	python3 scripts/pin_order.py $(FINAL_DEF) --rst $(GENERATED_DIR)/pin_order.rst || [ $$? -eq 1 ]
 
 # OWN CHECKS ON THE ROUTED LAYOUT
-# Insertion delay and skew in each mode at SS and FF, one session a mode and
-# corner, from the routed netlist and its extracted parasitics.
+# Insertion delay, skew, the shares of the clock path and the crossing bounds'
+# slack in each mode at SS and FF, one session a mode and corner, from the
+# routed netlist and its extracted parasitics.
 clock-report: finish
 	CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CURDIR)/build/clock_report \
-	  sta -no_init -no_splash -exit scripts/clock_report.tcl
+	  CLOCK_CONFIG=$(CURDIR)/$(CONFIG) sta -no_init -no_splash -exit scripts/clock_report.tcl
 
 targets: finish
 	python3 scripts/check_targets.py $(FINAL_DEF) flow/config.mk

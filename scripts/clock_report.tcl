@@ -17,6 +17,7 @@ set spef [setting CLOCK_SPEF $results/6_final.spef]
 set def [setting CLOCK_DEF $results/6_final.def]
 set constraints [file normalize [setting CLOCK_CONSTRAINTS [file join $root constraints]]]
 set out [file normalize [setting CLOCK_OUT [file join $root build/clockreport]]]
+set crossing_config [file normalize [setting CLOCK_CONFIG [file join $root signoff/ranchi_mta.toml]]]
 set kit [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set insertion_limit 350.0
 set skew_limit 80.0
@@ -34,8 +35,33 @@ proc print_row {row} {
   }
 }
 
+set clock_shares_columns {mode corner clock sink rank trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller result}
+set crossing_bounds_columns {mode corner sdc from to bound_ps slack_ps start end entry result}
 set scan_window_columns {corner clock side class pins arrival_ps limit_ps margin_ps worst result}
 set reset_bypass_columns {stage loads paths_kept paths_left ends result}
+
+proc print_clock_shares_header {} {
+  puts [format "%-8s %-6s %-9s %-10s %8s %8s %8s %8s  %-6s %-24s %s" mode corner clock rank \
+    "trunk ps" "ctrl ps" "tree ps" "total ps" result "cells trunk/ctrl/tree" sink]
+}
+
+proc print_clock_shares_row {row} {
+  dict with row {
+    puts [format "%-8s %-6s %-9s %-10s %8s %8s %8s %8s  %-6s %-24s %s" $mode $corner $clock $rank \
+      $trunk_ps $controller_ps $tree_ps $insertion_ps $result "$trunk_cells/$controller_cells/$tree_cells" $sink]
+  }
+}
+
+proc print_crossing_bounds_header {} {
+  puts [format "%-8s %-6s %-13s %8s %8s  %-6s %-48s %s" mode corner sdc "bound ps" "slack ps" result "crossing entry" "from -> to (worst path)"]
+}
+
+proc print_crossing_bounds_row {row} {
+  dict with row {
+    puts [format "%-8s %-6s %-13s %8s %8s  %-6s %-48s %s -> %s (%s -> %s)" $mode $corner $sdc $bound_ps $slack_ps $result $entry \
+      $from $to $start $end]
+  }
+}
 
 proc print_scan_window_header {} {
   puts [format "%-6s %-9s %-6s %-7s %6s %11s %9s %10s  %-6s %s" corner clock side class pins \
@@ -139,7 +165,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     lappend rows {*}$session_rows
   }
 
-  set tables {clock {} scan_window {} reset_bypass {}}
+  set tables {clock {} clock_shares {} crossing_bounds {} scan_window {} reset_bypass {}}
   foreach row $rows {
     dict lappend tables [expr {[dict exists $row check] ? [dict get $row check] : "clock"}] $row
   }
@@ -154,9 +180,16 @@ if {![info exists ::env(CLOCK_MODE)]} {
   foreach row [dict get $tables clock] { puts $csv [csv_line [lmap column $columns { dict get $row $column }]] }
   close $csv
 
-  foreach check {scan_window reset_bypass} {
+  set missing {}
+  foreach check {clock_shares crossing_bounds scan_window reset_bypass} {
     set check_rows [dict get $tables $check]
-    if {![llength $check_rows]} continue
+    if {![llength $check_rows]} {
+      if {$check in {clock_shares crossing_bounds} && [llength [dict get $tables clock]]} {
+        puts "FAIL: the clock sessions gave no $check rows"
+        lappend missing $check
+      }
+      continue
+    }
     puts ""
     print_${check}_header
     foreach row $check_rows { print_${check}_row $row }
@@ -172,6 +205,15 @@ if {![info exists ::env(CLOCK_MODE)]} {
   puts "clock report: [dict get $counts PASS] PASS, [dict get $counts MISS] MISS, [dict get $counts FAIL] FAIL,\
     $broken sessions without a result, [expr {[clock seconds] - $started}] s, $out/clock_report.csv"
   puts "clock report: limits $insertion_limit ps insertion and $skew_limit ps skew, on late rising arrivals with the SDC's derates"
+  if {[llength [dict get $tables clock_shares]]} {
+    puts "clock report: trunk from the clock edge to the controller's clock input, controller to its mux output, tree from there to the sink, in late ps;\
+      a sink off the controller is split where its path leaves the way to the controller"
+    puts "clock report: rank controlled is the latest sink behind the controller where the latest is not; cells b buffer, g clock gate, m clock mux"
+  }
+  if {[llength [dict get $tables crossing_bounds]]} {
+    puts "clock report: crossing bounds are the set_max_delay commands of each mode's SDC, with the worst setup slack of their paths and the\
+      \[\[crossing\]\] entry that covers the worst path"
+  }
   if {[llength [dict get $tables scan_window]]} {
     puts "clock report: scan_en and capture select times in ps after the fall of scan_en at its port, the hold side after it rises eight periods later"
   }
@@ -179,7 +221,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     puts "clock report: with test_mode at 1 each reset synchronizer stage must end at the next stage or at a gate input that no output depends on"
   }
   if {$spef eq ""} { puts "clock report: every figure is an estimate, because no SPEF was given" }
-  if {[dict get $counts MISS] || [dict get $counts FAIL] || $broken || ![llength $rows]} {
+  if {[dict get $counts MISS] || [dict get $counts FAIL] || $broken || [llength $missing] || ![llength $rows]} {
     puts "CLOCK REPORT FAILED"
     exit 1
   }
@@ -647,6 +689,235 @@ proc reset_bypass_rows {corner} {
   return $rows
 }
 
+# CLOCK PATH SHARES
+# {pin ...}: the pins of the latest path of the clock's rising edge to the
+# sink, from the clock's source on.
+proc clock_path {pin clock} {
+  set pins {}
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name edge]} continue
+    if {$name ne $clock || $edge ne "^"} continue
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+      set pins [lreverse [$path pins]]
+    }
+  }
+  $paths finish
+  return $pins
+}
+
+# The net of a pin or of a port, which the netlist names after the port.
+proc pin_net {pin} {
+  set net [expr {[$pin is_top_level_port] ? [get_nets -quiet [get_full_name $pin]] : [get_nets -quiet -of_objects $pin]}]
+  if {![llength $net] || $net eq "NULL"} { error "no net found on [get_full_name $pin]" }
+  return $net
+}
+
+# The clock inputs of the controllers: every load of the clock port, past its
+# buffers, that is neither a register nor an SRAM.
+proc controller_inputs {port sinks} {
+  set inputs {}
+  lassign [fanout_loads [pin_net $port]] loads
+  foreach entry $loads {
+    lassign $entry kind load
+    if {$kind ne "pin" || [dict exists $sinks [get_full_name $load]]} continue
+    dict set inputs [get_full_name $load] 1
+  }
+  return $inputs
+}
+
+# Runs of cell kinds along a path part: b buffer, g clock gate, m clock mux.
+proc cell_runs {kinds} {
+  set runs {}
+  set count 0
+  foreach kind [concat $kinds end] {
+    if {$count && $kind ne $previous} {
+      lappend runs [expr {$count > 1 || $previous eq "b" ? "$count$previous" : $previous}]
+      set count 0
+    }
+    set previous $kind
+    incr count
+  }
+  return [expr {[llength $runs] ? [join $runs +] : "0"}]
+}
+
+# The sink's late arrival split at the named points of its path. A sink whose
+# path passes no controller (the controllers' own capture control) is split
+# where its path leaves the way to the controller.
+proc share_row {mode corner clock rank pin inputs} {
+  set row [dict create check clock_shares mode $mode corner $corner clock $clock rank $rank sink [get_full_name $pin]]
+  set pins [clock_path $pin $clock]
+  if {![llength $pins]} { error "no path of the rising edge of $clock reaches [get_full_name $pin]" }
+  set source [lindex $pins 0]
+  if {![$source is_top_level_port]} { error "the path of $clock to [get_full_name $pin] starts at [get_full_name $source], not at a port" }
+  if {[llength $pins] % 2} { error "the path of $clock to [get_full_name $pin] is not a chain of cells" }
+
+  set times {}
+  foreach point $pins {
+    set arrival [arrivals $point rise max]
+    if {![dict exists $arrival $clock]} { error "no rising arrival of $clock at [get_full_name $point]" }
+    lappend times [dict get $arrival $clock]
+  }
+  set kinds {}
+  for {set index 1} {$index < [llength $pins] - 1} {incr index 2} {
+    set input [lindex $pins $index]
+    set output [lindex $pins $index+1]
+    if {[$input instance] ne [$output instance]} { error "the path of $clock to [get_full_name $pin] is not a chain of cells" }
+    set cell [[$input instance] liberty_cell]
+    if {[$cell is_inverter]} { error "[get_full_name [$input instance]] inverts the clock on the path to [get_full_name $pin]" }
+    lappend kinds [expr {[$cell is_buffer] ? "b" : [string match ICG* [get_property [$input instance] ref_name]] ? "g" : "m"}]
+  }
+
+  # Named points
+  set entry -1
+  for {set index 1} {$index < [llength $pins] - 1} {incr index 2} {
+    if {[dict exists $inputs [get_full_name [lindex $pins $index]]]} {
+      set entry $index
+      break
+    }
+  }
+  if {$entry >= 0} {
+    set first [expr {($entry - 1) / 2}]
+    set mux [lsearch -start $first -exact $kinds m]
+    if {$mux < 0} { error "no clock mux follows the controller input [get_full_name [lindex $pins $entry]]" }
+    set exit [expr {2 * $mux + 2}]
+    dict set row controller [lindex [split [get_full_name [[lindex $pins $exit] instance]] .] 0]
+    dict set row trunk_ps [format %.1f [lindex $times $entry]]
+    dict set row controller_ps [format %.1f [expr {[lindex $times $exit] - [lindex $times $entry]}]]
+    dict set row tree_ps [format %.1f [expr {[lindex $times end] - [lindex $times $exit]}]]
+    dict set row trunk_cells [cell_runs [lrange $kinds 0 $first-1]]
+    dict set row controller_cells [cell_runs [lrange $kinds $first $mux]]
+    dict set row tree_cells [cell_runs [lrange $kinds $mux+1 end]]
+  } else {
+    set branch -1
+    for {set index 0} {$index < [llength $pins] - 1} {incr index 2} {
+      lassign [fanout_loads [pin_net [lindex $pins $index]]] loads
+      foreach load $loads {
+        if {[dict exists $inputs [get_full_name [lindex $load 1]]]} { set branch $index }
+      }
+    }
+    if {$branch < 0} { error "the path of $clock to [get_full_name $pin] neither passes nor leaves the way to a controller" }
+    set stages [expr {$branch / 2}]
+    dict set row controller "none, leaves at [get_full_name [lindex $pins $branch]]"
+    dict set row trunk_ps [format %.1f [lindex $times $branch]]
+    dict set row controller_ps -
+    dict set row tree_ps [format %.1f [expr {[lindex $times end] - [lindex $times $branch]}]]
+    dict set row trunk_cells [cell_runs [lrange $kinds 0 $stages-1]]
+    dict set row controller_cells -
+    dict set row tree_cells [cell_runs [lrange $kinds $stages end]]
+  }
+  dict set row insertion_ps [format %.1f [lindex $times end]]
+  dict set row result PASS
+  return [list $row [expr {$entry >= 0}]]
+}
+
+# CROSSING BOUNDS
+# {option value ...}: the path options of a recorded set_max_delay, with its
+# value last.
+proc bound_options {arguments} {
+  set options {}
+  set value ""
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {$argument in {-from -to -through -rise_from -rise_to -fall_from -fall_to -rise_through -fall_through}} {
+      lappend options $argument [lindex $arguments [incr index]]
+    } elseif {$argument eq "-comment"} {
+      incr index
+    } elseif {![string match -* $argument]} {
+      set value $argument
+    }
+  }
+  if {![string is double -strict $value]} { error "set_max_delay $arguments has no numeric value" }
+  return [list $options $value]
+}
+
+# The stems of the objects' names, without bits and flop suffixes.
+proc name_stems {objects} {
+  set stems {}
+  foreach object $objects {
+    set name [get_full_name $object]
+    regsub {\$_.*$} $name {} name
+    regsub {(\[[0-9]+\])+$} $name {} name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    if {$name ni $stems} { lappend stems $name }
+  }
+  if {![llength $stems]} { return any }
+  if {[llength $stems] > 2} { return "[join [lrange $stems 0 1] {, }] and [expr {[llength $stems] - 2}] more" }
+  return [join $stems {, }]
+}
+
+# An entry's name matches the whole name, or the name up to its bits, flop
+# suffix or lower hierarchy.
+proc name_matches {patterns name} {
+  set suffix {(?:$|\[|\$|\.)}
+  foreach pattern $patterns {
+    set expression [string map [list "\\*" ".*"] [regsub -all {[][\\.^$+?(){}|*]} $pattern {\\&}]]
+    if {[regexp "^$expression$suffix" $name]} { return 1 }
+  }
+  return 0
+}
+
+# The [[crossing]] entries of the sign-off configuration, as dicts.
+proc crossing_entries {config} {
+  package require json
+  if {![file readable $config]} { error "$config is missing" }
+  set reader {import json, sys, tomllib; print(json.dumps(tomllib.load(open(sys.argv[1], "rb")).get("crossing", [])))}
+  set entries [json::json2dict [exec python3 -c $reader $config]]
+  if {![llength $entries]} { error "$config has no \[\[crossing\]\] entry" }
+  return $entries
+}
+
+# The worst setup slack under each recorded bound, and the entry that covers
+# its path.
+proc crossing_rows {mode corner config} {
+  if {![llength $::bounds]} { error "the SDC of $mode declares no set_max_delay" }
+  set entries [crossing_entries $config]
+  set rows {}
+  foreach bound $::bounds {
+    lassign $bound file arguments
+    set row [dict create check crossing_bounds mode $mode corner $corner sdc $file from - to - bound_ps - \
+      slack_ps - start - end - entry -]
+    if {[catch {
+      lassign [bound_options $arguments] options value
+      dict set row bound_ps [format %.1f $value]
+      dict set row from [name_stems [expr {[dict exists $options -from] ? [dict get $options -from] : {}}]]
+      dict set row to [name_stems [expr {[dict exists $options -to] ? [dict get $options -to] : {}}]]
+      set worst {}
+      foreach end [find_timing_paths {*}$options -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+        if {![$end is_path_delay]} continue
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst ne "" && $slack >= [lindex $worst 0]} continue
+        set start [[[$end path] start_path] pin]
+        set start [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}]
+        set worst [list $slack $start [get_full_name [[$end pin] instance]]]
+      }
+      if {$worst eq ""} { error "no timed path lies under the bound" }
+      lassign $worst slack start end
+      dict set row slack_ps [format %.1f $slack]
+      dict set row start $start
+      dict set row end $end
+      set names {}
+      foreach entry $entries {
+        if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} continue
+        if {![name_matches [dict get $entry from] $start]} continue
+        if {[dict exists $entry to] && ![name_matches [dict get $entry to] $end]} continue
+        lappend names [dict get $entry scheme]/[lindex [dict get $entry from] 0]
+      }
+      if {![llength $names]} { error "no \[\[crossing\]\] entry covers $start to $end" }
+      dict set row entry [join $names " + "]
+      dict set row result [expr {$slack >= 0 ? "PASS" : "MISS"}]
+    } message]} {
+      dict set row entry $message
+      dict set row result FAIL
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
 if {[catch {
   # LIBRARIES
   set library_folder $kit/lib/NLDM
@@ -696,6 +967,17 @@ if {[catch {
   if {![file readable $sdc]} { fail "$sdc is missing" }
   set ::clock_tree_built 1
   cd $root
+
+  # Every set_max_delay of the mode is recorded as it is read, with the
+  # objects it names, so that each crossing bound can be timed on its own.
+  # The call is passed on by eval, because the SDC reader parses the text of
+  # the calling command as a list, which {*} breaks.
+  set ::bounds {}
+  rename set_max_delay sdc_set_max_delay
+  proc set_max_delay {args} {
+    lappend ::bounds [list [file tail [info script]] $args]
+    eval [linsert $args 0 sdc_set_max_delay]
+  }
   read_sdc $sdc
 
   # The kit's clock gate passes its rising edge only through an arc that case
@@ -762,6 +1044,7 @@ if {$clock_session && [catch {
   set late {}
   set early {}
   set unclocked {}
+  set sink_pins {}
   set detail [open $out/${mode}_${corner}_sinks.csv w]
   puts $detail "sink,clock,early_ps,late_ps"
   foreach pin $sinks {
@@ -776,6 +1059,7 @@ if {$clock_session && [catch {
     dict for {clock time} $latest {
       set early_time [expr {[dict exists $earliest $clock] ? [dict get $earliest $clock] : $time}]
       dict lappend late $clock [list $time $name $sram]
+      dict set sink_pins $name $pin
       dict lappend early $clock $early_time
       puts $detail [csv_line [list $name $clock [format %.1f $early_time] [format %.1f $time]]]
     }
@@ -841,6 +1125,53 @@ if {$clock_session && [catch {
       early_min_ps - early_max_ps - late_min_ps - late_max_ps - skew_ps - latest_sink $note \
       earliest_sink $example parasitics $parasitics result FAIL]
   }
+
+  # SHARES OF THE CLOCK PATH
+  # The latest and the earliest sink of each clock, and the latest whose path
+  # passes the controller where the latest does not.
+  set shares {}
+  foreach clock $clocks {
+    if {![dict exists $late $clock]} continue
+    set ranked [lsort -real -index 0 [dict get $late $clock]]
+    set port [lindex [get_property [lindex [get_clocks $clock] 0] sources] 0]
+    set inputs [controller_inputs $port $sink_pins]
+    set controlled 1
+    foreach {rank entry} [list latest [lindex $ranked end] earliest [lindex $ranked 0]] {
+      set pin [dict get $sink_pins [lindex $entry 1]]
+      if {[catch {
+        if {![dict size $inputs]} { error "no clock gate or mux lies behind the buffers of $clock" }
+        lassign [share_row $mode $corner $clock $rank $pin $inputs] row passes
+        if {$rank eq "latest"} { set controlled $passes }
+      } message]} {
+        set row [dict create check clock_shares mode $mode corner $corner clock $clock rank $rank sink $message]
+        foreach column {trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller} { dict set row $column - }
+        dict set row result FAIL
+      }
+      lappend shares $row
+    }
+    if {$controlled} continue
+    foreach entry [lreverse $ranked] {
+      set pin [dict get $sink_pins [lindex $entry 1]]
+      if {[catch { lassign [share_row $mode $corner $clock controlled $pin $inputs] row passes } message]} {
+        puts "FAIL: $message"
+        set row [dict create check clock_shares mode $mode corner $corner clock $clock rank controlled sink $message]
+        foreach column {trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller} { dict set row $column - }
+        dict set row result FAIL
+        set passes 1
+      }
+      if {$passes} {
+        lappend shares $row
+        break
+      }
+    }
+  }
+
+  # CROSSING BOUNDS
+  if {[catch { set bound_rows [crossing_rows $mode $corner $crossing_config] } message]} {
+    set bound_rows [list [dict create check crossing_bounds mode $mode corner $corner sdc [file tail $sdc] from - to - \
+      bound_ps - slack_ps - start - end - entry $message result FAIL]]
+  }
+  lappend rows {*}$shares {*}$bound_rows
 } message]} {
   fail $message
 }
@@ -850,8 +1181,16 @@ set file [open $out/${mode}_$corner.rows w]
 foreach row $rows { puts $file [list {*}$row] }
 close $file
 if {$clock_session} {
+  set tables {clock {} clock_shares {} crossing_bounds {}}
+  foreach row $rows {
+    dict lappend tables [expr {[dict exists $row check] ? [dict get $row check] : "clock"}] $row
+  }
   print_header
-  foreach row $rows { print_row $row }
+  foreach row [dict get $tables clock] { print_row $row }
+  foreach check {clock_shares crossing_bounds} {
+    print_${check}_header
+    foreach row [dict get $tables $check] { print_${check}_row $row }
+  }
   puts "session $mode $corner: [llength $sinks] register and SRAM clock pins, [expr {[clock seconds] - $started}] s"
 } else {
   print_${mode}_header
