@@ -289,9 +289,10 @@ comes from the SRAM's typical-only view, so the early end of those two rows
 and their skew are estimates. ``capture`` gives the same ``clk_core`` and
 ``clk_line`` figures as ``func``. In ``shift`` the ten flops of the capture
 control stay on the functional clocks, at 311.7 ps at most at SS. On the
-latest ``clk_core`` register at SS, 66.9 ps lie between the pin and
-controller A, 37.9 ps in the controller and 210.2 ps in the tree
-(specification, Clock trees).
+latest ``clk_core`` register at SS, 67.5 ps lie between the pin and the
+clock input of controller A, 37.3 ps in the controller and 210.2 ps in the
+tree, also from ``make clock-report`` on run 12 (specification, Clock
+trees).
 
 Port budgets
 ------------

@@ -1753,10 +1753,10 @@ those of the built tree.
      - Routed, SS, func, latest register
    * - port to controller A
      - 60 ps
-     - 66.9 ps (port wire and two trunk buffers)
+     - 67.5 ps (port wire and two trunk buffers)
    * - controller A (gate and mux)
      - 55 ps
-     - 37.9 ps
+     - 37.3 ps
    * - tree, clock gate and leaf
      - 200 ps
      - 210.2 ps (four buffer levels, the gate, two buffer levels)
@@ -1764,13 +1764,60 @@ those of the built tree.
      - 350 ps
      - 261.1 to 315.0 ps
 
-The routed figures come from ``make clock-report`` and the clock path of its
-latest register on the layout of commit 1d0dd2e (run 12). The trunk and the
-tree each take a little more than their share of the plan, and the sum
-stays 35.0 ps under the target of the specification. The skew target of
-80 ps holds in every domain, mode and corner, with 53.9 ps at most
-(``clk_core`` in ``func`` and ``capture``, and ``scan_clk`` in ``shift``,
-at SS).
+The routed figures are those that ``make clock-report`` prints on the layout
+of commit 1d0dd2e (run 12). It splits the late arrival of the latest and the
+earliest sink of each clock at two points, which it finds from the fanout of
+the clock port: the clock input of the controller and the output of its mux.
+For ``clk_core`` and ``clk_line`` that input is the clock pin of the
+controller's gate, so the trunk includes the wire to it. For ``scan_clk``
+and ``clk_ring`` it is the mux input. The trunk and the tree each take a
+little more than their share of the plan, and the sum stays 35.0 ps under
+the target of the specification. The earliest ``clk_core`` sink, an SRAM
+clock pin, has the same trunk and controller and 156.3 ps of tree (five
+buffer levels). The skew target of 80 ps holds in every domain, mode and
+corner, with 53.9 ps at most (``clk_core`` in ``func`` and ``capture``, and
+``scan_clk`` in ``shift``, at SS).
+
+The other trees split as follows, at SS on the latest sink behind each
+controller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - Trunk
+     - Controller
+     - Tree
+     - Latest sink
+   * - ``clk_line``, ``func``
+     - 73.3 ps
+     - 38.1 ps (gate and mux of B)
+     - 133.5 ps
+     - 244.9 ps
+   * - ``clk_ring``, ``func``
+     - 34.4 ps
+     - 28.4 ps (ring clock mux)
+     - 63.4 ps
+     - 126.1 ps
+   * - ``scan_clk``, ``shift``
+     - 81.1 ps
+     - 23.8 ps (mux of A)
+     - 210.2 ps
+     - 315.1 ps
+   * - ``scan_clk``, ``capture`` (ring domain)
+     - 215.7 ps
+     - 27.6 ps (ring clock mux)
+     - 63.4 ps
+     - 306.7 ps
+
+The ``scan_clk`` branch to the ring clock mux takes eight buffers, because
+the tree builder delays it to match the trees behind A and B. The capture
+control of each controller is clocked from the end of the trunk through a
+chain of buffers, not through the controller. In ``func`` the latest
+``clk_line`` sink is therefore the second stage of controller B's
+``scan_en`` synchronizer, at 247.0 ps (72.9 ps of trunk and 174.1 ps of
+chain), and in ``shift`` these flops are the only sinks of ``clk_core`` and
+``clk_line``.
 
 Scan
 ~~~~
