@@ -133,6 +133,119 @@ mode.
      - crossing bounds, reset inputs, capture selects, clock groups between
        the controller A and B domains
 
+``make clock-report`` times each ``set_max_delay`` of the three modes on its
+own and names the ``[[crossing]]`` entry of the sign-off configuration that
+covers its worst path. On run 12 every bound holds at SS and FF. The
+figures below are the worst setup slack of each bound. ``capture`` gives
+those of ``func`` within 1 ps, and ``shift`` those of ``capture`` for the
+capture selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 9 11 11 25
+
+   * - Bound
+     - Modes
+     - Limit
+     - Slack, SS
+     - Slack, FF
+     - Crossing entry
+   * - ``core_rst_n``, ``line_rst_n``, ``ring_rst_n`` to any register
+     - func, capture
+     - 1.00 ns
+     - 291.1 ps
+     - 614.9 ps
+     - ``other/core_rst_n``
+   * - transmit FIFO write pointer
+     - func, capture
+     - 1.00 ns
+     - 848.9 ps
+     - 921.3 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - transmit FIFO words
+     - func, capture
+     - 1.00 ns
+     - 740.7 ps
+     - 862.4 ps
+     - ``qualified/u_tx_fifo.memory``
+   * - transmit FIFO read pointer
+     - func, capture
+     - 1.28 ns
+     - 1,137.2 ps
+     - 1,206.1 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - receive FIFO write pointers
+     - func, capture
+     - 1.28 ns
+     - 1,119.5 ps
+     - 1,195.7 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - receive FIFO overflow toggles
+     - func, capture
+     - 1.28 ns
+     - 1,104.4 ps
+     - 1,190.4 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - receive FIFO words
+     - func, capture
+     - 1.28 ns
+     - 913.6 ps
+     - 1,085.5 ps
+     - ``qualified/u_tx_fifo.memory``
+   * - receive FIFO read pointers
+     - func, capture
+     - 1.00 ns
+     - 832.6 ps
+     - 913.3 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - ring enables, commit, commands, arm
+     - func, capture
+     - 1.00 ns
+     - 839.8 ps
+     - 918.2 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - calendar and group identifier
+     - func, capture
+     - 1.00 ns
+     - 712.0 ps
+     - 849.5 ps
+     - ``qualified/u_config_registers.calendar``
+   * - injection fields
+     - func, capture
+     - 1.00 ns
+     - 616.0 ps
+     - 802.8 ps
+     - ``qualified/u_config_registers.calendar``
+   * - status request
+     - func, capture
+     - 1.00 ns
+     - 852.0 ps
+     - 922.0 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - status acknowledge
+     - func, capture
+     - 1.00 ns
+     - 848.7 ps
+     - 922.6 ps
+     - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
+   * - status snapshot to the copies
+     - func, capture
+     - 1.00 ns
+     - 820.8 ps
+     - 908.4 ps
+     - ``qualified/u_status_bridge.holding_status``
+   * - capture selects
+     - shift, capture
+     - 1.00 ns
+     - 706.9 ps
+     - 844.4 ps
+     - ``static/test_capture_core``
+
+The reset inputs have the least margin, 291.1 ps at SS, on the path from
+``core_rst_n`` to the frame sequence of the working path's demapper. The
+layout sees none of these bounds, because its own constraints take the
+functional clocks as asynchronous groups.
+
 The port budgets are given against the mean clock arrival at the block's own
 port registers. The mode files in ``constraints/`` find that reference with
 the sign-off command's SDC helper (``at_mean_arrival``), which they source
