@@ -814,6 +814,12 @@ proc share_row {mode corner clock rank pin inputs} {
   return [list $row [expr {$entry >= 0}]]
 }
 
+proc failed_share_row {mode corner clock rank message} {
+  set row [dict create check clock_shares mode $mode corner $corner clock $clock rank $rank sink $message result FAIL]
+  foreach column {trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller} { dict set row $column - }
+  return $row
+}
+
 # CROSSING BOUNDS
 # {option value ...}: the path options of a recorded set_max_delay, with its
 # value last.
@@ -1143,9 +1149,7 @@ if {$clock_session && [catch {
         lassign [share_row $mode $corner $clock $rank $pin $inputs] row passes
         if {$rank eq "latest"} { set controlled $passes }
       } message]} {
-        set row [dict create check clock_shares mode $mode corner $corner clock $clock rank $rank sink $message]
-        foreach column {trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller} { dict set row $column - }
-        dict set row result FAIL
+        set row [failed_share_row $mode $corner $clock $rank $message]
       }
       lappend shares $row
     }
@@ -1153,10 +1157,7 @@ if {$clock_session && [catch {
     foreach entry [lreverse $ranked] {
       set pin [dict get $sink_pins [lindex $entry 1]]
       if {[catch { lassign [share_row $mode $corner $clock controlled $pin $inputs] row passes } message]} {
-        puts "FAIL: $message"
-        set row [dict create check clock_shares mode $mode corner $corner clock $clock rank controlled sink $message]
-        foreach column {trunk_ps controller_ps tree_ps insertion_ps trunk_cells controller_cells tree_cells controller} { dict set row $column - }
-        dict set row result FAIL
+        set row [failed_share_row $mode $corner $clock controlled $message]
         set passes 1
       }
       if {$passes} {
