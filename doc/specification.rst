@@ -1918,7 +1918,9 @@ Besides the sign-off command, own checks run on the routed layout:
        the hand-over from or to ``scan_clk`` (zero delay)
    * - ``make clock-report``
      - every domain meets 350 ps of insertion and 80 ps of skew in every mode
-       at SS and FF
+       at SS and FF; the trunk, controller and tree shares of each domain's
+       latest and earliest sink are found, and every crossing bound has a
+       timed path, non-negative slack and a covering crossing entry
    * - ``make targets``
      - SLVT cells are at most 35% of the cells
 
