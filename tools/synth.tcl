@@ -12,8 +12,9 @@ set_thread_count 8
 read_liberty $env(SYNTH_LIBS)
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop must be a DFFHQN that the
-# scan step can swap for an SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* *_ASAP7_75t_R}
+# scan step can swap for an SDFH. FAx1 is barred as in the layout's list, because
+# laypnr's write_timing_model drops its arc from CON to SN.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4* SDF* *_ASAP7_75t_R}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
