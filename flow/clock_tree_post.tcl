@@ -65,5 +65,6 @@ read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/pin_buffers.tcl
 detailed_placement
 check_placement -verbose

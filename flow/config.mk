@@ -26,8 +26,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # The platform assigns its own list after this file is read, so the list is
 # overridden here. DFFHQx4 has no scan twin, and the x1p and xp cells crowd the
-# pins of M1.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* *_ASAP7_75t_R
+# pins of M1. FAx1 times its SN output from its own CON output, an arc that the
+# timing-view writer leaves out, so a port path through a full adder read up to
+# 8 ps optimistic in the Liberty view.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4* SDFL* *_ASAP7_75t_R
 
 # FLOORPLAN
 # 53% of the core holds 6,766 um2 of synthesized cells (five clients), 1,108 um2
