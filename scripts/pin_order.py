@@ -128,6 +128,27 @@ def read_def(path):
     return die, pins, straps
 
 
+def port_cells(path, names):
+    """The cell that each signal pin meets inside the block, where it meets one only."""
+    masters = {}
+    for statement in statements(path, "COMPONENTS"):
+        fields = statement.split()
+        masters[fields[1]] = fields[2]
+    cells = {}
+    for statement in statements(path, "NETS"):
+        connections = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+        ports = [pin for owner, pin in connections if owner == "PIN" and pin in names]
+        if not ports:
+            continue
+        instances = [owner for owner, pin in connections if owner != "PIN"]
+        for port in ports:
+            if len(instances) == 1 and instances[0] in masters:
+                cells[port] = masters[instances[0]].replace("_ASAP7_75t", "")
+            else:
+                cells[port] = f"{len(instances)} cells"
+    return cells
+
+
 def read_lef(path):
     pins = {}
     obstructed = set()
@@ -308,7 +329,10 @@ def write_rst(path, source, die, rows, results, abstract):
         f"The die is {die[2] - die[0]:.3f} by {die[3] - die[1]:.3f} um. Positions are the centres of the pin",
         "shapes in um from the lower left corner of the die. Pins are counted west to",
         "east along the north and south edges and south to north along the west and",
-        "east edges. The supply pins VDD and VSS are left out.",
+        "east edges. The supply pins VDD and VSS are left out. The pin cell is the only",
+        "cell on the pin's net inside the block: an input buffered at the pin meets a",
+        "buffer there, and an output names its driver. Where the net reaches more than",
+        "one cell, the cells are counted.",
         "",
         ".. list-table:: Floorplan groups",
         "   :header-rows: 1",
@@ -326,13 +350,13 @@ def write_rst(path, source, die, rows, results, abstract):
     lines += [
         "",
         ".. csv-table:: Pins",
-        "   :header: Pin, Direction, Edge, Layer, X um, Y um, Order",
+        "   :header: Pin, Direction, Edge, Layer, X um, Y um, Order, Pin cell",
         "",
     ]
     rank = {"N": 0, "E": 1, "S": 2, "W": 3}
     for row in sorted(rows, key=lambda row: (rank[row["edge"]], row["order"])):
         lines.append(f"   ``{row['name']}``, {row['direction'].lower()}, {EDGE_NAMES[row['edge']]}, {row['layer']}, "
-                     f"{row['x']:.3f}, {row['y']:.3f}, {row['order']}")
+                     f"{row['x']:.3f}, {row['y']:.3f}, {row['order']}, {row['cell']}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -351,6 +375,11 @@ def main():
     if not pins:
         stop(f"{args.def_file} has no pins")
     rows = place_pins(die, pins)
+    cells = port_cells(args.def_file, {row["name"] for row in rows})
+    for row in rows:
+        if row["name"] not in cells:
+            miss(f"pin {row['name']} has no net in {args.def_file}")
+        row["cell"] = cells.get(row["name"], "none")
     results = check_groups(die, rows)
     abstract = check_abstract(args.lef, pins, straps, rows) if args.lef else ""
     if args.rst:
