@@ -205,6 +205,58 @@ if {![info exists ::env(READBACK_SESSION)]} {
     }
   }
 
+  # INPUT PIN CAPACITANCE
+  # Each view states an input's load as one pin capacitance, which must be the
+  # whole net that the chip's driver sees in the routed netlist.
+  set cap_tolerance 0.005
+  set cap_groups [concat {clocks "clocks (clk_*, scan_clk)" in {clk_* scan_clk}} $port_groups \
+    {test "test controls (test_mode, scan_en, test_capture_*)" in {test_mode scan_en test_capture_*}}]
+  set cap_rows {}
+  foreach corner $corners {
+    set flat [load_results $out/constraints_func_${corner}_written.results]
+    set library [file join $views ranchi_mta_[dict get $view_names $corner].lib]
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set stated {}
+    foreach {all pin value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;(?:\s*clock : true;)?\s*capacitance : ([-0-9.eE+]+);} $text] {
+      dict set stated $pin $value
+    }
+    if {![dict size $stated]} { miss "the $corner view states no input pin capacitance" ; continue }
+    if {![dict size $flat]} continue
+    foreach {group label direction patterns} $cap_groups {
+      if {$direction ne "in"} continue
+      set view_values {}
+      set routed_values {}
+      foreach key [dict keys $flat cap.*] {
+        set pin [string range $key 4 end]
+        set member 0
+        foreach pattern $patterns {
+          if {[string match $pattern $pin]} { set member 1 }
+        }
+        if {!$member} continue
+        set routed [dict get $flat $key]
+        if {![dict exists $stated $pin]} {
+          miss "$pin: no pin capacitance in the $corner view"
+          continue
+        }
+        set view [dict get $stated $pin]
+        if {abs($view - $routed) > $cap_tolerance} {
+          miss "$pin at $corner: pin capacitance [format %.4f $view] fF in the view, [format %.4f $routed] fF on the routed net"
+        }
+        lappend view_values $view
+        lappend routed_values $routed
+      }
+      if {![llength $view_values]} {
+        miss "$group at $corner: no input compared for capacitance"
+        continue
+      }
+      lappend cap_rows [list $corner $label [llength $view_values] \
+        [tcl::mathfunc::min {*}$view_values] [tcl::mathfunc::max {*}$view_values] \
+        [tcl::mathfunc::min {*}$routed_values] [tcl::mathfunc::max {*}$routed_values]]
+    }
+  }
+
   # ABSTRACT
   set abstract [load_results $out/abstract_func_SS_lef.results]
   if {[dict size $abstract]} {
@@ -288,6 +340,29 @@ if {![info exists ::env(READBACK_SESSION)]} {
         puts $rst "     - [ps $cell]"
       }
     }
+  }
+  puts $rst ""
+  puts $rst "Input pin capacitance"
+  puts $rst "---------------------"
+  puts $rst ""
+  puts $rst "Each view states an input's load as one pin capacitance (the largest of"
+  puts $rst "rise and fall). It is set against the total capacitance, wire and pins, of"
+  puts $rst "the input's net in the routed netlist with its SPEF, at the same corner. A"
+  puts $rst "difference of more than $cap_tolerance fF on any input fails. Figures are"
+  puts $rst "in fF, the smallest and largest over the group."
+  puts $rst ""
+  puts $rst ".. list-table::"
+  puts $rst "   :header-rows: 1"
+  puts $rst ""
+  puts $rst "   * - Corner"
+  foreach heading {Inputs Pins "View" "Routed net"} { puts $rst "     - $heading" }
+  foreach row $cap_rows {
+    lassign $row corner label count view_low view_high routed_low routed_high
+    puts $rst "   * - $corner"
+    puts $rst "     - $label"
+    puts $rst "     - $count"
+    puts $rst "     - [format %.3f $view_low] to [format %.3f $view_high]"
+    puts $rst "     - [format %.3f $routed_low] to [format %.3f $routed_high]"
   }
   puts $rst ""
   puts $rst "Abstract"
@@ -447,6 +522,14 @@ if {[catch {
 
     if {$mode eq "func" && $source eq "written"} {
       set results [group_slacks $results]
+
+      # Total capacitance of each input's net, wire and pins, in fF.
+      foreach port [all_inputs] {
+        set port_name [get_full_name $port]
+        set net [get_nets -quiet [string map {[ \[ ] \]} $port_name]]
+        if {[llength $net] != 1} { fail "no net for input $port_name" }
+        dict set results cap.$port_name [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+      }
 
       # BUDGETS FOR THE VIEW
       # Each port delay against a reference register becomes a plain delay
