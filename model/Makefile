@@ -1,4 +1,4 @@
-MODELS  := protection protection_one_down buffer_pipeline protection_restart
+MODELS  := protection protection_one_down buffer_pipeline protection_restart protection_stagger
 BUILD   ?= ../build/model
 THREADS ?= 4
 TIMEOUT ?= 600
@@ -30,6 +30,23 @@ $(BUILD)/protection_restart.m: protection.m | $(BUILD)
 	mv $@.part $@
 
 $(BUILD)/protection_restart.c: $(BUILD)/protection_restart.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+# The copy with STAGGER lets the restart reach one line first. It runs with
+# three events and without commands to stay within the time-out, and it
+# fails until the aligner holds a first word on probation (FIX_LAP and
+# FIX_RECENT).
+$(BUILD)/protection_stagger.m: protection.m | $(BUILD)
+	sed -e 's/^  SILENT_RESTART: false;/  SILENT_RESTART: true;/' \
+	    -e 's/^  STAGGER: false;/  STAGGER: true;/' \
+	    -e 's/^  COMMANDS: true;/  COMMANDS: false;/' \
+	    -e 's/^  BUDGET: 4;/  BUDGET: 3;/' $< > $@.part
+	grep -q "^  STAGGER: true;" $@.part
+	grep -q "^  COMMANDS: false;" $@.part
+	grep -q "^  BUDGET: 3;" $@.part
+	mv $@.part $@
+
+$(BUILD)/protection_stagger.c: $(BUILD)/protection_stagger.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

@@ -9,6 +9,8 @@ const
   WAIT_LIMIT: 6;   -- reads that a forced switch may wait
   ONE_DOWN: false; -- start with one path out of lock instead of both locked
   SILENT_RESTART: false; -- a far-end restart leaves previous as the RTL keeps it
+  STAGGER: false;  -- the restart reaches one line first, the other up to DMAX words later
+  COMMANDS: true;  -- forced and manual commands among the events
 
   FIX_START: true;     -- a relocked path starts only when R reaches its first word
   FIX_WAIT_END: true;  -- the forced wait ends when the selected path is not usable
@@ -25,6 +27,8 @@ const
   FIX_FORGET: true;     -- that other path's old words are forgotten
   FIX_GUESS: true;      -- old words of a guessed stream count only from a read
   FIX_WITNESS: true;    -- a relock takes its stream from a steady other path or starts a new one
+  FIX_LAP: false;       -- a first word beside a steady other path waits a buffer lap
+  FIX_RECENT: false;    -- so does a first word less than a lap after a stream started
 
 type
   path_t: 0..1;
@@ -39,10 +43,13 @@ var
   tx: index_t;
   tx_epoch: epoch_t;
   sent: 0..DMAX;
+  old_tx: index_t;   -- end of the old stream while a line still carries it
+  reached: array [path_t] of boolean;   -- the line carries the stream of tx
 
   -- PATHS AND BUFFERS
   locked: array [path_t] of boolean;
   fail: array [path_t] of boolean;
+  bad_poh: array [path_t] of boolean;   -- locked across a restart, in signal fail
   known: array [path_t] of boolean;
   write_ptr: array [path_t] of index_t;
   first: array [path_t] of index_t;
@@ -63,6 +70,9 @@ var
   read_stream: boolean;                  -- stream of the last word read
   history: array [path_t] of boolean;    -- has old words whose stream is known
   joining: array [path_t] of boolean;    -- no old words, stream bit set by the first word
+  vouch: array [path_t] of 0..N;         -- words of a lap on probation
+  doubt: array [path_t] of boolean;      -- the other path was not steady during that lap
+  age: 0..N;                             -- words sent since a stream was started
   previous: array [path_t] of index_t;   -- W at the last loss of lock
   prior_stream: array [path_t] of boolean; -- previous lies in the stream before the restart
   cut_next: boolean;
@@ -93,6 +103,25 @@ begin
   return ((a - b + M + M / 2) % M) - M / 2;
 end;
 
+-- A line that the restart has not yet reached still carries the old
+-- stream, which ends at old_tx.
+function line_tx(p: path_t): index_t;
+begin
+  if reached[p] then return tx; endif;
+  return old_tx;
+end;
+
+function line_epoch(p: path_t): epoch_t;
+begin
+  if reached[p] then return tx_epoch; endif;
+  return 0;
+end;
+
+function failing(p: path_t): boolean;
+begin
+  return fail[p] | bad_poh[p];
+end;
+
 function zone(p: path_t): zone_t;
 var d: signed_t;
 begin
@@ -114,7 +143,8 @@ end;
 function usable(p: path_t): boolean;
 begin
   if !(read_valid & locked[p] & known[p]) then return false; endif;
-  return !fail[p] & is_started(p) & !margin[p] & zone(p) != FAR;
+  if !isundefined(vouch[p]) then return false; endif;
+  return !failing(p) & is_started(p) & !margin[p] & zone(p) != FAR;
 end;
 
 function target(p: path_t): index_t;
@@ -131,6 +161,40 @@ begin
     first[q] := write_ptr[q];
     written[q] := 0;
     started[q] := false;
+    if !isundefined(vouch[q]) then
+      vouch[q] := 0;
+    endif;
+  endif;
+end;
+
+function steady(p: path_t): boolean;
+begin
+  return locked[p] & !stale[p] & known[p] & !failing(p);
+end;
+
+-- Nothing shows whether the far end restarted, so the path starts a new
+-- stream. Its stream and the other path's are then guesses, and their old
+-- words count only once they have been read. With FIX_LAP the other path,
+-- if it holds a lock with words, may still be on the old stream, so it is
+-- restarted and put on probation with this path as its witness.
+procedure start_stream(p: path_t);
+begin
+  stream[p] := !read_stream;
+  unproven := true;
+  if FIX_RECENT then
+    age := 0;
+  endif;
+  if FIX_FORGET then
+    stream[1 - p] := stream[p];
+    history[1 - p] := false;
+    if locked[1 - p] & !stale[1 - p] & !known[1 - p] then
+      joining[1 - p] := true;
+    endif;
+  endif;
+  if FIX_LAP & locked[1 - p] & !stale[1 - p] & known[1 - p] then
+    restart(1 - p);
+    vouch[1 - p] := 0;
+    doubt[1 - p] := false;
   endif;
 end;
 
@@ -226,9 +290,9 @@ begin
   jump := false;
   for p: path_t do
     if !read_valid then
-      candidate[p] := locked[p] & !fail[p] & known[p];
+      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p]);
     elsif !any_usable then
-      candidate[p] := locked[p] & !fail[p] & known[p]
+      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
                       & (!st[p] | z[p] = AHEAD
                          | (FIX_RELOAD & z[p] = FAR & fresh[p]));
     else
@@ -375,7 +439,7 @@ begin
   first[p] := write_ptr[p];
   origin[p] := write_ptr[p];
   written[p] := 0;
-  session[p] := tx_epoch;
+  session[p] := line_epoch(p);
   started[p] := false;
   margin[p] := false;
   fresh[p] := true;
@@ -399,9 +463,11 @@ end;
 
 -- A path without old words takes the stream of the other path when that
 -- path is current, has written its first word and is not in signal fail.
--- Otherwise nothing shows whether the far end restarted, so the path starts
--- a new stream. Its stream and the other path's are then guesses, and their
--- old words count only once they have been read.
+-- With FIX_LAP it is on probation instead, unused, until it has written a
+-- whole buffer lap, and takes that stream only if the other path stayed
+-- steady until then. A path whose first word comes less than a lap after
+-- a stream was started may still be on the old stream, so it is on
+-- probation as well.
 procedure first_word(p: path_t);
 begin
   if joining[p] then
@@ -409,24 +475,46 @@ begin
     if !FIX_FIRST_LOCK then
       stream[p] := stream[1 - p];
       history[p] := true;
-    elsif locked[1 - p] & !stale[1 - p] & known[1 - p] & !fail[1 - p] then
+    elsif FIX_LAP & (steady(1 - p) | (FIX_RECENT & age < N)) then
+      vouch[p] := 0;
+      doubt[p] := !steady(1 - p);
+    elsif steady(1 - p) then
       stream[p] := stream[1 - p];
       history[p] := history[1 - p];
     else
-      stream[p] := !read_stream;
-      unproven := true;
-      if FIX_FORGET then
-        stream[1 - p] := stream[p];
-        history[1 - p] := false;
-        if locked[1 - p] & !stale[1 - p] & !known[1 - p] then
-          joining[1 - p] := true;
-        endif;
-      endif;
+      start_stream(p);
     endif;
   endif;
   if !FIX_GUESS then
     history[p] := true;
   endif;
+end;
+
+-- A restart reaches every line within the tolerated delay, which is less
+-- than a lap, and puts a path on the old stream into signal fail. A path
+-- that has lost its witness starts a stream as soon as no stream has been
+-- started for a lap.
+procedure settle();
+begin
+  for p: path_t do
+    if !isundefined(vouch[p]) then
+      if !steady(1 - p) then
+        doubt[p] := true;
+      endif;
+      if steady(p) & (vouch[p] = N | (doubt[p] & (!FIX_RECENT | age = N))) then
+        if doubt[p] then
+          undefine vouch[p];
+          undefine doubt[p];
+          start_stream(p);
+        else
+          undefine vouch[p];
+          undefine doubt[p];
+          stream[p] := stream[1 - p];
+          history[p] := history[1 - p];
+        endif;
+      endif;
+    endif;
+  endfor;
 end;
 
 procedure lose_lock(p: path_t);
@@ -453,6 +541,14 @@ begin
     endif;
   endif;
   undefine origin[p];
+  -- A path that was locked across the restart leaves old words behind on a
+  -- line that now carries the new stream.
+  if bad_poh[p] & !isundefined(previous[p]) then
+    prior_stream[p] := true;
+  endif;
+  bad_poh[p] := false;
+  undefine vouch[p];
+  undefine doubt[p];
   -- Without the fix the aligner keeps the old lock's pointers and flags
   -- until the next relock pulse.
   if FIX_STALE | !known[p] then
@@ -483,6 +579,9 @@ begin
     shift := read_ptr - read_ptr % N;
     read_ptr := read_ptr - shift;
     tx := (tx + M - shift) % M;
+    if !isundefined(old_tx) then
+      old_tx := (old_tx + M - shift) % M;
+    endif;
     for p: path_t do
       if !isundefined(write_ptr[p]) then
         write_ptr[p] := (write_ptr[p] + M - shift) % M;
@@ -506,8 +605,8 @@ begin
   -- so they are held there.
   for p: path_t do
     if !isundefined(previous[p]) then
-      if sdiff(tx, previous[p]) > DMAX then
-        previous[p] := (tx + M - DMAX) % M;
+      if sdiff(line_tx(p), previous[p]) > DMAX then
+        previous[p] := (line_tx(p) + M - DMAX) % M;
         prior_stream[p] := false;
       endif;
     endif;
@@ -519,6 +618,9 @@ begin
   if !known[p] then first_word(p); endif;
   write_ptr[p] := (write_ptr[p] + 1) % M;
   if written[p] < GUARD + 2 then written[p] := written[p] + 1; endif;
+  if !isundefined(vouch[p]) then
+    if vouch[p] < N then vouch[p] := vouch[p] + 1; endif;
+  endif;
   known[p] := true;
   undefine previous[p];
   undefine prior_stream[p];
@@ -549,6 +651,10 @@ end;
 
 function can_write(p: path_t; send: boolean): boolean;
 begin
+  if bad_poh[p] then return false; endif;
+  if !reached[p] then
+    return locked[p] & !stale[p] & write_ptr[p] != old_tx;
+  endif;
   return locked[p] & !stale[p] & (write_ptr[p] != tx | send);
 end;
 
@@ -562,8 +668,13 @@ begin
   else
     w := write_ptr[p];
   endif;
-  if send then t := (t + 1) % M; endif;
   if write then w := (w + 1) % M; endif;
+  -- The new words sent so far are still on the line behind the old ones.
+  if !reached[p] then
+    if send then return sdiff(old_tx, w) + sent + 1; endif;
+    return sdiff(old_tx, w) + sent;
+  endif;
+  if send then t := (t + 1) % M; endif;
   return sdiff(t, w);
 end;
 
@@ -574,17 +685,20 @@ end;
 ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
   rule "tick"
     (!write0 | can_write(0, send)) & (!write1 | can_write(1, send))
-    & (!locked[0] | lag_after(0, send, write0) <= DMAX)
-    & (!locked[1] | lag_after(1, send, write1) <= DMAX)
+    & (!locked[0] | bad_poh[0] | lag_after(0, send, write0) <= DMAX)
+    & (!locked[1] | bad_poh[1] | lag_after(1, send, write1) <= DMAX)
+    & (!send | forall p: path_t do reached[p] | sent < DMAX endforall)
     & (!send | !read_valid | sdiff(tx, read_ptr) < M / 2 - 1)
   ==>
   begin
     if send then
       tx := (tx + 1) % M;
       if sent < DMAX then sent := sent + 1; endif;
+      if age < N then age := age + 1; endif;
     endif;
     if write0 then write_word(0); endif;
     if write1 then write_word(1); endif;
+    settle();
     decide(room);
     select();
 
@@ -595,7 +709,7 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     -- wait for one when no path is usable.
     if !progress & read_valid & !usable(0) & !usable(1) then
       for p: path_t do
-        if locked[p] & !fail[p] & known[p] & fresh[p] then
+        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p]) then
           assert zone(p) != FAR & zone(p) != AHEAD
             "R waits for a path beyond its reach";
         endif;
@@ -603,9 +717,14 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     endif;
 
     if progress
-       | forall p: path_t do !(locked[p] & !fail[p] & known[p]) endforall then
+       | forall p: path_t do
+           !(locked[p] & !failing(p) & known[p] & isundefined(vouch[p]))
+         endforall then
       stall := 0;
-    elsif send | (read_valid & sdiff(tx, read_ptr) >= M / 2 - 1) then
+    -- While a line has not yet seen the restart, only words sent count.
+    elsif send
+          | (read_valid & sdiff(tx, read_ptr) >= M / 2 - 1
+             & forall p: path_t do reached[p] endforall) then
       assert stall < STALL_LIMIT - 1 "R stands still while a path is good";
       stall := stall + 1;
     endif;
@@ -629,6 +748,7 @@ ruleset p: path_t do
   begin
     lose_lock(p);
     budget := budget - 1;
+    settle();
     quiet();
   end;
 
@@ -637,13 +757,14 @@ ruleset p: path_t do
     -- because locking takes two frames. After a far-end restart it may
     -- relock anywhere in the new stream, also once that has passed them.
     rule "path relocks"
-      !locked[p] & k <= sent & budget > 0
+      !locked[p] & budget > 0
+      & ((reached[p] & k <= sent) | (!reached[p] & k + sent <= DMAX))
       & (isundefined(previous[p]) | prior_stream[p]
-         | sdiff((tx + M - k) % M, previous[p]) >= 0)
+         | sdiff((line_tx(p) + M - k) % M, previous[p]) >= 0)
     ==>
     begin
       locked[p] := true;
-      relock_at[p] := (tx + M - k) % M;
+      relock_at[p] := (line_tx(p) + M - k) % M;
       -- With the fix the aligner ignores the path until its pulse, as it
       -- ignores a path whose first word is not yet written, so the lock
       -- and the pulse can be one step.
@@ -653,6 +774,7 @@ ruleset p: path_t do
         stale[p] := true;
       endif;
       budget := budget - 1;
+      settle();
       quiet();
     end;
   endruleset;
@@ -662,6 +784,7 @@ ruleset p: path_t do
   ==>
   begin
     relock_pulse(p);
+    settle();
   end;
 
   rule "signal fail changes"
@@ -670,13 +793,14 @@ ruleset p: path_t do
   begin
     fail[p] := !fail[p];
     budget := budget - 1;
+    settle();
     quiet();
   end;
 endruleset;
 
 ruleset c: command_t do
   rule "forced command"
-    forced != c & budget > 0
+    COMMANDS & forced != c & budget > 0
   ==>
   begin
     forced := c;
@@ -685,7 +809,7 @@ ruleset c: command_t do
   end;
 
   rule "manual command"
-    manual != c & budget > 0
+    COMMANDS & manual != c & budget > 0
   ==>
   begin
     manual := c;
@@ -699,19 +823,30 @@ endruleset;
 -- aligner is told of it, since previous is cleared and every relock after
 -- it then counts as behind the old words. The RTL has no such signal and
 -- keeps previous, which SILENT_RESTART does.
+-- With STAGGER the lines go on carrying the old stream until the restart
+-- reaches each of them, and the new stream may start anywhere near R,
+-- also above the old words as it does just before the index wraps.
 ruleset v: index_t do
   rule "far end resets"
-    tx_epoch = 0 & budget > 0 & below_old_words(v)
+    tx_epoch = 0 & budget > 0 & (STAGGER | below_old_words(v))
     & (!read_valid
        | (sdiff(v, read_ptr) >= DMAX - M / 2 & sdiff(v, read_ptr) < M / 2 - 1))
+    & (!STAGGER | read_valid
+       | (sdiff(v, tx) >= DMAX - M / 2 & sdiff(v, tx) < M / 2 - 1))
   ==>
   begin
+    if STAGGER then
+      old_tx := tx;
+      for p: path_t do
+        reached[p] := false;
+      endfor;
+    endif;
     for p: path_t do
-      if locked[p] then lose_lock(p); endif;
+      if !STAGGER & locked[p] then lose_lock(p); endif;
       if !SILENT_RESTART then
         undefine previous[p];
         undefine prior_stream[p];
-      elsif !isundefined(previous[p]) then
+      elsif !STAGGER & !isundefined(previous[p]) then
         prior_stream[p] := true;
       endif;
     endfor;
@@ -719,6 +854,39 @@ ruleset v: index_t do
     tx := v;
     sent := 0;
     budget := budget - 1;
+    settle();
+    quiet();
+  end;
+endruleset;
+
+-- A locked path sees the restart after its last old word, at its first bad
+-- POH, and is in signal fail from then on until it loses lock at the third.
+-- It stops writing here, since the words that it writes in signal fail lie
+-- at old indices and are never read.
+ruleset p: path_t do
+  rule "restart reaches line"
+    !reached[p] & (!locked[p] | (!stale[p] & write_ptr[p] = old_tx))
+  ==>
+  begin
+    reached[p] := true;
+    if locked[p] then
+      bad_poh[p] := true;
+    elsif !isundefined(previous[p]) then
+      prior_stream[p] := true;
+    endif;
+    if reached[1 - p] then
+      undefine old_tx;
+    endif;
+    settle();
+    quiet();
+  end;
+
+  rule "third bad POH"
+    bad_poh[p]
+  ==>
+  begin
+    lose_lock(p);
+    settle();
     quiet();
   end;
 endruleset;
@@ -731,9 +899,12 @@ begin
   tx := DMAX;
   tx_epoch := 0;
   sent := DMAX;
+  undefine old_tx;
   for p: path_t do
+    reached[p] := true;
     locked[p] := true;
     fail[p] := false;
+    bad_poh[p] := false;
     known[p] := false;
     written[p] := 0;
     session[p] := 0;
@@ -743,6 +914,8 @@ begin
     stream[p] := false;
     history[p] := false;
     joining[p] := down < 2;
+    undefine vouch[p];
+    undefine doubt[p];
     stale[p] := false;
     undefine previous[p];
     undefine prior_stream[p];
@@ -778,6 +951,7 @@ begin
   lock_lost := false;
   unproven := false;
   budget := BUDGET;
+  age := N;
   stall := 0;
   wait_time := 0;
 end;
