@@ -7,7 +7,7 @@ shown with a failing case and fixed in the plan before the RTL was written.
 A second review of the plan added the findings R2-1 to R2-6, and the Murphi
 models and the bench found the faults recorded in the specification (Model
 checking) and in ``runs/02-bench-faults.rst``. B-1 came from a bench run
-after RTL freeze, and M-1 from a copy of the protocol model after it. The last column names the bench run (``+test=NAME`` in
+after RTL freeze, and M-1 and M-2 from copies of the protocol model after it. The last column names the bench run (``+test=NAME`` in
 design.json), the own check or the flow run that covers the finding.
 
 .. list-table::
@@ -193,3 +193,17 @@ design.json), the own check or the flow run that covers the finding.
        path is steady, and is otherwise taken as a new stream together with
        the other path. Its own old words are no longer compared.
      - ``restarts`` (case 6); protocol model copy ``protection_restart``
+   * - M-2
+     - The far-end restart reaches working's line a few frames before
+       standby's, near the far end's start or a wrap of the index. Working
+       was out of lock and locks on the new stream while standby is still
+       steady on the old one, copies standby's stream bit, and is read
+       without a cut once ``R`` reaches its first word. When standby fails,
+       working completes the open frames with blocks of the new stream.
+     - high
+     - Open. In the model a first word beside a steady other path, or soon
+       after a stream started, is held on probation for a buffer lap, and
+       the model then passes. The RTL change fails the bench's start-up and
+       restart waits, so it is not made.
+     - protocol model copy ``protection_stagger`` (fails); bench case 16,
+       not yet in a run

@@ -469,24 +469,28 @@ a far-end restart a path stays locked until its third bad POH, and is in
 signal fail from the first.
 
 The other path can be steady and still on the old stream only while the
-restart has reached one line and not yet the other. The first path to see
-it is in signal fail from its first bad POH, loses lock at the third and
-locks again one frame later at the earliest, so its first word comes at
-least three frames after the restart reached its line. The other path is
-in signal fail one frame after the restart reaches it, at most 3.96 frames
-(the tolerated delay) later. A line delay difference of more than two
-frames, with the restart falling late in the slower path's frame, can
-therefore leave the slower path steady on the old stream when the faster
-one commits its first word, which then copies the old stream's bit. The
-new path is read without a cut only if ``R`` reaches its first word on the
-slower path's old words before that path fails. After a restart at sequence
-0 this needs ``R``'s index, modulo 2\ :sup:`25` words, to lie within a few
-frames below the new stream's first words, which happens only when the far
-end restarts within a few frames of its own start or of a wrap of the
-index. Otherwise the new path is beyond reach or ahead of ``R``, and ``R``
-jumps to it with a cut once the slower path fails. This window is argued
-here and not checked: the protocol model drops the lock of both paths at
-the restart at once.
+restart has reached one line and not yet the other. A path that is locked
+when the restart reaches its line is in signal fail from its first bad POH,
+loses lock at the third and relocks a frame later at the earliest. A path
+that is out of lock then can lock one frame after the restart reaches its
+line. The other path is in signal fail at most one frame after the restart
+reaches it, which can be up to 3.96 frames (the tolerated delay) later. So
+whenever the line delays differ by more than about a frame, the first path
+can commit its first word of the new stream while the other path is steady
+on the old one, and it copies the old stream's bit. Its words are then read
+without a cut if ``R`` reaches its first word, or waits for it within
+reach, before the other path fails. That needs the new stream's first
+words within reach of ``R``, so the far end must restart within a few
+frames of its own start or of a wrap of the index.
+
+The protocol model checks this window in its copy with ``STAGGER``
+(`Protocol model`_), in which the restart reaches one line before the
+other. The rule above fails there with a gap without a cut after 759,991
+states, the seventh fault in `Faults of the cut rule`_, and the RTL still
+has it. A rule that closes it in the model holds a first word on probation
+for a buffer lap. It is given with the fault, and it is not in the RTL
+because every start-up then waits a lap for the second path, which the
+testbench does not allow.
 
 At a normal start-up the first path to commit a word is taken as a new
 stream, which costs nothing because the first read after ``R`` is loaded is
@@ -660,8 +664,11 @@ The protection protocol and the buffer's pipeline were model-checked in
 Murphi before their RTL was written, and the models follow every later
 change of the rules. ``make -C model`` generates each verifier with rumur,
 compiles it with ``-O2 -mcx16``, runs it on four threads with a ten-minute
-limit (the restart copy takes close to five minutes on a loaded machine),
-and fails when a model reports an error or runs out of time. Both
+limit (the restart copy takes close to six minutes on a loaded machine),
+and fails when a model reports an error or runs out of time. The copy with
+``STAGGER`` fails on the seventh fault in `Faults of the cut rule`_, which
+is open, so ``make -C model`` fails until the rule that closes it is in the
+RTL. Both
 models use the smallest sizes at which requests collide: a buffer of 3 words,
 an index modulus of 12, ``GUARD`` 0 and ``FULL`` 2. Their rules are the ones
 above at these sizes, and each rule has a switch among the model's
@@ -683,27 +690,34 @@ states.
        words, then any four of: lock loss, relock, signal fail on or off,
        forced or manual command, one far-end restart
      - 6,954,746
-     - 181 s
+     - 220 s
    * - ``protection`` with ``ONE_DOWN``
      - one path locked at the start with a lag of 0 to 2 words and the
        other out of lock, then any four of the same events, the first lock
        of the other path among them
      - 4,624,363
-     - 119 s
+     - 153 s
    * - ``buffer_pipeline``
      - fixed line delays of 0 to 3 blocks, a block in at least every second
        cycle while a path is locked, then any two of: lock loss, relock,
        forced or manual switch between usable paths, forced-switch pause, one
        far-end restart
      - 14,165,086
-     - 132 s
+     - 186 s
    * - ``protection`` with ``SILENT_RESTART``
      - as the first row, with the old words kept over the restart
      - 9,948,510
-     - 221 s
+     - 347 s
+   * - ``protection`` with ``STAGGER``
+     - as the row above, but the restart reaches one line up to 2 words
+       before the other, and any three of the events without the commands
+     - gap without a cut after 759,991
+     - 7 s
 
 The figures come from one run of ``make -k -C model`` on four threads at
-commit 4b2a0d3, in which every run reports no error. Before the rule of
+commit b47c0ce (run 13), in which every run but the copy with ``STAGGER``
+reports no error. The first four rows have the state counts of the release
+run at commit 4b2a0d3, which took 181 s, 119 s, 132 s and 221 s. Before the rule of
 ``FIX_WITNESS`` the copy with ``SILENT_RESTART`` failed with a gap without
 a cut after 214,692 states (see `Faults of the cut rule`_). The machine was shared with other jobs,
 and the times grow with its load. The protocol model's two starts run
@@ -747,9 +761,42 @@ stream, also after that stream has passed its old words. That copy failed
 under the earlier rule, which compared a relock with the path's old words
 (see `Faults of the cut rule`_), and passes with ``FIX_WITNESS``, which no
 longer compares them. A path that is locked at the restart loses lock at
-once in the model. In the RTL it stays locked until its third bad POH, in
-signal fail from the first, which `Aligner`_ discusses. Old words more than
-2 words behind the far end are held at that distance.
+once in these copies. Old words more than 2 words behind the far end are
+held at that distance.
+
+In the copy with ``STAGGER`` the restart reaches one line first, as it does
+when the line delays differ. The other line goes on carrying the old
+stream, and its path goes on writing old words, locked and out of signal
+fail, until the restart reaches it after its last old word. A locked path
+that the restart reaches is in signal fail from then on (its first bad POH),
+writes no more and loses lock in a later step (its third), and it may then
+relock anywhere in the new stream. These steps cost no event. A path out of
+lock may relock on the old stream while its line still carries it. The far
+end sends at most 2 words of the new stream (``DMAX``) before the restart
+has reached both lines, so the stagger is bounded by the lag, which stands
+for the tolerated delay. The new stream may start anywhere within reach of
+``R``: below the old words, as after a restart near the far end's own start
+or after a wrap of the index, or above them, as just before a wrap. The
+model's indices are relative, so those cases differ only in where the new
+stream lies against the old words, and every such position is reachable.
+
+The sizes of the other copies are enough for this case. The fault needs a
+path steady on the old stream with an old word still to be read when the
+other path commits its first new word, which a lag of 1 word gives, and the
+new path's first word at ``R`` with its ``W`` above it while the old path
+still serves ``R``, which a buffer of 2 words holds. With a lag of 2 words
+and a buffer of 3, the copy also has a new path that is behind ``R`` and
+waited for, one that is full, and one beyond reach. Every pair of indices
+that the model compares (``R`` with a ``W`` or with the start of the new
+stream, and each line's far end with its path's ``W``) stays within 5 words,
+less than half the modulus of 12.
+
+The copy runs with three events and without forced and manual commands. With
+four events and the commands, a version with the rule of the seventh fault
+had explored 98 million states when it was stopped after 900 s on eight
+threads. The restart's own signal fail and loss of lock cost no event, so
+three events still give the restart, a relock on the new stream and one
+more failure or relock. Commands are checked by the other copies.
 
 The model has two starts, each run on its own. In the first, both paths are
 locked and on one stream, as after a normal start-up. In the second
@@ -788,10 +835,17 @@ The model checks that:
 
 It leaves out the read pipeline (a decision acts at once), block contents,
 error blocks and SEC-DED, and the egress credit (room is a free input in
-every step). It also leaves out a second far-end restart, and a path that
-stays locked for a while after the restart has reached its line. A
-step is always possible, so rumur's deadlock check cannot fail here, and the
-stall and wait bounds above stand in for it.
+every step). It also leaves out a second far-end restart. The copy with
+``STAGGER`` leaves out the blocks of the new stream that a path writes at
+old indices between the restart and its first bad POH, which are block
+contents to the aligner and are delivered as they arrived, the words that a
+path writes in signal fail before it loses lock, which are never read, and
+the time that a relock takes, so that its relocks come earlier than they
+can at the real size. It has no commands and one event fewer than the
+others, and while a line has not yet seen the restart its stall bound
+counts only words sent. A step is always possible, so rumur's deadlock
+check cannot fail here, and the stall and wait bounds above stand in for
+it.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -893,6 +947,11 @@ down. It is the fifth fault in `Faults of the cut rule`_. The protocol
 model's start with one path out of lock gives it (row ``FIX_FIRST_LOCK``).
 The first version of the rule there let a guessed bit count as old words,
 and the model found a gap without a cut in it (row ``FIX_GUESS``).
+
+The copy with ``STAGGER`` found a seventh fault after the release, which is
+open. It is described in `Faults of the cut rule`_ together with the rule
+that closes it in the model, whose two parts are off, as the RTL does not
+have them.
 
 Every rule was checked by turning it off in a copy of a model, which then
 gives the counterexample in the table. The copies are made from the models
@@ -1167,6 +1226,140 @@ starts of the protocol model (`Results`_). ``FIX_RESTART_CUT``,
 with it, and the rows of the first three faults and of ``FIX_GUESS`` in
 `Results`_ were run before it. The RTL follows the rule from commit 32b0cb1.
 
+A seventh fault was found after the release by the copy of the protocol
+model with ``STAGGER``, in which the restart reaches one line before the
+other. It is open: the RTL has it, and the copy fails in ``make model``. A
+relocked path takes the bit of a steady other path, but that path can be
+steady on the old stream while the restart has not yet reached its line
+(see `Aligner`_). The copy's trace (gap without a cut, 759,991 states) is:
+
+#. Working is locked at lag 0 and has not yet written a word, and standby is
+   locked at lag 2. Standby writes word 0 and loads ``R``, and word 0 of the
+   old stream is delivered from standby.
+#. Standby loses lock. The far end restarts at word 1, below working's next
+   old word, word 2, and the restart reaches standby's line first.
+#. Standby relocks on the new stream at word 1. In the next step working
+   writes its first word, old word 2, and standby writes new word 1. Working
+   is steady, so standby copies its bit.
+#. ``R`` is at word 1, which standby serves, and new word 1 is read from
+   standby after old word 0 without a cut.
+
+At the real size the same happens when working's line is faster than
+standby's and working is out of lock at the restart. Bench case 16 (`Bench
+scenarios`_) is built from it, with standby's line 4,000 blocks later than
+working's. Times are in frames of working's line from the far end's start,
+and indices are words of the stream on each line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 24 24 12 18
+
+   * - Frame
+     - Far end
+     - Working
+     - Standby
+     - ``R``
+     - Read
+   * - 4.9
+     - word 2,512
+     - out of lock (valid low)
+     - locks at sequence 1, ``F`` 512, starts a stream (bit 1)
+     - loaded at 512
+     - standby alone
+   * - 5.0
+     - restart, new word 0
+     - valid restored, hunts on the new stream
+     - ``W`` 560, old stream
+     - 555
+     - standby alone
+   * - 6.0
+     - new word 512
+     - locks at sequence 1, ``F`` 512, copies standby's bit 1
+     - ``W`` 1,072, steady
+     - 1,067, waits for working 554 words behind
+     - none
+   * - 7.1
+     - new word 1,071
+     - ``W`` 1,072, serving
+     - ``W`` 1,631
+     - 1,067
+     - both, bit 1, delivered from standby (old stream)
+   * - 8.9
+     - new word 2,000
+     - ``W`` about 2,000
+     - first bad POH (sequence 0 where 5 is due), signal fail
+     - about 1,995
+     - working, new stream, no cut
+   * - 10.9
+     -
+     - ``W`` about 3,000
+     - third bad POH, out of lock
+     -
+     - working
+   * - 11.9
+     -
+     -
+     - relocks at sequence 3, ``F`` 1,536, copies working's bit
+     -
+     - working, then both
+
+The frame open at ``R`` when standby fails is completed with blocks of the
+new stream and leaves without TUSER bit 1. The path that relocks has to be
+out of lock at the restart, so that it locks one frame after the restart
+reaches its line. A path that was locked needs three frames, and then the
+lines must differ by more than two frames.
+
+Nothing at the ports tells working's first word from one of the old stream
+on a line that is 2,048 words later, so no rule on indices closes the case
+for first words near the far end's start. The rule that closes it in the
+model waits for the restart to show. The far end's restart reaches every
+line within the tolerated delay (2,027 words) of the first one, a path's
+first word comes at least a frame after the restart reached its line, and
+the other path is in signal fail at most a frame after the restart reaches
+it. A whole lap of 2,048 words after the first word is therefore enough for
+a steady other path on the old stream to fail. The rule has two parts, each
+with its switch in the model:
+
+- ``FIX_LAP``: a path whose first word comes while the other path is steady
+  is on probation. It is not usable and no jump goes to it until it has
+  written a whole lap since ``F``. It then takes the other path's bit if
+  that path stayed steady throughout, and otherwise starts a new stream. A
+  path that starts a new stream also restarts a locked other path with
+  words and puts it on probation, since that path may still be on the old
+  stream.
+- ``FIX_RECENT``: a first word without a steady other path that comes less
+  than a lap after a stream was started can still be of the old stream,
+  read after the new one. It is on probation as well, and it starts a new
+  stream once it has written a lap or no stream has been started for a lap.
+
+With both, the copy with ``STAGGER`` passes (8,807,045 states in 147 s on
+four threads). With ``FIX_LAP`` alone it fails with an old stream after a
+new stream (2,405,008 states). Working relocks on the new stream, starts it
+and is read, standby's first word of the old stream is on probation beside
+working, working loses lock again, and standby then starts a stream at once
+and is read after the new one. The other copies pass with both parts
+(``protection`` 9,108,112 states in 329 s, with ``ONE_DOWN`` 10,088,713
+states in 372 s, and with ``SILENT_RESTART`` 13,292,265 states in 468 s). Both switches
+are off, because the RTL does not have the rule.
+
+The RTL change that matches the two switches keeps a probation flag and a
+flag for a lost witness per path, takes ``W - F >= 2048`` in the read slot
+beside ``R - F``, counts 8,191 cycles (more than a lap of the line) after a
+stream starts, and restarts the other path through the buffer's restart.
+It takes the other path's bit at once when the first word lies at sequence
+8 or above (word 4,096), since a first word of the new stream that the
+other path has not yet seen lies below sequence 5. In the sign-off bench
+it fails 5 of 18 runs (run 13). Every start-up waits a lap for the second
+path, so the paths align 6,780 ns after the start where the bench allows
+6,000 ns (runs ``workload``, ``cases`` and ``secded``), and the restart
+within reach is not aligned within 4,000 ns (run ``restarts``). In the run
+``resets`` the line reset comes 1.5 us after the stream that followed the
+core reset started, inside the 8,191 cycles, so the next stream starts a
+lap later, and its cut ends a frame that the bench requires intact. A
+restart near the far end's start cannot be told from the start itself, so
+the lap cannot be saved there. The change is therefore not in the RTL, and
+the fault stays open until the rule and the bench's waits change together.
+
 What the writer of the rules had to decide:
 
 - When a path is new enough to be read: from the first word that it wrote
@@ -1320,6 +1513,18 @@ the bench sends on both lines.
    the first frame of the new stream intact, with TUSER bit 1 clear. Under
    the rule that compared a relock with the path's old words, standby kept
    its bit and the first frame read from both paths ended with TUSER bit 1.
+#. Relock beside a path still on the old stream (the seventh fault). Hold
+   ``line_rx_working_valid`` low from the core reset, and give standby's line
+   4,000 blocks more delay than working's, so that standby alone locks at
+   sequence 1, loads ``R`` and carries traffic. Restart the far end's stream
+   at sequence 0 at the start of its sequence 5, without a gap in the
+   blocks, and restore working's valid at the restart. Working locks at the
+   new sequence 1 while standby still carries the old stream, ``R`` waits
+   for working at about word 1,067, and then both paths are read until
+   standby's first bad POH, about 3.9 frames after the restart. Expect the
+   frame open at ``R`` when standby fails to end with TUSER bit 1, and no
+   frame at ``m_axis`` that holds blocks of both streams. The protocol model
+   predicts that the RTL fails this case. It has not been run.
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``
@@ -1328,7 +1533,7 @@ stale pointers. The first lock onto a restarted stream is the run
 ``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
 runs ``cases`` and ``clients`` share one (``+test=cases +then=clients``). The
 second test finds the block up and aligned with the line delays of the first,
-and its checks start from fresh totals.
+and its checks start from fresh totals. Case 16 is not yet in any run.
 
 Two checks of the bench follow the selector and the egress FIFO at the ports:
 

@@ -129,3 +129,12 @@ stage does not give.
      - 0 edges
      - 0
      - 9,018 cells + 27,096 SRAM
+   * - `13 staggered restart <13-staggered-restart.rst>`_
+     - b47c0ce
+     - protocol model and RTL simulation, fault open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
