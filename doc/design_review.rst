@@ -180,7 +180,9 @@ design.json), the own check or the flow run that covers the finding.
        Otherwise it is taken as a new stream, so its first read is a cut,
        and the other path forgets its old words. A double failure may
        therefore cost a needless cut.
-     - ``restart_first_lock``; protocol model with one path out of lock
+     - ``restart_first_lock``; ``restarts`` (case 7, the other path in
+       signal fail and still locked); protocol model with one path out of
+       lock
    * - M-1
      - Both paths are read together and the far end restarts. Working
        relocks behind its old words and flips its stream bit. Standby stays

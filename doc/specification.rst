@@ -1320,12 +1320,31 @@ the bench sends on both lines.
    the first frame of the new stream intact, with TUSER bit 1 clear. Under
    the rule that compared a relock with the path's old words, standby kept
    its bit and the first frame read from both paths ended with TUSER bit 1.
+#. Relock while the other path is in signal fail. Standby 3,000 blocks
+   later than working, with working selected. After alignment, hold
+   ``line_rx_standby_valid`` low for about 14 us, so that standby loses lock
+   and working alone brings ``R`` up to its own words. Then corrupt the
+   BIP-8 of working's next six POH blocks, and restore standby's valid when
+   the third of them leaves the line. Working is then in signal fail and
+   still locked, and standby relocks about one frame behind ``R``, before
+   working's first good frame. Expect ``PATH_STATUS`` to show working locked
+   and in signal fail with standby selected, and standby's first read to
+   be a cut. TUSER bit 1 must end exactly the frames open at ``R``, which
+   are those open at ``m_axis`` when the reads stopped and any frame whose
+   start was read but whose first beat had not yet left. No frame may be
+   lost that was taken after the POH that set signal fail left working's
+   line. Working must rejoin without a cut once its BIP-8 is good again,
+   with ``WORKING_BIP_ERRORS`` at 6 and ``SWITCH_COUNT`` at 1. A copy of
+   the RTL without the signal-fail term in the steady test passed every run
+   of the bench before this case, and fails the case because the frames
+   open at ``R`` end without TUSER bit 1.
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``
-carries the cases of a restart within reach, of faults 1 to 3 and of the
-stale pointers. The first lock onto a restarted stream is the run
-``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
+carries the cases of a restart within reach, of faults 1 to 3, of the
+stale pointers and of the late relock, and as its case 7 the relock while
+the other path is in signal fail. The first lock onto a restarted stream is
+the run ``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
 runs ``cases`` and ``clients`` share one (``+test=cases +then=clients``). The
 second test finds the block up and aligned with the line delays of the first,
 and its checks start from fresh totals.
