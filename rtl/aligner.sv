@@ -43,6 +43,7 @@ module aligner #(
   logic [1:0][24:0] distance;   // d = W - R
   logic [1:0]       reached;    // R - F >= 0
   logic [1:0][24:0] target;
+  logic [1:0]       lap;        // W - F >= 2048
   logic [24:0]      next_pointer;
 
   always_ff @(posedge clk) begin
@@ -50,10 +51,13 @@ module aligner #(
       for (int p = 0; p < 2; p++) begin
         /* verilator lint_off UNUSEDSIGNAL */
         logic [24:0] lead;   // only its sign is used
+        logic [24:0] span;   // only bits 24 to 11 are used
         /* verilator lint_on UNUSEDSIGNAL */
         lead        = read_pointer - first_index[p];
+        span        = commit_index[p] - first_index[p];
         distance[p] <= commit_index[p] - read_pointer;
         reached[p]  <= !lead[24];
+        lap[p]      <= !span[24] && (span[23:11] != '0);
         target[p]   <= written_several[p] ? (commit_index[p] - 25'(GUARD + 1)) : first_index[p];
       end
       next_pointer <= read_pointer + 25'd1;
@@ -97,6 +101,8 @@ module aligner #(
   // PATH STATE
   logic [1:0] started;
   logic [1:0] fresh;
+  logic [1:0] probation;   // first word in, stream not yet decided
+  logic [1:0] renew;       // restart due after the other path started a stream
   logic [1:0] ok;
   logic [1:0] now_started;
   logic [1:0] use_now;
@@ -114,7 +120,7 @@ module aligner #(
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      ok[p]          = path_locked[p] && relocked[p] && !path_fail[p] && !path_relock[p];
+      ok[p]          = path_locked[p] && relocked[p] && !path_fail[p] && !path_relock[p] && !probation[p];
       now_started[p] = started[p] || reached[p];
       use_now[p]     = read_valid && ok[p] && known[p] && now_started[p] && !margin[p] && !far[p];
       read_mask[p]   = use_now[p] && !behind[p];
@@ -147,7 +153,8 @@ module aligner #(
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      restart[p]    = !read_slot && jump && (jump_path != 1'(p)) && path_locked[p] && relocked[p] && known[p];
+      restart[p]    = !read_slot && ((jump && (jump_path != 1'(p))) || renew[p])
+                      && path_locked[p] && relocked[p] && known[p];
       rd_request[p] = !read_slot && do_read && read_mask[p];
     end
   end
@@ -210,36 +217,112 @@ module aligner #(
   end
 
   // STREAM CONTINUITY
-  // A path that relocks takes the stream bit of the other path only while
-  // that path is current, not in signal fail and past its own first word.
+  // A path that relocks takes the stream bit of the other path only if that
+  // path is steady (current, not in signal fail, past its own first word).
   // Otherwise a far-end restart cannot be told from a longer outage, since
   // the old words of a path say nothing once the far end has restarted, so
   // both paths are taken as a new stream. A read whose paths are on another
   // stream than the last read is a cut.
-  logic [1:0] known_before;
-  logic [1:0] first_word;
-  logic [1:0] steady;         // current, not in signal fail, first word in
-  logic [1:0] alone;          // first word without a steady other path
+  //
+  // A restart reaches the two lines up to the tolerated delay apart, so the
+  // other path can still be steady on the old stream at the first word of
+  // the new one. Such a first word lies below EARLY, and the path is held
+  // on probation, unused, until it has written a whole lap. If the other
+  // path was on the old stream it is in signal fail by then, and the path
+  // starts a new stream instead. A first word without a steady other path
+  // less than WAIT cycles after a stream started can still be of the old
+  // stream, so it is held on probation as well. A path that holds a lock
+  // when the other one starts a stream is restarted and held on probation.
+  localparam int EARLY = 4096;   // words, the first words of sequences 0 to 7
+  localparam int WAIT  = 8191;   // cycles, more than a lap of the line
+
+  logic [1:0]  known_before;
+  logic [1:0]  first_word;
+  logic [1:0]  witness;        // current, not in signal fail, first word in
+  logic [1:0]  steady;         // the same, first word in an earlier cycle
+  logic [1:0]  early;
+  logic [1:0]  doubt;          // the other path was not steady during the probation
+  logic [1:0]  doubt_now;
+  logic [1:0]  alone;          // first word that may start a stream at once
+  logic [1:0]  begin_now;
+  logic [1:0]  join_now;       // first word that copies the other path's bit at once
+  logic [1:0]  trial;          // first word that goes on probation
+  logic [1:0]  settle;         // probation ends
+  logic [1:0]  start;          // new stream
+  logic [1:0]  copy;
+  logic        any_start;
+  logic [12:0] age;            // cycles since a stream started, up to WAIT
+  logic        recent;
+
+  assign recent = (age != 13'(WAIT));
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       first_word[p] = known[p] && !known_before[p];
-      steady[p]     = path_locked[p] && relocked[p] && !path_fail[p] && known_before[p];
-      alone[p]      = first_word[p] && !steady[1 - p];
+      witness[p]    = path_locked[p] && relocked[p] && !path_fail[p] && known[p];
+      steady[p]     = witness[p] && known_before[p];
+      early[p]      = (first_index[p] < 25'(EARLY));
+      doubt_now[p]  = doubt[p] || !witness[1 - p];
+      alone[p]      = first_word[p] && !steady[1 - p] && !recent;
+      join_now[p]   = first_word[p] && steady[1 - p] && !early[p];
+      settle[p]     = !read_slot && probation[p] && !renew[p] && steady[p]
+                      && (lap[p] || (doubt_now[p] && !recent));
+      copy[p]       = join_now[p] || (settle[p] && !doubt_now[p]);
     end
+
+    // Two first words in one cycle: working starts the stream and standby
+    // waits for it.
+    begin_now[0] = alone[0];
+    begin_now[1] = alone[1] && !first_word[0];
+
+    for (int p = 0; p < 2; p++) begin
+      trial[p] = first_word[p] && !begin_now[p] && !join_now[p];
+      start[p] = begin_now[p] || (settle[p] && doubt_now[p]);
+    end
+    any_start = |start;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stream       <= '0;
       known_before <= '0;
+      probation    <= '0;
+      renew        <= '0;
+      doubt        <= '0;
+      age          <= 13'(WAIT);
     end else begin
+      if (any_start) begin
+        age <= '0;
+      end else if (recent) begin
+        age <= age + 13'd1;
+      end
+
       for (int p = 0; p < 2; p++) begin
         known_before[p] <= known[p];
-        if (alone[p] || alone[1 - p]) begin
+
+        if (any_start) begin
           stream[p] <= !read_stream;
-        end else if (first_word[p]) begin
+        end else if (copy[p]) begin
           stream[p] <= stream[1 - p];
+        end
+
+        if (restart[p]) begin
+          renew[p] <= 1'b0;
+        end
+        if (!path_locked[p]) begin
+          probation[p] <= 1'b0;
+          renew[p]     <= 1'b0;
+        end else if (trial[p]) begin
+          probation[p] <= 1'b1;
+          doubt[p]     <= !witness[1 - p];
+        end else if (any_start && !start[p] && relocked[p] && known[p]) begin
+          probation[p] <= 1'b1;
+          doubt[p]     <= 1'b0;
+          renew[p]     <= 1'b1;
+        end else if (settle[p]) begin
+          probation[p] <= 1'b0;
+        end else if (probation[p]) begin
+          doubt[p] <= doubt_now[p];
         end
       end
     end
