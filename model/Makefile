@@ -1,7 +1,7 @@
 MODELS  := protection protection_one_down buffer_pipeline protection_restart protection_stagger
 BUILD   ?= ../build/model
 THREADS ?= 4
-TIMEOUT ?= 600
+TIMEOUT ?= 900
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 CFLAGS      := -std=c11 -O2 -mcx16
@@ -33,9 +33,8 @@ $(BUILD)/protection_restart.c: $(BUILD)/protection_restart.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 # The copy with STAGGER lets the restart reach one line first. It runs with
-# three events and without commands to stay within the time-out, and it
-# fails until the aligner holds a first word on probation (FIX_LAP and
-# FIX_RECENT).
+# three events and without commands to stay within the time-out. It fails
+# without the probation of a first word (FIX_LAP and FIX_RECENT).
 $(BUILD)/protection_stagger.m: protection.m | $(BUILD)
 	sed -e 's/^  SILENT_RESTART: false;/  SILENT_RESTART: true;/' \
 	    -e 's/^  STAGGER: false;/  STAGGER: true;/' \

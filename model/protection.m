@@ -27,8 +27,8 @@ const
   FIX_FORGET: true;     -- that other path's old words are forgotten
   FIX_GUESS: true;      -- old words of a guessed stream count only from a read
   FIX_WITNESS: true;    -- a relock takes its stream from a steady other path or starts a new one
-  FIX_LAP: false;       -- a first word beside a steady other path waits a buffer lap
-  FIX_RECENT: false;    -- so does a first word less than a lap after a stream started
+  FIX_LAP: true;        -- a first word beside a steady other path waits a buffer lap
+  FIX_RECENT: true;     -- so does a first word less than a lap after a stream started
 
 type
   path_t: 0..1;
