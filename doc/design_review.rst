@@ -205,9 +205,10 @@ design.json), the own check or the flow run that covers the finding.
        without a cut once ``R`` reaches its first word. When standby fails,
        working completes the open frames with blocks of the new stream.
      - high
-     - Open. In the model a first word beside a steady other path, or soon
+     - A first word beside a steady other path below word 4,096, or soon
        after a stream started, is held on probation for a buffer lap, and
-       the model then passes. The RTL change fails the bench's start-up and
-       restart waits, so it is not made.
-     - protocol model copy ``protection_stagger`` (fails); bench case 16,
-       not yet in a run
+       takes the other path's bit only if that path stayed steady
+       throughout (77efd9e). The bench's start-up and restart waits grow
+       by a lap.
+     - ``restarts`` (case 8, bench case 17); protocol model copy
+       ``protection_stagger`` (run 14)

@@ -448,6 +448,15 @@ Where requests meet
        whether or not the far end restarted, because the two cannot be told
        apart (specification, Aligner). A path that locks while the other
        path is steady continues its stream without a cut.
+   * - A path's lock that may be on an old stream
+     - A path whose first word lies in the first 4,096 words of the stream
+       while the other path is steady, or comes less than 8,191 core cycles
+       after a stream started, is not read for a lap of its buffer (2,048
+       words, 5.24 us). It then continues the other path's stream if that
+       path stayed steady throughout, and is otherwise taken as a new stream
+       as above. ``PATH_STATUS`` shows the path locked and not aligned
+       meanwhile. The paths of a normal start-up are therefore aligned a lap
+       after the second path's first word.
    * - Error injection and a buffer write
      - The injection flips the chosen bits of the next word written to the
        chosen path's buffer after the synchronized arm change. An arm change

@@ -485,17 +485,45 @@ frames of its own start or of a wrap of the index.
 
 The protocol model checks this window in its copy with ``STAGGER``
 (`Protocol model`_), in which the restart reaches one line before the
-other. The rule above fails there with a gap without a cut after 759,991
-states, the seventh fault in `Faults of the cut rule`_, and the RTL still
-has it. A rule that closes it in the model holds a first word on probation
-for a buffer lap. It is given with the fault, and it is not in the RTL
-because every start-up then waits a lap for the second path, which the
-testbench does not allow.
+other. The rule above alone fails there with a gap without a cut (759,991
+states), the seventh fault in `Faults of the cut rule`_. A steady other
+path is therefore a witness only once it has stayed steady for a lap, and
+a first word that may belong to an old stream is held on *probation*:
+
+- A first word that comes while the other path is steady, and lies below
+  word 4,096 (the first words of sequences 0 to 7), puts its path on
+  probation. The path is not usable and no jump goes to it until it has
+  written a whole lap of 2,048 words since ``F``. It then takes the other
+  path's bit if that path stayed steady throughout, and otherwise starts a
+  new stream. A first word at word 4,096 or above takes the other path's
+  bit at once, because a first word of a new stream that the other path
+  has not yet seen lies below sequence 5.
+- A first word without a steady other path that comes less than 8,191
+  cycles (more than a lap of the line) after a stream started can still be
+  of the old stream, read after the new one. It is on probation as well,
+  and starts a new stream once it has written a lap or no stream has been
+  started for 8,191 cycles.
+- A path that holds a lock when the other one starts a stream is restarted
+  through the buffer's restart and put on probation, since it may still be
+  on the old stream.
+
+The restart reaches every line within the tolerated delay (2,027 words) of
+the first one, a path's first word comes at least a frame after the restart
+reached its line, and the other path is in signal fail at most a frame
+after the restart reaches it, so a lap is enough for a steady other path on
+the old stream to fail. Nothing at the ports tells a start from a restart
+near the far end's start, so the lap is paid wherever a first word may
+belong to an old stream: by the second path at every start-up, by a relock
+near the far end's start or a wrap of the index, and by a relock after both
+paths failed within 8,191 cycles of a stream start. A lap of the line is
+5.24 us.
 
 At a normal start-up the first path to commit a word is taken as a new
 stream, which costs nothing because the first read after ``R`` is loaded is
 a cut anyway. The second path commits its first word while the first is
-steady, copies its bit and is read without a cut.
+steady and below word 4,096, so it is on probation for a lap. It then
+copies the first path's bit and is read without a cut, and the paths are
+aligned about 7.8 us after the start in the bench run ``workload``.
 
 Margins and timeouts
 ~~~~~~~~~~~~~~~~~~~~
@@ -1228,8 +1256,7 @@ with it, and the rows of the first three faults and of ``FIX_GUESS`` in
 
 A seventh fault was found after the release by the copy of the protocol
 model with ``STAGGER``, in which the restart reaches one line before the
-other. It is open: the RTL has it, and the copy fails in ``make model``. A
-relocked path takes the bit of a steady other path, but that path can be
+other. A relocked path took the bit of a steady other path, but that path can be
 steady on the old stream while the restart has not yet reached its line
 (see `Aligner`_). The copy's trace (gap without a cut, 759,991 states) is:
 
@@ -1245,7 +1272,7 @@ steady on the old stream while the restart has not yet reached its line
    standby after old word 0 without a cut.
 
 At the real size the same happens when working's line is faster than
-standby's and working is out of lock at the restart. Bench case 16 (`Bench
+standby's and working is out of lock at the restart. Bench case 17 (`Bench
 scenarios`_) is built from it, with standby's line 4,000 blocks later than
 working's. Times are in frames of working's line from the far end's start,
 and indices are words of the stream on each line:
@@ -1339,26 +1366,26 @@ and is read, standby's first word of the old stream is on probation beside
 working, working loses lock again, and standby then starts a stream at once
 and is read after the new one. The other copies pass with both parts
 (``protection`` 9,108,112 states in 329 s, with ``ONE_DOWN`` 10,088,713
-states in 372 s, and with ``SILENT_RESTART`` 13,292,265 states in 468 s). Both switches
-are off, because the RTL does not have the rule.
+states in 372 s, and with ``SILENT_RESTART`` 13,292,265 states in 468 s).
 
-The RTL change that matches the two switches keeps a probation flag and a
-flag for a lost witness per path, takes ``W - F >= 2048`` in the read slot
-beside ``R - F``, counts 8,191 cycles (more than a lap of the line) after a
-stream starts, and restarts the other path through the buffer's restart.
-It takes the other path's bit at once when the first word lies at sequence
-8 or above (word 4,096), since a first word of the new stream that the
-other path has not yet seen lies below sequence 5. In the sign-off bench
-it fails 5 of 18 runs (run 13). Every start-up waits a lap for the second
-path, so the paths align 6,780 ns after the start where the bench allows
-6,000 ns (runs ``workload``, ``cases`` and ``secded``), and the restart
-within reach is not aligned within 4,000 ns (run ``restarts``). In the run
-``resets`` the line reset comes 1.5 us after the stream that followed the
-core reset started, inside the 8,191 cycles, so the next stream starts a
-lap later, and its cut ends a frame that the bench requires intact. A
-restart near the far end's start cannot be told from the start itself, so
-the lap cannot be saved there. The change is therefore not in the RTL, and
-the fault stays open until the rule and the bench's waits change together.
+The RTL has the rule from commit 77efd9e (`Aligner`_). It keeps a probation
+flag and a flag for a lost witness per path, takes ``W - F >= 2048`` in the
+read slot beside ``R - F``, counts 8,191 cycles after a stream starts, and
+restarts the other path through the buffer's restart. It takes the other
+path's bit at once when the first word lies at word 4,096 or above, which
+the model, at its size, does not have. With the rule, the bench first
+failed 5 of 18 runs (run 13), all on its own waits: every start-up waits a
+lap for the second path, so the paths aligned 6,780 ns after the start where
+the bench allowed 6,000 ns, a restart within reach came before the second
+path's probation ended, and after the line reset of the run ``resets`` the
+new stream started a lap later, outside the window in which the bench let
+frames be cut. The bench now adds a lap to those waits and windows, arms
+the restarts of the cases with a far path once both paths are aligned, and
+waits for a probation to end before it stops the other path (run 14). Each
+case still reaches its scenario. Bench case 17 (`Bench scenarios`_) is the
+counterexample at the real size: it fails with the aligner of release 1.0,
+whose frame open at ``R`` holds blocks of both streams, and passes with the
+rule.
 
 What the writer of the rules had to decide:
 
@@ -1535,24 +1562,27 @@ the bench sends on both lines.
    ``line_rx_working_valid`` low from the core reset, and give standby's line
    4,000 blocks more delay than working's, so that standby alone locks at
    sequence 1, loads ``R`` and carries traffic. Restart the far end's stream
-   at sequence 0 at the start of its sequence 5, without a gap in the
-   blocks, and restore working's valid at the restart. Working locks at the
-   new sequence 1 while standby still carries the old stream, ``R`` waits
-   for working at about word 1,067, and then both paths are read until
-   standby's first bad POH, about 3.9 frames after the restart. Expect the
-   frame open at ``R`` when standby fails to end with TUSER bit 1, and no
-   frame at ``m_axis`` that holds blocks of both streams. The protocol model
-   predicts that the RTL fails this case. It has not been run.
+   at sequence 0 in place of its sequence 5, without a gap in the blocks,
+   and restore working's valid in the last blocks of sequence 4. Working
+   locks at the new sequence 1 while standby still carries the old stream,
+   and goes on probation, so ``R`` goes on reading standby alone until
+   standby's first bad POH, about 3.9 frames after the restart. Working then
+   ends its lap with the witness lost and starts a new stream. Expect the
+   frames open at ``R`` when standby failed to end with TUSER bit 1, and no
+   frame at ``m_axis`` that holds blocks of both streams. With the aligner
+   of release 1.0 the case fails: working copies standby's bit, and a frame
+   of client 1 leaves with blocks of both streams and without TUSER bit 1.
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``
 carries the cases of a restart within reach, of faults 1 to 3, of the
-stale pointers and of the late relock, and as its case 7 the relock while
-the other path is in signal fail. The first lock onto a restarted stream is
+stale pointers and of the late relock, as its case 7 the relock while
+the other path is in signal fail, and as its case 8 the relock beside a
+path still on the old stream. The first lock onto a restarted stream is
 the run ``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
 runs ``cases`` and ``clients`` share one (``+test=cases +then=clients``). The
 second test finds the block up and aligned with the line delays of the first,
-and its checks start from fresh totals. Case 16 is not yet in any run.
+and its checks start from fresh totals.
 
 Two checks of the bench follow the selector and the egress FIFO at the ports:
 
