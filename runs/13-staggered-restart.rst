@@ -109,15 +109,45 @@ core reset started. Both paths relock inside the 8,191 cycles, so the first
 of them waits for its lap, and the cut that starts the new stream falls on
 a frame that the bench requires intact. The change was not committed.
 
-Open
-----
+Bench case 16 at the ports
+--------------------------
 
-- The RTL has the fault, and ``make model`` fails on ``protection_stagger``
-  until the rule and the bench's waits change together.
-- Bench case 16 of the specification, written from the trace, is not in the
-  bench, so the fault has not been shown at the ports.
-- The pipeline model has no probation, and mutants and coverage were not
-  run with the change.
-- The immediate copy at sequence 8 and above rests on the timing argument
-  in the specification. The model has no absolute index and holds every
-  such first word.
+Case 16 of the specification was tried in a copy of the testbench in the
+build folder, built and run as the sign-off bench builds its runs, and not
+committed. Working's line has a delay of 40 blocks and standby's 4,040,
+working is held out of lock from the core reset, and both loops renumber
+sequence 6 as 0 without a gap. Standby's lock came only as working's line
+passed sequence 5, so sequence 6 is the first restart that the case can
+use. With the RTL of this release::
+
+  7285 ns: standby alone locked, R loaded (PATH_STATUS 00a6 after 6646 ns)
+  8566 ns: restart at working's line, working released
+  11295 ns: working locked on the new stream (PATH_STATUS 00b3 after 2729 ns)
+  13686 ns: restart at standby's line
+  13825 ns: standby in signal fail at its first bad POH (PATH_STATUS 008b after 139 ns)
+  BENCH FAIL ...: m_axis client 2: unexpected or corrupted frame of 653 bytes (express 1, first bytes e1 8c 1d 42) (at 14502.500 ns)
+
+With the change to the aligner above, the same trial passes::
+
+  13825 ns: standby in signal fail at its first bad POH (PATH_STATUS 00ab after 139 ns)
+  13825 ns: standby in signal fail, 4 frames open at m_axis
+  16525 ns: the 4 frames open at the far-end restart ended with TUSER[1]
+  30725 ns: PHASE ...: 93 frames lost and 4 errored at m_axis
+  BENCH PASS
+
+Working waits on probation, standby's signal fail takes its witness away,
+and working starts a new stream when its probation ends, so its first read
+is a cut. A first version of the trial ended
+with a load of zero that left an upstream frame unfinished, and failed for
+that reason alone ("upstream did not finish its frames").
+
+Afterwards
+----------
+
+The rule went into the RTL afterwards (77efd9e), and the bench's waits and
+windows were brought to it case by case (run 14). The case above became
+case 8 of the run ``restarts`` (bench case 17 of the specification), with
+the restart in place of sequence 5 and working's valid restored in the
+last blocks of sequence 4. With the aligner of release 1.0 it fails, a
+frame of client 1 leaving with blocks of both streams and without TUSER
+bit 1. With the rule it passes. In this record, case 16 is that case.
