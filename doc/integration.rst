@@ -9,10 +9,11 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.0, commit f30391b. A fresh clone of that commit built it
-from synthesis to GDS, and its routed DEF is byte for byte that of run 12
-(commit 1d0dd2e), from which the figures below come. ``make views`` wrote
-the views from the release clone, so the view read-back names f30391b.
+that of release 1.0.1 (commit RELEASE_COMMIT). It was built by commit
+b891187, the commit of the layout of run 14, and the figures below come from
+run 14 and its sign-off run. ``make views`` wrote the views of that layout at
+commit 874b0ff, which changes no file that the layout reads, so the view
+read-back names 874b0ff.
 
 Block and outline
 -----------------
@@ -31,16 +32,16 @@ Block and outline
      - 2.160 um inside the die on every side
      - specification, Floorplan
    * - Cells
-     - 49,343 placed cells without fill, taps and SRAMs, and eight SRAMs
+     - 50,478 placed cells without fill, taps and SRAMs, and eight SRAMs
        of 20.33 by 166.6 um in one row across the middle
-     - run 12, ``make targets``
+     - run 14, ``make targets``
    * - Routing layers
      - signals on M1 to M7, supply mesh on M8 and M9
      - specification, Floorplan
    * - Pins
      - 1,530 signal pins, on M5 on the north and south edges and on M6 on
        the west and east edges, and VDD and VSS on M9
-     - run 12, final DEF
+     - run 14, final DEF
 
 The abstract blocks M1 to M7 over the whole outline, so the chip routes no
 signal across the block, and gives M8 and M9 to the supply (see Power).
@@ -49,7 +50,7 @@ Pins follow the data flow. The line ports sit on the north edge, each path's
 above its own delay buffer (working west, standby east), with ``clk_line``
 and ``line_rst_n`` between them. The south edge holds, from west to east,
 the register ring and ``clk_ring`` (36.6 to 40.0 um), the client input
-stream, ``scan_clk``, ``clk_core`` and ``core_rst_n`` at the middle, the
+stream, ``core_rst_n``, ``clk_core`` and ``scan_clk`` at the middle, the
 client output stream, and the test pins at the east end. The
 traffic-manager bus enters on the west edge and leaves on the east edge at
 the same heights and in the same bit order, between 22% and 78% of the die
@@ -89,15 +90,14 @@ Views and constraints
 The Liberty views model the functional mode only. For ``shift`` and
 ``capture`` the chip times the block from the netlist and SPEF with the
 mode's SDC. ``make views`` reads the views back, and the tables below are
-its result for the layout that is handed over, run 12. Slacks there on paths
+its result for the layout that is handed over, run 14. Slacks there on paths
 that touch an SRAM rest on its typical-only view and are estimates.
 
-On run 12 the read-back misses on the client input ports (``s_axis_*`` and
-``m_axis_tready``). Their worst setup slack through the Liberty view is
-163.1 ps at SS and 338.3 ps at FF, against 154.9 and 332.9 ps in the routed
-netlist. That is more than the 5.0 ps allowed, so ``make views`` ends with
-an error after it has written every view. The views are optimistic on these
-ports by up to 8.2 ps.
+On run 14 the read-back passes. Through the Liberty views every port group's
+worst setup slack lies within 0.4 ps of the routed netlist, and its worst
+hold slack within 2.8 ps (the client inputs at SS, 58.2 ps through the view
+against 61.0 ps routed), inside the 5.0 ps allowed. Every input's pin
+capacitance in the views matches its routed net within 0.005 fF.
 
 .. include:: view_readback.rst
 
@@ -135,10 +135,10 @@ mode.
 
 ``make clock-report`` times each ``set_max_delay`` of the three modes on its
 own and names the ``[[crossing]]`` entry of the sign-off configuration that
-covers its worst path. On run 12 every bound holds at SS and FF. The
+covers its worst path. On run 14 every bound holds at SS and FF. The
 figures below are the worst setup slack of each bound. ``capture`` gives
-those of ``func`` within 1 ps, and ``shift`` those of ``capture`` for the
-capture selects.
+those of ``func``, and ``shift`` those of ``capture`` for the capture
+selects.
 
 .. list-table::
    :header-rows: 1
@@ -153,96 +153,96 @@ capture selects.
    * - ``core_rst_n``, ``line_rst_n``, ``ring_rst_n`` to any register
      - func, capture
      - 1.00 ns
-     - 291.1 ps
-     - 614.9 ps
+     - 263.9 ps
+     - 592.0 ps
      - ``other/core_rst_n``
    * - transmit FIFO write pointer
      - func, capture
      - 1.00 ns
-     - 848.9 ps
-     - 921.3 ps
+     - 838.6 ps
+     - 916.3 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - transmit FIFO words
      - func, capture
      - 1.00 ns
-     - 740.7 ps
-     - 862.4 ps
+     - 741.4 ps
+     - 862.0 ps
      - ``qualified/u_tx_fifo.memory``
    * - transmit FIFO read pointer
      - func, capture
      - 1.28 ns
-     - 1,137.2 ps
-     - 1,206.1 ps
+     - 1,132.6 ps
+     - 1,203.9 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - receive FIFO write pointers
      - func, capture
      - 1.28 ns
-     - 1,119.5 ps
-     - 1,195.7 ps
+     - 1,135.5 ps
+     - 1,204.3 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - receive FIFO overflow toggles
      - func, capture
      - 1.28 ns
-     - 1,104.4 ps
-     - 1,190.4 ps
+     - 1,131.5 ps
+     - 1,203.3 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - receive FIFO words
      - func, capture
      - 1.28 ns
-     - 913.6 ps
-     - 1,085.5 ps
+     - 877.2 ps
+     - 1,072.3 ps
      - ``qualified/u_tx_fifo.memory``
    * - receive FIFO read pointers
      - func, capture
      - 1.00 ns
-     - 832.6 ps
-     - 913.3 ps
+     - 821.4 ps
+     - 908.6 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - ring enables, commit, commands, arm
      - func, capture
      - 1.00 ns
-     - 839.8 ps
-     - 918.2 ps
+     - 830.5 ps
+     - 913.8 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - calendar and group identifier
      - func, capture
      - 1.00 ns
-     - 712.0 ps
-     - 849.5 ps
+     - 810.5 ps
+     - 901.3 ps
      - ``qualified/u_config_registers.calendar``
    * - injection fields
      - func, capture
      - 1.00 ns
-     - 616.0 ps
-     - 802.8 ps
+     - 691.9 ps
+     - 843.4 ps
      - ``qualified/u_config_registers.calendar``
    * - status request
      - func, capture
      - 1.00 ns
-     - 852.0 ps
-     - 922.0 ps
+     - 850.1 ps
+     - 918.4 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - status acknowledge
      - func, capture
      - 1.00 ns
-     - 848.7 ps
-     - 922.6 ps
+     - 844.6 ps
+     - 921.3 ps
      - ``synchroniser/g_path[*].u_rx_fifo.overflow_toggle``
    * - status snapshot to the copies
      - func, capture
      - 1.00 ns
-     - 820.8 ps
-     - 908.4 ps
+     - 778.8 ps
+     - 888.5 ps
      - ``qualified/u_status_bridge.holding_status``
    * - capture selects
      - shift, capture
      - 1.00 ns
-     - 706.9 ps
-     - 844.4 ps
+     - 686.6 ps
+     - 831.9 ps
      - ``static/test_capture_core``
 
-The reset inputs have the least margin, 291.1 ps at SS, on the path from
-``core_rst_n`` to the frame sequence of the working path's demapper. The
+The reset inputs have the least margin, 263.9 ps at SS, on the path from
+``core_rst_n`` to the write index of the client ingress. The
 layout sees none of these bounds, because its own constraints take the
 functional clocks as asynchronous groups.
 
@@ -262,17 +262,17 @@ Clocks
 
    * - Clock
      - Period
-     - Pin (run 12)
+     - Pin (run 14)
      - Enters through
      - Clocks
    * - ``clk_core``
      - 1.000 ns
-     - south, x = 140.172 um
+     - south, x = 138.540 um
      - controller A
      - every core register and the SRAMs
    * - ``clk_line``
      - 1.280 ns
-     - north, x = 146.604 um
+     - north, x = 148.524 um
      - controller B
      - the line side of the three FIFOs and the line outputs
    * - ``clk_ring``
@@ -282,7 +282,7 @@ Clocks
      - ring node, configuration, status copies
    * - ``scan_clk``
      - 10.0 ns
-     - south, x = 137.772 um
+     - south, x = 142.092 um
      - A, B and the ring clock mux
      - every chain in ``shift``, the ring domain in ``capture``
 
@@ -296,7 +296,7 @@ Clock controllers
 ~~~~~~~~~~~~~~~~~
 
 Controllers A and B stand side by side at the centre of the die (about
-x = 140 and 145 um, y = 123 um in run 12), so each clock runs as a trunk on
+x = 140 and 145 um, y = 123 um in run 14), so each clock runs as a trunk on
 M7 and M6 from its pin to the die centre and spreads from there. Each
 controller is an SLVT ICG on the functional clock and an AO22 mux that
 selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1. The
@@ -320,40 +320,40 @@ views carry the same latency in their arcs.
      - TT
      - FF
      - Port skew, SS
-   * - ``clk_core`` (1,343 port registers)
+   * - ``clk_core`` (1,341 port registers)
      - ``func``, ``capture``
-     - 278.9 ps
-     - 217.3 ps
-     - 184.7 ps
-     - 6.6 ps
+     - 297.7 ps
+     - 230.7 ps
+     - 195.0 ps
+     - 8.8 ps
    * - ``clk_line`` (1,145)
      - ``func``, ``capture``
-     - 226.5 ps
-     - 178.3 ps
-     - 152.7 ps
-     - 4.4 ps
-   * - ``clk_ring`` (59)
+     - 224.5 ps
+     - 177.7 ps
+     - 152.9 ps
+     - 3.4 ps
+   * - ``clk_ring`` (58)
      - ``func``
-     - 111.6 ps
-     - 83.9 ps
-     - 68.9 ps
-     - 1.6 ps
-   * - ``scan_clk`` (4,638)
+     - 137.6 ps
+     - 105.9 ps
+     - 88.8 ps
+     - 1.3 ps
+   * - ``scan_clk`` (4,658)
      - ``shift``
-     - 279.0 ps
-     - 217.1 ps
-     - 184.1 ps
-     - 10.4 ps
-   * - ``scan_clk`` (59, ring domain)
+     - 296.6 ps
+     - 229.4 ps
+     - 193.3 ps
+     - 18.4 ps
+   * - ``scan_clk`` (58, ring domain)
      - ``capture``
-     - 288.3 ps
-     - 225.8 ps
-     - 192.0 ps
-     - 1.6 ps
+     - 314.1 ps
+     - 242.4 ps
+     - 203.4 ps
+     - 1.3 ps
 
 Mean clock arrival at the port registers, from the sign-off ``clocks`` check
-of run 12. The port skew is largest at FF for ``clk_core`` (9.4 ps) and for
-``scan_clk`` in ``shift`` (11.6 ps), and at SS for the others. Its limits are
+of run 14. The port skew is largest at FF for ``clk_line`` (3.8 ps), and at
+SS for the others. Its limits are
 50 ps on ``clk_core``, 64 ps on ``clk_line`` and 500 ps on the ring and scan
 clocks.
 
@@ -371,41 +371,43 @@ target in every mode and corner:
      - Skew, SS and FF
    * - ``func``
      - ``clk_core``
-     - 261.1 to 315.0 ps
-     - 163.8 to 202.4 ps
-     - 53.9 and 38.6 ps
+     - 282.9 to 330.5 ps
+     - 178.7 to 209.7 ps
+     - 47.6 and 31.1 ps
    * - ``func``
      - ``clk_line``
-     - 235.9 to 247.0 ps
-     - 151.8 to 159.8 ps
-     - 11.1 and 8.0 ps
+     - 233.8 to 249.1 ps
+     - 151.2 to 158.0 ps
+     - 15.3 and 6.8 ps
    * - ``func``
      - ``clk_ring``
-     - 122.4 to 126.1 ps
-     - 74.1 to 76.9 ps
-     - 3.7 and 2.8 ps
+     - 149.3 to 151.8 ps
+     - 92.5 to 94.7 ps
+     - 2.5 and 2.2 ps
    * - ``shift``
      - ``scan_clk``
-     - 261.2 to 315.1 ps
-     - 162.9 to 201.5 ps
-     - 53.9 and 38.6 ps
+     - 282.9 to 342.0 ps
+     - 177.5 to 215.7 ps
+     - 59.1 and 38.2 ps
    * - ``capture``
      - ``scan_clk`` (ring)
-     - 302.9 to 306.7 ps
-     - 190.0 to 192.8 ps
-     - 3.7 and 2.8 ps
+     - 339.4 to 342.0 ps
+     - 211.7 to 213.8 ps
+     - 2.5 and 2.2 ps
 
 Late arrivals from the earliest to the latest sink, with the 5% OCV derate,
-from ``make clock-report`` on run 12. The eight SRAM clock pins are among the
+from ``make clock-report`` on run 14. The eight SRAM clock pins are among the
 ``clk_core`` and ``shift`` sinks, and one of them is the earliest. Its load
 comes from the SRAM's typical-only view, so the early end of those two rows
 and their skew are estimates. ``capture`` gives the same ``clk_core`` and
 ``clk_line`` figures as ``func``. In ``shift`` the ten flops of the capture
-control stay on the functional clocks, at 311.7 ps at most at SS. On the
-latest ``clk_core`` register at SS, 67.5 ps lie between the pin and the
-clock input of controller A, 37.3 ps in the controller and 210.2 ps in the
-tree, also from ``make clock-report`` on run 12 (specification, Clock
-trees).
+control stay on the functional clocks, at 330.5 ps at most at SS. They are
+clocked from the end of the trunk, not through the controllers, and in
+``func`` they are the latest ``clk_core`` and ``clk_line`` sinks. On the
+latest ``clk_core`` register behind controller A at SS (329.2 ps), 68.9 ps
+lie between the pin and the clock input of controller A, 37.9 ps in the
+controller and 222.5 ps in the tree, also from ``make clock-report`` on
+run 14 (specification, Clock trees).
 
 Port budgets
 ------------
@@ -487,7 +489,7 @@ so ``tm_out`` follows ``tm_in`` by two ``clk_core`` cycles. The ring budget of
 The written SDCs in ``build/views/constraints`` give every budget against
 one reference register a clock (``-reference_pin``), the register whose
 clock arrival lies nearest the mean over the port registers at that corner.
-In run 12 these are:
+In run 14 these are:
 
 .. list-table::
    :header-rows: 1
@@ -499,34 +501,34 @@ In run 12 these are:
      - Reference register, FF
      - Arrival, FF
    * - ``clk_core``, ``func`` and ``capture``
-     - ``u_rate_adapter.g_client[0].g_entry[13].value[23]$_DFF_P_``
-     - 250.1 and 297.1 ps
-     - ``u_client_egress.g_entry[6].odd_entry_data[3]$_DFF_P_``
-     - 161.2 and 189.1 ps
+     - ``u_protection_core.g_decoder[1].u_secded_decoder.flip[112]$_DFF_P_``
+     - 268.3 and 317.0 ps
+     - ``u_protection_core.stage_position[3]$_DFF_P_``
+     - 171.9 and 199.6 ps
    * - ``clk_line``, ``func`` and ``capture``
-     - ``g_path[0].u_rx_fifo.memory[0][14]$_DFFE_PP_``
-     - 205.2 and 241.7 ps
-     - ``g_path[1].u_rx_fifo.u_read_pointer_sync.first_stage[1]$_DFF_P_``
-     - 134.0 and 156.1 ps
+     - ``g_path[0].u_rx_fifo.memory[5][65]$_DFFE_PP_``
+     - 202.7 and 238.9 ps
+     - ``g_path[0].u_rx_fifo.memory[3][23]$_DFFE_PP_``
+     - 133.6 and 156.1 ps
    * - ``clk_ring``, ``func``
-     - ``u_ring_node.packet_address[0]$_DFFE_PP_``
-     - 103.3 and 124.9 ps
-     - ``u_config_registers.protection_command[0]$_DFFE_PP_``
-     - 63.8 and 75.7 ps
+     - ``u_status_bridge.copy_count[25]$_DFFE_PP_``
+     - 126.9 and 150.9 ps
+     - ``u_config_registers.calendar[6]$_DFFE_PP_``
+     - 79.8 and 93.5 ps
    * - ``scan_clk``, ``capture`` (ring domain)
      - the same as ``clk_ring``
-     - 264.6 and 305.4 ps
+     - 297.2 and 341.0 ps
      - the same as ``clk_ring``
-     - 167.9 and 191.5 ps
+     - 186.9 and 212.6 ps
    * - ``scan_clk``, ``shift``
-     - ``u_decoder_66b.out_later[1]$_DFF_P_``
-     - 252.3 and 298.3 ps
-     - ``u_protection_core.g_decoder[0].u_secded_decoder.data[50]$_DFF_P_``
-     - 162.9 and 188.5 ps
+     - ``u_status_bridge.holding_count[171]$_DFFE_PP_``
+     - 272.5 and 317.7 ps
+     - ``u_passthrough_bus.west_data[191]$_DFF_P_``
+     - 173.9 and 199.5 ps
 
 The arrivals are the early and late clock arrival at the register's clock
 pin with the 5% OCV derate, from the sink list of ``make clock-report`` on
-run 12. The same values stand as numbers in the budgets with which the view
+run 14. The same values stand as numbers in the budgets with which the view
 read-back checks the Liberty views.
 
 Timing of ``scan_en`` against the capture pulses is a window, which the
@@ -537,7 +539,7 @@ from the fall of ``scan_en`` at its pin, and the capture selects are taken to
 change no later than that fall. For the ring window the window is the
 5 ns that the sequence gives between the fall of ``scan_en`` and the ring
 pulse, and the hold side counts from the rise of ``scan_en`` 5 ns after the
-ring pulse. ``make clock-report`` gives on run 12:
+ring pulse. ``make clock-report`` gives on run 14:
 
 .. list-table::
    :header-rows: 1
@@ -548,42 +550,41 @@ ring pulse. ``make clock-report`` gives on run 12:
      - Window, SS
      - Setup margin, SS and FF
      - Hold margin, SS and FF
-   * - ``clk_core``, SE of 13,640 flops
-     - 1,369.3 ps
-     - 3,281.1 ps
-     - 1,924.9 and 2,363.2 ps
-     - 2,524.2 and 2,711.9 ps
-   * - ``clk_core``, TE of 787 clock gates
-     - 821.2 ps
-     - 3,236.1 ps
-     - 2,457.4 and 2,666.9 ps
-     - 2,756.4 and 2,848.5 ps
+   * - ``clk_core``, SE of 13,661 flops
+     - 1,049.3 ps
+     - 3,397.0 ps
+     - 2,355.9 and 2,612.3 ps
+     - 2,338.7 and 2,624.9 ps
+   * - ``clk_core``, TE of 695 clock gates
+     - 958.5 ps
+     - 3,342.8 ps
+     - 2,432.8 and 2,654.4 ps
+     - 2,867.0 and 2,918.5 ps
    * - ``clk_core``, capture select at controller A
-     - 279.3 ps
-     - 2,358.3 ps
-     - 2,080.4 and 2,053.1 ps
+     - 292.9 ps
+     - 2,475.8 ps
+     - 2,184.3 and 2,105.6 ps
      -
    * - ``clk_line``, SE of 1,177 flops
-     - 916.2 ps
-     - 4,138.0 ps
-     - 3,224.2 and 3,480.2 ps
-     - 3,740.1 and 3,757.6 ps
+     - 1,224.4 ps
+     - 4,253.6 ps
+     - 3,033.8 and 3,365.8 ps
+     - 3,612.4 and 3,690.7 ps
    * - ``clk_line``, capture select at controller B
-     - 271.2 ps
-     - 2,914.6 ps
-     - 2,643.4 and 2,603.5 ps
+     - 299.9 ps
+     - 3,035.0 ps
+     - 2,736.5 and 2,652.4 ps
      -
    * - ``scan_clk`` (ring window), SE of 322 flops
-     - 711.5 ps
-     - 5,005.4 ps
-     - 4,296.0 and 4,530.2 ps
-     - 5,090.5 and 5,021.1 ps
+     - 550.6 ps
+     - 5,037.9 ps
+     - 4,489.2 and 4,643.9 ps
+     - 5,044.6 and 4,989.0 ps
 
 Each column is the extreme over the pins of its row, so a margin need not
 equal the window less the latest arrival. ``clk_line`` has no clock gates.
-The ring row comes from ``make clock-report`` at commit 873eb37 on the
-layout of run 12, the others from its run in ``make signoff`` of run 12.
-The two runs agree on every row they share.
+Every row comes from the run of ``make clock-report`` in the sign-off run of
+run 14.
 
 Resets
 ------
@@ -686,23 +687,23 @@ between the nets, which stands for bumps at a 50 um pitch over the block.
      - Value
      - Source
    * - Power, workload activity, ``func``, SS (estimate)
-     - 78.8 mW, of which 6.4 mW in the clock and 2.1 mW leakage
-     - run 12, sign-off ``power``
+     - 78.1 mW, of which 6.1 mW in the clock and 2.1 mW leakage
+     - run 14, sign-off ``power``
    * - SRAM power within it (estimate)
      - 54.8 mW for eight, 2.9 mW an SRAM from their Liberty view and the
        4 mW an SRAM assumed on top
-     - run 12, sign-off ``power``
+     - run 14, sign-off ``power``
    * - Static IR drop, VDD, SS (estimate)
-     - 1.42% (8.97 mV of 0.63 V)
-     - run 12, sign-off ``ir``
+     - 1.41% (8.86 mV of 0.63 V)
+     - run 14, sign-off ``ir``
    * - Static IR drop, VSS, SS (estimate)
-     - 1.70% (10.7 mV of 0.63 V)
-     - run 12, sign-off ``ir``
+     - 1.67% (10.5 mV of 0.63 V)
+     - run 14, sign-off ``ir``
 
 Power and the drop are judged at SS (0.63 V), where the requirements state
 every target, and not at the typical corner. The worst drop of each rail
-lies at a clock leaf buffer, at (95.4, 50.5) um on VDD and at
-(177.6, 9.2) um on VSS.
+lies at a clock buffer, a tree buffer at (50.4, 196.3) um on VDD and a leaf
+buffer at (95.6, 207.9) um on VSS.
 
 The specification's limit of 3% a rail (Floorplan) is the block's share of
 the drop, measured from the feed points down to the cells. The drop of the
@@ -727,11 +728,11 @@ one clock domain, so no lockup latch is needed.
 
    * - Chains
      - Domain
-     - Length (run 12)
+     - Length (run 14)
      - Clocked in ``shift`` and ``capture``
    * - 0 to 13
      - core
-     - 974, or 975 for chains 3, 6, 10 and 13
+     - 976, or 975 for chains 0, 4 and 9
      - ``scan_clk`` through A, then ``clk_core`` pulses from A
    * - 14
      - line
@@ -743,7 +744,7 @@ one clock domain, so no lockup latch is needed.
      - ``scan_clk`` through the ring mux, one ``scan_clk`` pulse in the
        ring window
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,139 flops in all.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,160 flops in all.
 SDFH has only QN, so every stage inverts, and chain 14, of odd length,
 returns its input inverted. The layout writes the order of every chain,
 flop by flop, into ``scan_chain_order.txt`` beside the final netlist. The
@@ -846,7 +847,7 @@ committed, then enabled again.
      - 1,177 ``scan_clk`` pulses at 10 ns, 50% duty
      - ``scan_in`` changes while ``scan_clk`` is low, and ``scan_out`` is read
        after the falling edge and before the next rising edge. 1,177 is the
-       longest chain (chain 14, run 12), so one load fills every chain and
+       longest chain (chain 14, run 14), so one load fills every chain and
        the shorter ones take their first bits as padding
 
 While ``test_mode`` is 1 the reset pins act at once. They are held at 1
@@ -928,8 +929,8 @@ constraints declare their clocks as unrelated.
        captured state at ``scan_out[15]`` in the first 322 of them
 
 ``scan_en`` reaches the ring flops through its buffer tree without a
-synchronizer, so the 5 ns must cover its fall at every SE pin. On run 12
-the ring pulse must follow the fall by 704.0 ps at SS and 469.8 ps at FF
+synchronizer, so the 5 ns must cover its fall at every SE pin. On run 14
+the ring pulse must follow the fall by 510.8 ps at SS and 356.1 ps at FF
 (``make clock-report``, see Port budgets). The 10 ns from the last load
 pulse are the period at which the capture constraints time the ring
 domain.
@@ -1017,23 +1018,23 @@ one bit a shift.
    :header-rows: 1
    :widths: 50 50
 
-   * - Result on the netlist of run 12
+   * - Result on the netlist of run 14
      - Value
    * - Leaf clock pins watched
-     - 1,209 (222 core ungated with the 8 SRAMs, 939 core gated, 32 line,
-       16 ring)
+     - 1,107 (218 core ungated with the 8 SRAMs, 842 core gated, 32 line,
+       15 ring)
    * - ``scan_clk`` pulses at every leaf
      - 5,885 (five loads of 1,177)
    * - Capture pulses, at functional edges 4 and 5 in the core and line
        windows and at the ring pulse
-     - 1,147
+     - 1,063
    * - Functional pulses, before entry and after return
-     - 28,360
+     - 27,883
    * - Ring registers compared after the ring pulse
      - 324 (322 on chain 15 and the two ring reset synchronizer stages),
        none wrong
    * - Ring registers changed by the ring pulse
-     - 23
+     - 20
    * - ``scan_out[15]`` bits compared in the unload
      - 322, none wrong
    * - Controller edges in the ring window
@@ -1041,26 +1042,24 @@ one bit a shift.
    * - Errors
      - 0
 
-``make -o finish capture-sim`` on a copy of the build folder of run 12,
-with the bench of commit 46394c2, 90 seconds on two threads (the bench
-before the ring window took 63 seconds on the same copy). In the core
-and line windows every ungated ``clk_core`` leaf and all eight SRAM clock
-pins, or all 32 ``clk_line`` leaves, took exactly the two pulses, at
-1.000 ns and 1.280 ns apart, and the other domains none. In the ring window
-all 16 ring leaves took the one pulse, 10.2 ns after the fall of
-``scan_en`` and 20.0 ns after the last load pulse, and ``scan_en`` rose
-14.8 ns after the pulse fell.
+``make capture-sim`` in the sign-off run of run 14, 70 seconds on two
+threads. In the core and line windows every ungated ``clk_core`` leaf and
+all eight SRAM clock pins, or all 32 ``clk_line`` leaves, took exactly the
+two pulses, at 1.000 ns and 1.280 ns apart, and the other domains none. In
+the ring window all 15 ring leaves took the one pulse, 10.2 ns after the
+fall of ``scan_en`` and 20.0 ns after the last load pulse, and ``scan_en``
+rose 14.8 ns after the pulse fell.
 
 The load is random, and most ring registers are configuration registers
 and status copies that change only on a register write or a status
-handshake, so the pulse changed 23 of the 324. For the others the compare
+handshake, so the pulse changed 20 of the 324. For the others the compare
 cannot tell a missing pulse, which the watch on their leaf net shows
-instead. 165 had a scan input unlike D, so for those the compare also tells
+instead. 168 had a scan input unlike D, so for those the compare also tells
 a scan enable left high, which the SE check before the pulse shows for
 every one.
 
 Each of these made it fail on the netlist of run 12, in copies of the
-project:
+project. They have not been repeated on run 14, whose leaf counts differ:
 
 .. list-table::
    :header-rows: 1
@@ -1093,26 +1092,24 @@ the wrong net, and a bench copy that raises ``scan_en`` together with
 Sign-off and open items
 -----------------------
 
-Run 12 gives SIGNOFF PASS: 30 checks pass, and four (frozen, antenna,
+Run 14 gives SIGNOFF PASS: 30 checks pass, and four (frozen, antenna,
 levels, record) do not apply to this block. The own checks of ``make
 signoff`` pass on the same layout (latency, scan shift, X check, capture
 simulation, clock report, targets, pin order). The worst setup slack is
-+158.4 ps (``func`` and ``capture`` at SS) and the worst hold slack +2.8 ps
-(``shift`` at FF, from ``ring_in_data[6]`` into the ring node). At FF the
-worst hold slack is +12.3 ps in ``func`` and +11.7 ps in ``capture``, and
++81.1 ps (``func`` and ``capture`` at SS, from the aligner's read pointer
+to its distance register) and the worst hold slack +6.7 ps (``shift`` at
+FF, from ``line_rx_working_data[23]`` into the working receive FIFO). At FF
+the worst hold slack is +10.4 ps in ``func`` and in ``capture``, and
 neither path touches an SRAM.
 
-What run 12 leaves open or estimated:
+What run 14 leaves open or estimated:
 
-- ``make views`` writes every view but fails its read-back on the setup
-  slack of the client inputs, by 8.2 ps at SS and 5.4 ps at FF (see Views
-  and constraints).
 - DRC ran on 140 of the 696 windows of the die, with no violation there.
-  81,609 markers lie in 16 rules that stock blocks break too and are not
+  79,520 markers lie in 15 rules that stock blocks break too and are not
   judged. LVS traced the metal to the cells' pins without device
   extraction, because ASAP7 has no LVS deck.
 - Equivalence of the routed netlist to the RTL rests on random cycles (64
-  runs of 20,000 cycles) for 287 of 46,616 compare points, 19 in the
+  runs of 20,000 cycles) for 285 of 46,679 compare points, 17 in the
   SEC-DED encoders and 268 in the decoders. It compares the block with
   ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``, so the
   test modes rest on the scan shift and capture simulations.
@@ -1120,7 +1117,7 @@ What run 12 leaves open or estimated:
   4 mW an SRAM assumed above, so SRAM paths, power and IR drop are estimates.
 - The Liberty views model the functional mode only.
 - The ring window of ``make capture-sim`` takes one random pattern, which
-  changes 23 of the 324 ring registers (see Simulation of the sequence).
+  changes 20 of the 324 ring registers (see Simulation of the sequence).
 
 What these notes could not settle:
 
