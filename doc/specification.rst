@@ -1695,34 +1695,34 @@ the rise of ``scan_en`` before the first shift edge are not timed.
      - Latest arrival, SS
      - Setup margin, SS
      - Hold margin, SS and FF
-   * - ``clk_core``, SE of 13,640 flops
-     - 3,281 ps
-     - 1,369 ps
-     - 1,925 ps
-     - 2,524 and 2,712 ps
-   * - ``clk_core``, TE of 787 gates
-     - 3,236 ps
-     - 821 ps
-     - 2,457 ps
-     - 2,756 and 2,849 ps
+   * - ``clk_core``, SE of 13,661 flops
+     - 3,397 ps
+     - 1,049 ps
+     - 2,356 ps
+     - 2,339 and 2,625 ps
+   * - ``clk_core``, TE of 695 gates
+     - 3,343 ps
+     - 959 ps
+     - 2,433 ps
+     - 2,867 and 2,919 ps
    * - ``clk_core``, capture selects at controller A
-     - 2,358 ps
-     - 279 ps
-     - 2,080 ps
+     - 2,476 ps
+     - 293 ps
+     - 2,184 ps
      -
    * - ``clk_line``, SE of 1,177 flops
-     - 4,138 ps
-     - 916 ps
-     - 3,224 ps
-     - 3,740 and 3,758 ps
+     - 4,254 ps
+     - 1,224 ps
+     - 3,034 ps
+     - 3,612 and 3,691 ps
    * - ``clk_line``, capture selects at controller B
-     - 2,915 ps
-     - 271 ps
-     - 2,643 ps
+     - 3,035 ps
+     - 300 ps
+     - 2,737 ps
      -
 
-The figures come from ``make clock-report`` on the layout of commit 1d0dd2e
-(run 12) and its SPEF.
+The figures come from ``make clock-report`` on the layout of commit b891187
+(run 14) and its SPEF.
 
 The ring window has no controller and no synchronizer. ``scan_en`` reaches
 the SE pins of the ring flops through its buffer tree, and ``scan_clk``
@@ -1735,8 +1735,8 @@ time the ring domain at that period. It must also come at least
 
 after the fall of ``scan_en`` at its port, and the rise of ``scan_en`` must
 reach no SE pin before the ring pulse at that flop plus its hold time and
-the hold uncertainty. On run 12, with the 5% OCV derate, R is 704.0 ps at
-SS (d(SE, max) is 711.5 ps) and 469.8 ps at FF. The sequence gives 5 ns for
+the hold uncertainty. On run 14, with the 5% OCV derate, R is 510.8 ps at
+SS (d(SE, max) is 550.6 ps) and 356.1 ps at FF. The sequence gives 5 ns for
 R and raises ``scan_en`` only after the ring pulse has fallen, 5 ns after its
 rise:
 
@@ -1749,15 +1749,16 @@ rise:
      - Setup margin, SS and FF
      - Hold margin, SS and FF
    * - ``scan_clk``, SE of the 322 ring flops
-     - 712 ps
-     - 5,005 ps
-     - 4,296 and 4,530 ps
-     - 5,091 and 5,021 ps
+     - 551 ps
+     - 5,038 ps
+     - 4,489 and 4,644 ps
+     - 5,045 and 4,989 ps
 
-The hold margin counts from the rise of ``scan_en``, so a rise at the same
-instant as the ring pulse would still leave 91 ps at SS and 21 ps at FF.
-The figures come from ``make clock-report`` at commit 873eb37 on the layout
-of run 12 and its SPEF.
+The hold margin counts from the rise of ``scan_en`` 5 ns after the ring
+pulse. A rise at the same instant as the ring pulse would leave 45 ps at SS
+but miss by 11 ps at FF, which is why the sequence waits for the pulse to
+fall. The figures come from ``make clock-report`` on the
+layout of commit b891187 (run 14) and its SPEF.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``: 1.0 ns for Gray pointers launched on ``clk_core``,
@@ -2032,8 +2033,8 @@ levels and took the latest register to 350.2 ps (run 11).
 The plan had every functional clock gate as the last cell before its
 registers. The tree builder copies a gate whose registers one cell cannot
 drive, and otherwise keeps the gate and buffers behind it. In the routed
-layout of run 12, 722 of the 787 functional gates (copies included) drive
-3 to 16 registers directly, and 65 drive a buffer stage (``make
+layout of run 14, 639 of the 695 functional gates (copies included) drive
+3 to 19 registers directly, and 56 drive a buffer stage (``make
 clock-gates``). Copying every gate to at most 16 registers before the tree
 was tried once (run 10): it left one gate with a buffer stage, but gained
 nothing on the insertion delay of ``clk_core``, added 13 ps on
@@ -2045,33 +2046,35 @@ those of the built tree.
 
    * - Part of the ``clk_core`` path
      - Plan share (derated)
-     - Routed, SS, func, latest register
+     - Routed, SS, func, latest register behind A
    * - port to controller A
      - 60 ps
-     - 67.5 ps (port wire and two trunk buffers)
+     - 68.9 ps (port wire and two trunk buffers)
    * - controller A (gate and mux)
      - 55 ps
-     - 37.3 ps
+     - 37.9 ps
    * - tree, clock gate and leaf
      - 200 ps
-     - 210.2 ps (four buffer levels, the gate, two buffer levels)
+     - 222.5 ps (six buffer levels and the gate)
    * - port to any register or SRAM
      - 350 ps
-     - 261.1 to 315.0 ps
+     - 282.9 to 330.5 ps
 
 The routed figures are those that ``make clock-report`` prints on the layout
-of commit 1d0dd2e (run 12). It splits the late arrival of the latest and the
+of commit b891187 (run 14). It splits the late arrival of the latest and the
 earliest sink of each clock at two points, which it finds from the fanout of
 the clock port: the clock input of the controller and the output of its mux.
 For ``clk_core`` and ``clk_line`` that input is the clock pin of the
 controller's gate, so the trunk includes the wire to it. For ``scan_clk``
-and ``clk_ring`` it is the mux input. The trunk and the tree each take a
-little more than their share of the plan, and the sum stays 35.0 ps under
-the target of the specification. The earliest ``clk_core`` sink, an SRAM
-clock pin, has the same trunk and controller and 156.3 ps of tree (five
-buffer levels). The skew target of 80 ps holds in every domain, mode and
-corner, with 53.9 ps at most (``clk_core`` in ``func`` and ``capture``, and
-``scan_clk`` in ``shift``, at SS).
+and ``clk_ring`` it is the mux input. The trunk and the tree each take more
+than their share of the plan, and the latest register behind controller A
+stays 20.8 ps under the target of the specification, at 329.2 ps. The
+latest ``clk_core`` sink of all is a flop of the capture control at
+330.5 ps (see below). The earliest ``clk_core`` sink, an SRAM clock pin, has
+the same trunk and controller and 176.2 ps of tree (six buffer levels). The
+skew target of 80 ps holds in every domain, mode and corner, with 59.1 ps at
+most (``scan_clk`` in ``shift`` at SS), and 47.6 ps for ``clk_core`` in
+``func`` and ``capture`` at SS.
 
 The other trees split as follows, at SS on the latest sink behind each
 controller:
@@ -2085,34 +2088,36 @@ controller:
      - Tree
      - Latest sink
    * - ``clk_line``, ``func``
-     - 73.3 ps
-     - 38.1 ps (gate and mux of B)
-     - 133.5 ps
-     - 244.9 ps
+     - 69.4 ps
+     - 39.1 ps (gate and mux of B)
+     - 132.3 ps
+     - 240.7 ps
    * - ``clk_ring``, ``func``
-     - 34.4 ps
-     - 28.4 ps (ring clock mux)
-     - 63.4 ps
-     - 126.1 ps
+     - 44.5 ps
+     - 29.8 ps (ring clock mux)
+     - 77.6 ps
+     - 151.8 ps
    * - ``scan_clk``, ``shift``
-     - 81.1 ps
-     - 23.8 ps (mux of A)
-     - 210.2 ps
-     - 315.1 ps
+     - 238.3 ps
+     - 26.1 ps (ring clock mux)
+     - 77.6 ps
+     - 342.0 ps
    * - ``scan_clk``, ``capture`` (ring domain)
-     - 215.7 ps
-     - 27.6 ps (ring clock mux)
-     - 63.4 ps
-     - 306.7 ps
+     - 238.3 ps
+     - 26.1 ps (ring clock mux)
+     - 77.6 ps
+     - 342.0 ps
 
-The ``scan_clk`` branch to the ring clock mux takes eight buffers, because
-the tree builder delays it to match the trees behind A and B. The capture
-control of each controller is clocked from the end of the trunk through a
-chain of buffers, not through the controller. In ``func`` the latest
-``clk_line`` sink is therefore the second stage of controller B's
-``scan_en`` synchronizer, at 247.0 ps (72.9 ps of trunk and 174.1 ps of
-chain), and in ``shift`` these flops are the only sinks of ``clk_core`` and
-``clk_line``.
+The ``scan_clk`` branch to the ring clock mux takes nine buffers, because
+the tree builder delays it to match the trees behind A and B, and in
+``shift`` the latest sink of all lies behind it. The capture control of each
+controller is clocked from the end of the trunk through a chain of buffers,
+not through the controller. In ``func`` the latest ``clk_core`` sink is
+therefore the second stage of controller A's ``scan_en`` synchronizer, at
+330.5 ps (68.1 ps of trunk and 262.4 ps of chain), and the latest
+``clk_line`` sink the first stage of controller B's, at 249.1 ps (69.2 ps
+of trunk and 179.9 ps of chain). In ``shift`` these flops are the only
+sinks of ``clk_core`` and ``clk_line``.
 
 Scan
 ~~~~
@@ -2135,10 +2140,10 @@ Each capture window takes one domain: the core and line windows through
 their controllers, and the ring window through the ring mux. The ring
 window captures the 322 flops of chain 15 and the two stages of the ring
 reset synchronizer, which are on no chain. ``make
-capture-sim`` on the layout of run 12 compared all 324 ring registers after
+capture-sim`` on the layout of run 14 compared all 324 ring registers after
 the ring pulse with the value at their D pins before it, and the 322 of
 chain 15 again at ``scan_out[15]`` in the unload, with no difference. Its
-random load changed 23 of them, as most ring registers load only on a
+random load changed 20 of them, as most ring registers load only on a
 register write or a status handshake (integration notes, Programming
 sequence).
 
@@ -2200,8 +2205,9 @@ of 78.125% and must reach 78.0.
 the SRAM wrapper's pins to the selector register, and fails above 5 cycles. It
 counts the cycles from the difference registers showing a path that held ``R``
 as serving to the advance of ``R``, where nothing else holds the decision, and
-fails above 1. At commit f3f17b1 the even block took 4 cycles, the odd block 5
-and the decision 1, over 12,195 words and 3,236 decisions.
+fails above 1. In the sign-off run of run 14 (commit b891187) the even block
+took 4 cycles, the odd block 5 and the decision 1, over 14,890 words and
+3,418 decisions.
 
 Besides the sign-off command, own checks run on the routed layout:
 
