@@ -93,6 +93,33 @@ mode's SDC. ``make views`` reads the views back, and the tables below are
 its result for the layout that is handed over, run 14. Slacks there on paths
 that touch an SRAM rest on its typical-only view and are estimates.
 
+The read-back holds every port group's worst setup and hold slack through
+each Liberty view to that of the routed netlist within 5.0 ps, and each
+input's pin capacitance in the view to the total capacitance of its routed
+net within 0.005 fF. Release 1.0 missed the first on the client inputs, where
+the views were up to 8.2 ps optimistic. Two causes were found and fixed:
+
+- The worst path from ``m_axis_tready`` crossed a full adder (FAx1) from its
+  CON output to its SN output. The kit times SN from CON as well as from the
+  inputs, and the timing-view writer leaves that arc out, so the view stated
+  the path 8.2 ps shorter at SS. FAx1 is now barred in synthesis and layout
+  (``tools/README.rst``, Hand-off views). No cell of the netlist times one
+  output from another.
+- The scan inputs and ``test_mode`` got no port buffer, and the repairs
+  moved several port buffers towards their loads, so up to 12.8 fF of wire
+  hung on the chip's driver in release 1.0, and 18 fF on the first layout
+  with FAx1 barred. The view lumps that wire into the pin capacitance, and a
+  scan input's hold at FF read 1.7 ps optimistic in release 1.0 and 4.0 ps
+  on that layout. After the clock tree stage's repairs, every input whose
+  loads lie more than 10 um from its pin now gets a BUFx2 at the pin
+  (``flow/pin_buffers.tcl``), and no input net exceeds 2 fF.
+
+The pin table under Block and outline names, in its column Pin cell, the one
+cell that each pin meets inside the block. Every pin meets exactly one cell.
+Inputs meet a buffer, an inverter or a hold buffer at the pin, and outputs
+name their driver. The input pin capacitance that each view states is given
+below by input group, together with the routed figure that it was held to.
+
 On run 14 the read-back passes. Through the Liberty views every port group's
 worst setup slack lies within 0.4 ps of the routed netlist, and its worst
 hold slack within 2.8 ps (the client inputs at SS, 58.2 ps through the view
