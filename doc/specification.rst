@@ -691,12 +691,9 @@ Model checking
 The protection protocol and the buffer's pipeline were model-checked in
 Murphi before their RTL was written, and the models follow every later
 change of the rules. ``make -C model`` generates each verifier with rumur,
-compiles it with ``-O2 -mcx16``, runs it on four threads with a ten-minute
-limit (the restart copy takes close to six minutes on a loaded machine),
-and fails when a model reports an error or runs out of time. The copy with
-``STAGGER`` fails on the seventh fault in `Faults of the cut rule`_, which
-is open, so ``make -C model`` fails until the rule that closes it is in the
-RTL. Both
+compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of
+15 minutes (the restart copy takes close to nine minutes on a loaded
+machine), and fails when a model reports an error or runs out of time. Both
 models use the smallest sizes at which requests collide: a buffer of 3 words,
 an index modulus of 12, ``GUARD`` 0 and ``FULL`` 2. Their rules are the ones
 above at these sizes, and each rule has a switch among the model's
@@ -717,35 +714,37 @@ states.
      - both paths locked on one stream at the start with a lag of 0 to 2
        words, then any four of: lock loss, relock, signal fail on or off,
        forced or manual command, one far-end restart
-     - 6,954,746
-     - 220 s
+     - 9,108,112
+     - 282 s
    * - ``protection`` with ``ONE_DOWN``
      - one path locked at the start with a lag of 0 to 2 words and the
        other out of lock, then any four of the same events, the first lock
        of the other path among them
-     - 4,624,363
-     - 153 s
+     - 10,088,713
+     - 351 s
    * - ``buffer_pipeline``
      - fixed line delays of 0 to 3 blocks, a block in at least every second
        cycle while a path is locked, then any two of: lock loss, relock,
        forced or manual switch between usable paths, forced-switch pause, one
        far-end restart
      - 14,165,086
-     - 186 s
+     - 180 s
    * - ``protection`` with ``SILENT_RESTART``
      - as the first row, with the old words kept over the restart
-     - 9,948,510
-     - 347 s
+     - 13,292,265
+     - 520 s
    * - ``protection`` with ``STAGGER``
      - as the row above, but the restart reaches one line up to 2 words
        before the other, and any three of the events without the commands
-     - gap without a cut after 759,991
-     - 7 s
+     - 8,807,045
+     - 211 s
 
-The figures come from one run of ``make -k -C model`` on four threads at
-commit b47c0ce (run 13), in which every run but the copy with ``STAGGER``
-reports no error. The first four rows have the state counts of the release
-run at commit 4b2a0d3, which took 181 s, 119 s, 132 s and 221 s. Before the rule of
+The figures come from one run of ``make model`` on four threads at commit
+b891187 (run 14), with the probation rule (``FIX_LAP`` and ``FIX_RECENT``),
+in which every model reports no error. Without the rule the copy with
+``STAGGER`` fails with a gap without a cut after 759,991 states (run 13),
+and the first four rows had 6,954,746, 4,624,363, 14,165,086 and 9,948,510
+states, as in the release run at commit 4b2a0d3. Before the rule of
 ``FIX_WITNESS`` the copy with ``SILENT_RESTART`` failed with a gap without
 a cut after 214,692 states (see `Faults of the cut rule`_). The machine was shared with other jobs,
 and the times grow with its load. The protocol model's two starts run
@@ -976,10 +975,10 @@ model's start with one path out of lock gives it (row ``FIX_FIRST_LOCK``).
 The first version of the rule there let a guessed bit count as old words,
 and the model found a gap without a cut in it (row ``FIX_GUESS``).
 
-The copy with ``STAGGER`` found a seventh fault after the release, which is
-open. It is described in `Faults of the cut rule`_ together with the rule
-that closes it in the model, whose two parts are off, as the RTL does not
-have them.
+The copy with ``STAGGER`` found a seventh fault after the release. It is
+described in `Faults of the cut rule`_ together with the rule that closes
+it, whose two parts (``FIX_LAP`` and ``FIX_RECENT``) are on in every copy,
+as the RTL has them.
 
 Every rule was checked by turning it off in a copy of a model, which then
 gives the counterexample in the table. The copies are made from the models
