@@ -838,7 +838,9 @@ resolves late.
    * - 8
      - read ``PATH_STATUS`` (0x10) until bit 4 (aligned) is 1
      - each path locks on two good POHs 1,024 positions apart once the far
-       end sends
+       end sends, and the path that locks second is held for a lap of its
+       buffer (5.24 us) before the paths are aligned (specification,
+       Aligner)
 
 The order of steps 3 and 4 is free. A core that leaves reset before the ring
 is programmed loads the defaults, which leave every slot unused, and the
