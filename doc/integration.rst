@@ -9,7 +9,7 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.0.1 (commit RELEASE_COMMIT). It was built by commit
+that of release 1.0.1 (tag ``v1.0.1``). It was built by commit
 b891187, the commit of the layout of run 14, and the figures below come from
 run 14 and its sign-off run. ``make views`` wrote the views of that layout at
 commit 874b0ff, which changes no file that the layout reads, so the view
