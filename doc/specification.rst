@@ -2241,7 +2241,7 @@ Mutants
 ~~~~~~~
 
 The sign-off's mutant check (``make mutants``) draws RTL mutants and reruns
-the bench on each. One control mutant survives it: ``read_slot`` stuck at 0
+the bench on each. In release 1.0 one control mutant survived it: ``read_slot`` stuck at 0
 in the enable of ``tag_discard`` in the aligner, so that the register loads
 ``!room`` in every cycle instead of only in the decision cycle. The other
 read tags keep their enable. This mutant changes no output, and no bench case
@@ -2303,6 +2303,15 @@ cases end as expected. At commit 6679025 it took 19 s:
      - different
      - the proof fails on ``tag_cut`` in the cycle after reset, and
        ``sel_cut`` differs ten cycles after the reset cycle
+
+On the RTL with the probation rule (b891187) the survivor is still proved
+equal in 3 s and ``discard_inverted`` found different in 5 s, but the
+bounded search for ``cut_stuck_at_zero`` reached only depth 9 of 16 within
+its 900 s limit (``abc bmc3``; ``smtbmc`` with Yices was slower), so the
+target fails there (run 14). The proof still fails on ``tag_cut`` in the
+cycle after reset, so the mutant is not taken as equal, but no output
+difference was shown. In run 14 the sign-off's own check found the survivor
+equivalent, and drew two new survivors in the rule's logic (README, Open).
 
 The proof has these limits:
 
