@@ -11,9 +11,9 @@ in the specification.
 Every figure names the run that made it. The layout that is handed over is
 that of release 1.0.1 (tag ``v1.0.1``). It was built by commit
 b891187, the commit of the layout of run 14, and the figures below come from
-run 14 and its sign-off run. ``make views`` wrote the views of that layout at
-commit 874b0ff, which changes no file that the layout reads, so the view
-read-back names 874b0ff.
+run 14 and its sign-off run. ``make views`` wrote the views of that layout in
+a fresh clone of the release commit 706de6e, which rebuilt the routed DEF of
+run 14 byte for byte, so the view read-back names 706de6e.
 
 Block and outline
 -----------------
