@@ -1571,13 +1571,32 @@ the bench sends on both lines.
    frame at ``m_axis`` that holds blocks of both streams. With the aligner
    of release 1.0 the case fails: working copies standby's bit, and a frame
    of client 1 leaves with blocks of both streams and without TUSER bit 1.
+#. Jump to standby while working is current. Standby 3,000 blocks later
+   than working. After alignment, write ``PROTECTION_COMMAND`` 0x8, then
+   corrupt two bits of one BIP-8 column in every data block of working's
+   line and the BIP-8 of every POH, so that working goes into signal fail
+   and stays locked with corrupted words in its buffer. Write
+   ``PROTECTION_COMMAND`` 0x4, which is held while working is not usable.
+   Then corrupt the BIP-8 of standby's next eight POH blocks. ``R`` stops at
+   the third, and standby passes ``FULL`` before its first good POH. Make
+   working's line good about 300 blocks before that POH, so that working
+   leaves signal fail just after it. ``R`` then jumps to standby about 1,500
+   words below working's ``W``. Expect the frames open at ``R`` when it
+   stopped to end with TUSER bit 1, bit 4 clear and bit 5 set until ``R``
+   has reached working's first word after the jump (about 3.8 us), then the
+   switch to working, and no corrupted frame at ``m_axis``. A copy of the
+   RTL in which working's restart at the jump takes ``jump_path`` as 0
+   passed every other case of the bench and fails this one: bit 4 is set
+   270 ns after the jump, and without that check a corrupted frame leaves
+   ``m_axis``.
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``
 carries the cases of a restart within reach, of faults 1 to 3, of the
 stale pointers and of the late relock, as its case 7 the relock while
 the other path is in signal fail, and as its case 8 the relock beside a
-path still on the old stream. The first lock onto a restarted stream is
+path still on the old stream, and as its case 9 the jump to standby while
+working is current. The first lock onto a restarted stream is
 the run ``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
 runs ``cases`` and ``clients`` share one (``+test=cases +then=clients``). The
 second test finds the block up and aligned with the line delays of the first,
