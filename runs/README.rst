@@ -138,3 +138,12 @@ stage does not give.
      - -
      - -
      - -
+   * - `14 release 1.0.1 <14-release-1.0.1.rst>`_
+     - b891187
+     - full sign-off, SIGNOFF PASS; views read back
+     - +81.1 (func SS, sign-off)
+     - 0
+     - +6.7 (shift FF)
+     - 0 edges
+     - 0
+     - 9,125 cells + 27,096 SRAM
