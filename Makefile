@@ -11,7 +11,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 
 .PHONY: all model test-model cases bench mutants mutant-proof coverage early-synth early \
         check-floorplan picture picture-routed layout power-sources clock-report \
-        targets clock-gates hold-buffers pin-order pin-table generated ci signoff signoff-record clean
+        targets clock-gates hold-buffers pin-order pin-table power-table generated ci signoff signoff-record clean
 
 all: place
 
@@ -69,6 +69,29 @@ picture-routed: finish
 # committed, so that sign-off reads it without a layout.
 power-sources: floorplan
 	python3 scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb.def --output signoff/power_sources.toml
+
+# POWER TABLE
+# The sign-off's power of a routed layout taken apart by cause, from a
+# sign-off output folder (its instance power, activity, clock groups, SS
+# parasitics and report) and the netlist that it read. The enable probe runs
+# first on the RTL of this checkout.
+POWER_SIGNOFF ?= build/signoff/full
+POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
+POWER_SPEF    ?= $(POWER_SIGNOFF)/parasitics/SS.spef
+POWER_DIR     := build/power_table
+
+power-table: enable-probe
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_DIR) \
+	  sta -no_init -no_splash -threads 4 -exit scripts/power_split.tcl > $(POWER_DIR)/split.log 2>&1; \
+	status=$$?; grep "^POWER SPLIT" $(POWER_DIR)/split.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^POWER SPLIT [0-9]" $(POWER_DIR)/split.log; then \
+	  grep -q "^POWER SPLIT FAIL" $(POWER_DIR)/split.log || echo "POWER SPLIT FAIL: the timer ended with status $$status"; \
+	  exit 1; \
+	fi
+	python3 scripts/power_table.py $(POWER_SIGNOFF) $(POWER_NETLIST) --split $(POWER_DIR) \
+	  --probe $(PROBE_DIR)/sim.log --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(POWER_DIR)
 
 # GENERATED FILES
 # Fresh copies of the committed generated files, from the same generators, for
