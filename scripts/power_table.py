@@ -474,11 +474,11 @@ def code(name):
 
 
 def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lead = "   * -" if index == 0 else "     -"
-            lines.append(f"{lead} {cell}" if str(cell) != "" else lead)
+    def quoted(cells):
+        return ", ".join('"' + str(cell).replace('"', '""') + '"' for cell in cells)
+
+    lines = [".. csv-table::", f"   :header: {quoted(header)}", ""]
+    lines.extend(f"   {quoted(row)}" for row in rows)
     return "\n".join(lines) + "\n"
 
 
