@@ -6,10 +6,10 @@ proc setting {name} {
   return $::env($name)
 }
 
-set signoff [file normalize [setting POWER_SIGNOFF]]
-set netlist [file normalize [setting POWER_NETLIST]]
-set spef [file normalize [setting POWER_SPEF]]
-set out [file normalize [setting POWER_OUT]]
+set signoff [setting POWER_SIGNOFF]
+set netlist [setting POWER_NETLIST]
+set spef [setting POWER_SPEF]
+set out [setting POWER_OUT]
 set kit [file join [setting FLOW_HOME] platforms asap7 lib NLDM]
 
 foreach input [list $netlist $spef $signoff/power/ports.sdc $signoff/power/macro0.lib $signoff/activity/activity.tcl] {
