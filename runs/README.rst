@@ -147,3 +147,12 @@ stage does not give.
      - 0 edges
      - 0
      - 9,125 cells + 27,096 SRAM
+   * - `15 power baseline <15-power-baseline.rst>`_
+     - 9e8b018 (layout of b891187)
+     - sign-off power of run 14 taken apart by cause
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
