@@ -570,6 +570,7 @@ module ranchi_mta #(
   passthrough_bus u_passthrough_bus (
     .clk       (core_clk),
     .reset     (core_reset),
+    .scan_en   (scan_en),
     .in_data   (tm_in_data),
     .in_valid  (tm_in_valid),
     .out_data  (tm_out_data),
