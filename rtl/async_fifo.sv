@@ -4,6 +4,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_reset,
+  input  logic             scan_en,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -18,7 +19,13 @@ module async_fifo #(
 
   localparam int DEPTH = 8;
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // Each word is written under its own clock gate, and the words keep the
+  // name by which the crossing constraints find them. A packed vector keeps
+  // the flops apart, where an array would be read as one memory with eight
+  // write clocks.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
+  /* verilator lint_on MULTIDRIVEN */
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
@@ -70,9 +77,19 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      memory[write_binary[2:0]] <= wr_data;
+  // WORDS
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (write && (write_binary[2:0] == 3'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[word] <= wr_data;
     end
   end
 

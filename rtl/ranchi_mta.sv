@@ -356,6 +356,7 @@ module ranchi_mta #(
   ) u_tx_fifo (
     .wr_clk      (core_clk),
     .wr_reset    (fifo_core_reset),
+    .scan_en     (scan_en),
     .wr_valid    (tx_block_valid),
     .wr_ready    (tx_block_ready),
     .wr_data     (tx_block),
@@ -407,6 +408,7 @@ module ranchi_mta #(
     ) u_rx_fifo (
       .wr_clk      (line_clk),
       .wr_reset    (fifo_line_reset),
+      .scan_en     (scan_en),
       .wr_valid    (line_rx_valid[path]),
       .wr_ready    (),
       .wr_data     (line_rx_data[path]),
