@@ -555,6 +555,7 @@ module ranchi_mta #(
   status_bridge u_status_bridge (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
     .ingress_dropped   (ingress_frame_dropped),

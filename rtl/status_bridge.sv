@@ -2,6 +2,7 @@
 module status_bridge (
   input  logic             core_clk,
   input  logic             core_reset,
+  input  logic             scan_en,
   input  logic             ring_clk,
   input  logic             ring_reset,
   input  logic             ingress_dropped,
@@ -28,14 +29,27 @@ module status_bridge (
                         poh_error[1], poh_error[0],
                         egress_dropped, ingress_dropped};
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  // One gate a counter, open for its event and for the reset
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        count_clk;
+    logic [15:0] count;
+
+    clock_gate u_count_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || count_event[i]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (core_reset) begin
-        counter[i] <= '0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 16'd1;
+        count <= '0;
+      end else begin
+        count <= count + 16'd1;
       end
     end
+
+    assign counter[i] = count;
   end
 
   // CORE SIDE OF THE HANDSHAKE
@@ -47,6 +61,8 @@ module status_bridge (
   logic [7:0]                holding_status;
   logic [COUNTERS-1:0][15:0] holding_count;
   logic                      request;
+  logic                      answer;
+  logic                      holding_clk;
 
   sync_cell #(
     .WIDTH (1)
@@ -57,12 +73,22 @@ module status_bridge (
     .q     (request_sync)
   );
 
+  assign answer = (request_sync != acknowledge);
+
   always_ff @(posedge core_clk) begin
     acknowledge <= request_sync;
-    if (request_sync != acknowledge) begin
-      holding_status <= protection_status;
-      holding_count  <= counter;
-    end
+  end
+
+  clock_gate u_holding_gate (
+    .clk         (core_clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding_status <= protection_status;
+    holding_count  <= counter;
   end
 
   // RING SIDE OF THE HANDSHAKE
