@@ -4,6 +4,7 @@ module calendar_demapper #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [39:0]            calendar,
   input  logic [NUM_CLIENTS-1:0] client_enable,
   input  logic                   sel_valid,
@@ -103,7 +104,17 @@ module calendar_demapper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The block is read only with cb_valid, which needs sel_valid.
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (sel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     cb_block <= sel_block;
   end
 

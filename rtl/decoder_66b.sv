@@ -4,6 +4,7 @@ module decoder_66b #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [NUM_CLIENTS-1:0] client_enable,
   input  logic                   cb_valid,
   input  logic [2:0]             cb_client,
@@ -80,7 +81,17 @@ module decoder_66b #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload is read only with block_valid.
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (cb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     block_payload <= data_block ? cb_block[65:2] : {8'h00, cb_block[65:10]};
   end
 
@@ -227,12 +238,16 @@ module decoder_66b #(
                         close_held_valid ? 8'hFF : 8'h00,
                         close_held_valid ? close_held : 64'd0};
 
+  logic [1:0] beat_count;
+
+  assign beat_count = 2'(first_valid) + 2'(second_valid) + 2'(close_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       out_count     <= 2'd0;
       frame_dropped <= 1'b0;
     end else begin
-      out_count     <= 2'(first_valid) + 2'(second_valid) + 2'(close_valid);
+      out_count     <= beat_count;
       frame_dropped <= dropped;
     end
   end
@@ -241,12 +256,33 @@ module decoder_66b #(
   // register.
   logic [76:0] later_beat;
   logic [76:0] out_later;
+  logic        beat0_clk;
+  logic        later_clk;
 
   assign later_beat = (first_valid && second_valid) ? {second_beat[77:73], second_beat[71:0]}
                                                     : {close_beat[77:73], close_beat[71:0]};
 
-  always_ff @(posedge clk) begin
+  // The egress takes only the beats that out_count gives, so a beat register
+  // loads only for a beat of its own.
+  clock_gate u_beat0_gate (
+    .clk         (clk),
+    .enable      (beat_count != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (beat0_clk)
+  );
+
+  clock_gate u_later_gate (
+    .clk         (clk),
+    .enable      (beat_count == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (later_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
     out_beat0 <= first_valid ? first_beat : (second_valid ? second_beat : close_beat);
+  end
+
+  always_ff @(posedge later_clk) begin
     out_later <= later_beat;
   end
 
@@ -320,12 +356,23 @@ module decoder_66b #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_CLIENTS; i++) begin
-      if (mine[i] && open_cut[i] && !block_discard && block_data) begin
-        held[i] <= block_payload;
-      end
+  // HELD PAYLOADS
+  for (genvar i = 0; i < NUM_CLIENTS; i++) begin : g_held
+    logic        held_clk;
+    logic [63:0] payload;
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (mine[i] && open_cut[i] && !block_discard && block_data),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      payload <= block_payload;
     end
+
+    assign held[i] = payload;
   end
 
 endmodule

@@ -502,6 +502,7 @@ module ranchi_mta #(
   ) u_calendar_demapper (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .calendar      (calendar),
     .client_enable (client_enable),
     .sel_valid     (sel_valid),
@@ -521,6 +522,7 @@ module ranchi_mta #(
   ) u_decoder_66b (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .client_enable (client_enable),
     .cb_valid      (cb_valid),
     .cb_client     (cb_client),
