@@ -6,6 +6,7 @@ module path_demapper #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         fifo_flush,
   input  logic         fifo_overflow,
   input  logic         rx_valid,
@@ -55,10 +56,24 @@ module path_demapper #(
     end
   end
 
+  // The block is read only with in_valid. An aborted first word takes an
+  // error block in its place.
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (rx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_block <= rx_block;
+  end
+
   // The odd half of an aborted first word is an error block, so the header
   // flag is cleared for it here rather than in the block select.
   always_ff @(posedge clk) begin
-    in_block        <= rx_block;
     in_header_valid <= (rx_block[0] ^ rx_block[1]) && !abort_now;
     candidate       <= (rx_block[1:0] == 2'b10) && (rx_block[9:2] == POH_TYPE) && (rx_block[45:38] == group_id);
     sequence_match  <= (rx_block[25:10] == next_sequence);
@@ -200,7 +215,6 @@ module path_demapper #(
       locked            <= 1'b0;
       verify            <= 1'b0;
       position          <= 10'd0;
-      frame_sequence    <= 16'd0;
       bad_count         <= 2'd0;
       poh_bad           <= 1'b0;
       bip_parity        <= 8'd0;
@@ -223,15 +237,11 @@ module path_demapper #(
       poh_error   <= bad_poh;
       bip_error   <= bip_check && !bip_match;
 
-      // positions and sequence
+      // positions
       if (start_verify) begin
-        position       <= 10'd1;
-        frame_sequence <= block_sequence;
+        position <= 10'd1;
       end else if (in_valid && (locked || verify)) begin
         position <= position + 10'd1;
-        if (position_zero) begin
-          frame_sequence <= next_sequence;
-        end
       end
 
       // bad POH run
@@ -278,6 +288,29 @@ module path_demapper #(
       end else if (!poh_timeout) begin
         poh_timer <= poh_timer + 11'd1;
       end
+    end
+  end
+
+  // FRAME SEQUENCE
+  logic sequence_load;
+  logic sequence_clk;
+
+  assign sequence_load = reset || start_verify || (in_valid && (locked || verify) && position_zero);
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (reset) begin
+      frame_sequence <= 16'd0;
+    end else if (start_verify) begin
+      frame_sequence <= block_sequence;
+    end else begin
+      frame_sequence <= next_sequence;
     end
   end
 
@@ -331,15 +364,30 @@ module path_demapper #(
   // WORD ASSEMBLY
   logic [65:0] even_block;
   logic [8:0]  code;
+  logic        even_clk;
+  logic        odd_clk;
 
-  always_ff @(posedge clk) begin
-    if (even_load) begin
-      even_block <= block ^ block_flip;
-    end
-    if (odd_load) begin
-      wr_word[131:0] <= {block ^ block_flip, even_block};
-      wr_index       <= {frame_sequence, position[9:1]};
-    end
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_load),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd_load),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_block <= block ^ block_flip;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    wr_word[131:0] <= {block ^ block_flip, even_block};
+    wr_index       <= {frame_sequence, position[9:1]};
   end
 
   always_ff @(posedge clk) begin

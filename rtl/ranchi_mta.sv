@@ -425,6 +425,7 @@ module ranchi_mta #(
     ) u_path_demapper (
       .clk            (core_clk),
       .reset          (core_reset),
+      .scan_en        (scan_en),
       .fifo_flush     (line_reset_in_core),
       .fifo_overflow  (rx_overflow[path]),
       .rx_valid       (rx_valid[path]),
