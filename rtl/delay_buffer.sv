@@ -100,13 +100,23 @@ module delay_buffer #(
   // which changes only at the end of that cycle.
   logic       commit_now;
   logic [2:0] written;
+  logic       commit_clk;
+  logic       first_load;
+  logic       first_clk;
 
   assign commit_now = pin_write;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (reset || commit_now),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (reset) begin
       commit_index <= '0;
-    end else if (commit_now) begin
+    end else begin
       commit_index <= hold_index + 25'd1;
     end
   end
@@ -128,10 +138,19 @@ module delay_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign first_load = (commit_now && !known) || restart;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (commit_now && !known) begin
       first_index <= hold_index;
-    end else if (restart) begin
+    end else begin
       first_index <= commit_index;
     end
   end
