@@ -4,6 +4,7 @@ module calendar_mapper #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [39:0]            calendar,
   input  logic [7:0]             group_id,
   input  logic [NUM_CLIENTS-1:0] client_enable,
@@ -81,7 +82,6 @@ module calendar_mapper #(
       slot              <= '0;
       slot_entry_client <= '0;
       slot_client       <= '0;
-      sequence_number   <= '0;
     end else begin
       slot              <= slot_next;
       slot_entry_client <= calendar[4*slot_next +: 3];
@@ -92,9 +92,23 @@ module calendar_mapper #(
         position     <= position + 10'd1;
         overhead_due <= (position == 10'd1023);
       end
-      if (produce & overhead_due) begin
-        sequence_number <= sequence_number + 16'd1;
-      end
+    end
+  end
+
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (reset | (produce & overhead_due)),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (reset) begin
+      sequence_number <= '0;
+    end else begin
+      sequence_number <= sequence_number + 16'd1;
     end
   end
 
@@ -142,15 +156,31 @@ module calendar_mapper #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_block    <= tail_valid ? tail_block : new_block;
-      head_overhead <= tail_valid ? tail_overhead : overhead_due;
-    end
-    if (produce & ~head_load) begin
-      tail_block    <= new_block;
-      tail_overhead <= overhead_due;
-    end
+  logic head_clk;
+  logic tail_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (produce & ~head_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_block    <= tail_valid ? tail_block : new_block;
+    head_overhead <= tail_valid ? tail_overhead : overhead_due;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_block    <= new_block;
+    tail_overhead <= overhead_due;
   end
 
   // BIP-8

@@ -4,6 +4,7 @@ module client_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   input  logic [63:0]            s_axis_tdata,
   input  logic [7:0]             s_axis_tkeep,
@@ -96,12 +97,23 @@ module client_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (accept & (write_index == 1'(index))) begin
-        entry_beat[index] <= input_beat;
-      end
+  // One gate an entry, open for its write
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic  entry_clk;
+    beat_t beat;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept & (write_index == 1'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= input_beat;
     end
+
+    assign entry_beat[index] = beat;
   end
 
   // FRAME STATE FOR ALL EIGHT TID VALUES

@@ -4,6 +4,7 @@ module encoder_66b #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [NUM_CLIENTS-1:0] client_enable,
 
   input  logic                   beat_valid,
@@ -165,6 +166,19 @@ module encoder_66b #(
 
   always_ff @(posedge clk) begin
     enc_client <= beat_client;
+  end
+
+  // The blocks are read only with enc_valid.
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     enc_block0 <= block0;
     enc_block1 <= block1;
   end

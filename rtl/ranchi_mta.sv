@@ -266,6 +266,7 @@ module ranchi_mta #(
   ) u_client_ingress (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -291,6 +292,7 @@ module ranchi_mta #(
   ) u_encoder_66b (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .client_enable (client_enable),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
@@ -333,6 +335,7 @@ module ranchi_mta #(
   ) u_calendar_mapper (
     .clk              (core_clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .calendar         (calendar),
     .group_id         (group_id),
     .client_enable    (client_enable),

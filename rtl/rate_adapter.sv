@@ -115,20 +115,37 @@ module rate_adapter #(
     always_ff @(posedge clk) begin
       if (reset | flush[client]) begin
         write_pointer[client] <= '0;
-        read_onehot[client]   <= DEPTH'(1);
         fill[client]          <= '0;
         room[client]          <= 1'b1;
         nonempty[client]      <= 1'b0;
       end else begin
         write_pointer[client] <= write_pointer[client] + 4'(write_count);
-        if (read) begin
-          read_onehot[client] <= {read_onehot[client][DEPTH-2:0], read_onehot[client][DEPTH-1]};
-        end
         fill[client]          <= read ? fill_written - 5'd1 : fill_written;
         room[client]          <= read ? (fill_written <= 5'(ROOM_LIMIT + 1)) : (fill_written <= 5'(ROOM_LIMIT));
         nonempty[client]      <= read ? (fill_written > 5'd1) : (fill_written != 5'd0);
       end
     end
+
+    // READ POINTER
+    logic             read_clk;
+    logic [DEPTH-1:0] read_position;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (reset | flush[client] | read),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (reset | flush[client]) begin
+        read_position <= DEPTH'(1);
+      end else begin
+        read_position <= {read_position[DEPTH-2:0], read_position[DEPTH-1]};
+      end
+    end
+
+    assign read_onehot[client] = read_position;
 
     always_ff @(posedge clk) begin
       if (!reset) begin
