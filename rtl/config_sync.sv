@@ -4,6 +4,7 @@ module config_sync #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [NUM_CLIENTS-1:0] ring_client_enable,
   input  logic                   ring_calendar_commit,
   input  logic [39:0]            ring_calendar,
@@ -102,29 +103,51 @@ module config_sync #(
   // CALENDAR SHADOWS
   // These are the first core flops of the calendar and group identifier,
   // which cross without synchronizers because they are stable at the load.
-  always_ff @(posedge clk) begin
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (reset | shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (reset) begin
       calendar <= '0;
       group_id <= '0;
-    end else if (shadow_load) begin
+    end else begin
       calendar <= ring_calendar;
       group_id <= ring_group_id;
     end
   end
 
   // ERROR INJECTION
+  logic inject_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       inject_request <= '0;
-      inject_double  <= 1'b0;
-      inject_bits    <= '0;
     end else begin
       inject_request[0] <= arm_change & ~ring_inject_path;
       inject_request[1] <= arm_change & ring_inject_path;
-      if (arm_change) begin
-        inject_double <= ring_inject_double;
-        inject_bits   <= ring_inject_bits;
-      end
+    end
+  end
+
+  clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (reset | arm_change),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    if (reset) begin
+      inject_double <= 1'b0;
+      inject_bits   <= '0;
+    end else begin
+      inject_double <= ring_inject_double;
+      inject_bits   <= ring_inject_bits;
     end
   end
 

@@ -214,6 +214,7 @@ module ranchi_mta #(
   ) u_config_sync (
     .clk                    (core_clk),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .ring_client_enable     (cfg_client_enable),
     .ring_calendar_commit   (cfg_calendar_commit),
     .ring_calendar          (cfg_calendar),
