@@ -609,9 +609,11 @@ ring pulse. ``make clock-report`` gives on run 14:
      - 5,044.6 and 4,989.0 ps
 
 Each column is the extreme over the pins of its row, so a margin need not
-equal the window less the latest arrival. ``clk_line`` has no clock gates.
-Every row comes from the run of ``make clock-report`` in the sign-off run of
-run 14.
+equal the window less the latest arrival. Every row comes from the run of
+``make clock-report`` in the sign-off run of run 14, which had no clock gates
+on ``clk_line``. The receive FIFO words have gates on ``clk_line`` since
+then (specification, Clock gating), so their test enables must meet the
+``clk_line`` window too.
 
 Resets
 ------

@@ -95,7 +95,9 @@ the registers, with a minimum delay of zero.
      - out
      - clk_core
      - 550 ps
-     - The same bus two core cycles later, east edge
+     - The same bus two core cycles later, east edge. ``tm_out_data`` is
+       valid only with ``tm_out_valid``, and holds the last word sent with
+       it while ``tm_out_valid`` is low
    * - ``ring_in_data[15:0]``, ``ring_in_valid``
      - in
      - clk_ring
@@ -375,9 +377,11 @@ reset pulse acts in the same cycle.
        client enables have been synchronized again, four core cycles after
        reset ends. The transmitter restarts with a POH of sequence 0 at
        position 0. ``tm_out_valid`` is low from the first clock edge of the
-       reset. The ring keeps its registers. After the reset the core loads
-       the calendar and group identifier once from the ring registers, when
-       the enables are ready, and afterwards only at commit edges.
+       reset. ``tm_out_data`` may still take the word of the first stage at
+       that edge, and holds it through the reset. The ring keeps its
+       registers. After the reset the core loads the calendar and group
+       identifier once from the ring registers, when the enables are ready,
+       and afterwards only at commit edges.
    * - ``line_rst_n``
      - Flushes the three line FIFOs on both sides and drives both
        ``line_tx_*_valid`` low. Both demappers lose lock at once. The core

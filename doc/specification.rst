@@ -1701,9 +1701,12 @@ margin is at least 3T less d(sync, max) and about 0.4 ns.
 The routed figures are below. The window is the shortest of any pin in the
 row and the margin the least of any pin. The hold side is given at both
 corners, because the late capture edge, which follows the slow ``scan_en``
-tree, makes SS the worse one. The ring window follows the table, and
-``clk_line`` has no clock gates. The hand-over of the controllers' muxes and
-the rise of ``scan_en`` before the first shift edge are not timed.
+tree, makes SS the worse one. The ring window follows the table. Run 14
+had no clock gates on ``clk_line``, so the table has no row for their test
+enables. The gates of the receive FIFO words came after it (Clock gating),
+and ``make clock-report`` times them with the others on the next layout.
+The hand-over of the controllers' muxes and the rise of ``scan_en`` before
+the first shift edge are not timed.
 
 .. list-table::
    :header-rows: 1
@@ -2030,6 +2033,255 @@ hold repair too, and in place of the crossing bounds it declares
 ``scan_clk`` is physically exclusive with the functional clocks, and the
 paths from ``test_mode`` and ``scan_en`` are false. None of this reaches
 sign-off, which reads the three mode files above.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register bank of 16 bits or more that holds its value in a good share of
+the cycles is clocked through the ``clock_gate`` wrapper, with the condition
+that loads it as the enable and ``scan_en`` as the test enable. A gate is
+therefore open in every ``shift`` cycle, and follows its enable in ``func``
+and in the capture windows. Where a bank held its value through a feedback
+multiplexer, the gate takes the place of the multiplexer, and a bank with a
+synchronous reset has the reset in its enable. Banks under 16 bits are not
+gated. A gate costs about 1.4 uW at 1 GHz and a flop saves about 0.9 uW in a
+cycle in which its gate is closed, so a small bank gains little. The larger
+banks that stay ungated are listed below with their reasons.
+
+A data register whose reader looks at it only with a valid bit loads only
+with that valid bit, and holds its last value otherwise. This is so for
+the pass-through data stages (interface document, Ports), the encoder
+blocks, the demapper's input block, the calendar demapper's block, the
+decoder's payload and its two output beats.
+
+The gated banks, with the share of core cycles in which the enable is high
+in the workload run of the testbench (``clk_line`` cycles for the receive
+FIFOs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 22 20
+
+   * - Unit
+     - Bank
+     - Bits (gates)
+     - Enable
+     - Enable high
+   * - ``passthrough_bus``
+     - ``west_data``
+     - 512 (8)
+     - ``tm_in_valid``
+     - 75% (three cycles in four)
+   * - ``passthrough_bus``
+     - ``out_data``
+     - 512 (8)
+     - ``west_valid``
+     - 75%
+   * - ``u_tx_fifo``
+     - ``memory``, a gate a word
+     - 528 (8)
+     - write of the word
+     - 9.8% (78.125% over eight words)
+   * - ``g_path[*].u_rx_fifo``
+     - ``memory``, a gate a word
+     - 1,056 (16)
+     - write of the word
+     - 12.5% (one word in eight)
+   * - ``client_ingress``
+     - entry beats, a gate an entry
+     - 154 (2)
+     - accept into the entry
+     - 39%
+   * - ``encoder_66b``
+     - ``enc_block0``, ``enc_block1``
+     - 132 (1)
+     - beat taken (``take``)
+     - 77%
+   * - ``rate_adapter``
+     - entries, a gate an entry
+     - 5,280 (80)
+     - write of the entry
+     - the client's share of the writes
+   * - ``rate_adapter``
+     - one-hot read pointer, a gate a client
+     - 80 (5)
+     - reset, flush or read of the client
+     - the client's share of 78%
+   * - ``calendar_mapper``
+     - head block and flag
+     - 67 (1)
+     - ``head_load``
+     - 78%
+   * - ``calendar_mapper``
+     - tail block and flag
+     - 67 (1)
+     - ``produce`` without ``head_load``
+     - 22%
+   * - ``calendar_mapper``
+     - ``sequence_number``
+     - 16 (1)
+     - reset, or a POH built
+     - once a frame
+   * - ``path_demapper``, each path
+     - ``in_block``
+     - 66 (1)
+     - ``rx_valid``
+     - 78%
+   * - ``path_demapper``, each path
+     - ``even_block``
+     - 66 (1)
+     - ``even_load``
+     - 39%
+   * - ``path_demapper``, each path
+     - ``wr_word[131:0]``, ``wr_index``
+     - 157 (1)
+     - ``odd_load``
+     - 39%
+   * - ``path_demapper``, each path
+     - ``frame_sequence``
+     - 16 (1)
+     - reset, a new verification, or position 0 in lock or verification
+     - once a frame
+   * - ``delay_buffer``, each path
+     - ``hold_word``, ``hold_index``
+     - 166 (1)
+     - ``wr_valid``
+     - 39%
+   * - ``delay_buffer``, each path
+     - ``commit_index``
+     - 25 (1)
+     - reset, or a word committed
+     - 39%
+   * - ``delay_buffer``, each path
+     - ``first_index``
+     - 25 (1)
+     - first word of a lock, or a restart
+     - at a lock or restart only
+   * - ``delay_buffer``, each path
+     - ``rd_word``
+     - 141 (1)
+     - ``read_done``
+     - 39%
+   * - ``secded_decoder``, each path
+     - syndrome stage
+     - 266 (1)
+     - ``in_valid``
+     - 39%
+   * - ``calendar_demapper``
+     - ``cb_block``
+     - 66 (1)
+     - ``sel_valid``
+     - 78%
+   * - ``decoder_66b``
+     - ``block_payload``
+     - 64 (1)
+     - ``cb_valid``
+     - 78%
+   * - ``decoder_66b``
+     - held payload, a gate a client
+     - 320 (5)
+     - data block of the client's open frame
+     - the client's share of the data blocks
+   * - ``decoder_66b``
+     - ``out_beat0``
+     - 78 (1)
+     - at least one beat due
+     - 76%
+   * - ``decoder_66b``
+     - ``out_later``
+     - 77 (1)
+     - two beats due
+     - under 1%
+   * - ``client_egress``
+     - entries, a gate an entry
+     - 2,336 (32)
+     - write of the entry
+     - 1/32 of the beats each
+   * - ``status_bridge``
+     - event counters, a gate a counter
+     - 176 (11)
+     - core reset, or the counter's event
+     - none in the workload
+   * - ``status_bridge``
+     - ``holding_count``, ``holding_status``
+     - 184 (1)
+     - request answered
+     - one cycle a handshake round (about 3%)
+   * - ``config_sync``
+     - ``calendar``, ``group_id``
+     - 48 (1)
+     - reset, or the shadow load
+     - at a commit only
+   * - ``config_sync``
+     - ``inject_bits``, ``inject_double``
+     - 17 (1)
+     - reset, or a change of the arm bit
+     - at an arm only
+
+The ungated banks of 16 bits or more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Bank
+     - Bits
+     - Reason
+   * - ``u_line_transmitter.block`` (``clk_line``)
+     - 66
+     - loads in every line cycle, because the mapper fills every free slot
+       with an idle block and the transmit FIFO is never empty in operation
+   * - ``u_client_egress.m_axis_tdata`` and ``read_select``
+     - 64 and 32
+     - the load (``pop``) follows ``m_axis_tready``, whose 400 ps input
+       delay makes it the latest input path of the block
+   * - ``u_aligner.read_pointer``
+     - 25
+     - the enable is the aligner's decision (a jump or a read), which must
+       settle in one cycle
+   * - ``u_aligner`` differences (``distance``, ``target``, ``reached``,
+       ``lap``, ``next_pointer``)
+     - 129
+     - ``read_slot`` would leave them idle half the time (about 60 uW), but
+       ``make mutant-proof`` reads the aligner and selector as logic on one
+       clock, and a gate there stops the proof of the aligner's surviving
+       mutant (Verification, Mutants)
+   * - ``u_path_selector.sel_block`` and ``odd_block``
+     - 132
+     - as for the aligner (about 40 uW)
+   * - ``g_path[*].u_path_demapper.next_sequence``
+     - 16 a path
+     - no enable: it follows ``frame_sequence`` in every cycle
+   * - ``u_status_bridge.copy_count`` and ``copy_status``
+     - 184
+     - ring domain (see below)
+   * - ``u_config_registers.calendar`` and ``inject_bits``
+     - 40 and 16
+     - ring domain, loaded by register writes in words of 16 bits or less
+   * - ``u_ring_node.stage_data``, ``ring_out_data`` and ``packet_address``
+     - 16 each
+     - ring domain, and the first two load in every ring cycle
+
+The ring domain runs at 100 MHz, so a ring flop costs about a tenth of a
+core flop, and its 322 flops together an estimated 30 uW. The ring tree has
+no gate, and in ``shift`` the latest ``scan_clk`` sink lies behind the ring
+mux, 8 ps inside the insertion limit (Clock trees). A gate level in that
+tree is not worth the risk.
+
+The synthesized netlist of commit af87b95 (``make synth``) has 206 clock
+gates, 86 more than before, and 13,626 of its 15,180 flops are behind one.
+Without the hold multiplexers that the gates replace, it has 34,758 cells,
+4,287 fewer than at commit 881f89a.
+
+We estimate the saving from the register power of run 14 at SS (about
+1.05 uW for an ungated core flop, 0.8 uW on ``clk_line``, 0.13 uW for a
+flop behind a closed gate, 1.4 uW for a gate) and the enable shares above.
+The new gates should save about 2.9 mW of register power. The leaf nets and buffers of the clock tree behind a
+closed gate stop too, which should add a few hundred microwatts, less the
+copies that the tree builder makes of each gate. These are estimates, and
+the power check of the next layout gives the figure. The figures of run 14
+in the rest of this section and in Scan come from the layout before these
+gates.
 
 Clock trees
 ~~~~~~~~~~~
