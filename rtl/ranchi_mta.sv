@@ -214,6 +214,7 @@ module ranchi_mta #(
   ) u_config_sync (
     .clk                    (core_clk),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .ring_client_enable     (cfg_client_enable),
     .ring_calendar_commit   (cfg_calendar_commit),
     .ring_calendar          (cfg_calendar),
@@ -266,6 +267,7 @@ module ranchi_mta #(
   ) u_client_ingress (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -291,6 +293,7 @@ module ranchi_mta #(
   ) u_encoder_66b (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .client_enable (client_enable),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
@@ -333,6 +336,7 @@ module ranchi_mta #(
   ) u_calendar_mapper (
     .clk              (core_clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .calendar         (calendar),
     .group_id         (group_id),
     .client_enable    (client_enable),
@@ -356,6 +360,7 @@ module ranchi_mta #(
   ) u_tx_fifo (
     .wr_clk      (core_clk),
     .wr_reset    (fifo_core_reset),
+    .scan_en     (scan_en),
     .wr_valid    (tx_block_valid),
     .wr_ready    (tx_block_ready),
     .wr_data     (tx_block),
@@ -407,6 +412,7 @@ module ranchi_mta #(
     ) u_rx_fifo (
       .wr_clk      (line_clk),
       .wr_reset    (fifo_line_reset),
+      .scan_en     (scan_en),
       .wr_valid    (line_rx_valid[path]),
       .wr_ready    (),
       .wr_data     (line_rx_data[path]),
@@ -423,6 +429,7 @@ module ranchi_mta #(
     ) u_path_demapper (
       .clk            (core_clk),
       .reset          (core_reset),
+      .scan_en        (scan_en),
       .fifo_flush     (line_reset_in_core),
       .fifo_overflow  (rx_overflow[path]),
       .rx_valid       (rx_valid[path]),
@@ -500,6 +507,7 @@ module ranchi_mta #(
   ) u_calendar_demapper (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .calendar      (calendar),
     .client_enable (client_enable),
     .sel_valid     (sel_valid),
@@ -519,6 +527,7 @@ module ranchi_mta #(
   ) u_decoder_66b (
     .clk           (core_clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .client_enable (client_enable),
     .cb_valid      (cb_valid),
     .cb_client     (cb_client),
@@ -553,6 +562,7 @@ module ranchi_mta #(
   status_bridge u_status_bridge (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
     .ingress_dropped   (ingress_frame_dropped),
@@ -570,6 +580,7 @@ module ranchi_mta #(
   passthrough_bus u_passthrough_bus (
     .clk       (core_clk),
     .reset     (core_reset),
+    .scan_en   (scan_en),
     .in_data   (tm_in_data),
     .in_valid  (tm_in_valid),
     .out_data  (tm_out_data),
