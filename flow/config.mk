@@ -32,12 +32,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4* SDFL* *_ASAP7_75t_R
 
 # FLOORPLAN
-# 53% of the core holds 6,766 um2 of synthesized cells (five clients), 1,108 um2
-# more for the scan flops, 319 um2 of taps and 27,096 um2 of SRAM, so the core
-# is 66,580 um2: 871 rows of 0.27 um by 5,242 sites of 0.054 um. The die is
-# 1.2:1 and 2.16 um wider than the core on every side.
-export DIE_AREA  = 0 0 287.388 239.490
-export CORE_AREA = 2.160 2.160 285.228 237.330
+# 53% of the core holds 6,428 um2 of synthesized cells (five clients, banks
+# gated), 1,108 um2 more for the scan flops, 319 um2 of taps and 27,096 um2 of
+# SRAM, so the core is 65,960 um2: 867 rows of 0.27 um by 5,218 sites of
+# 0.054 um. The die is 1.2:1 and 2.16 um wider than the core on every side.
+export DIE_AREA  = 0 0 286.092 238.410
+export CORE_AREA = 2.160 2.160 283.932 236.250
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_insert.tcl
