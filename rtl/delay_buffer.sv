@@ -84,9 +84,21 @@ module delay_buffer #(
 
   assign sram_wdata = {15'd0, hold_word};
 
+  // An SRAM draws its clock pin's energy on every edge, with or without an
+  // access, so its clock runs only in cycles that carry one. Each SRAM has
+  // its own gate beside its clock pin.
   for (genvar k = 0; k < 4; k++) begin : g_sram
+    logic sram_clk;
+
+    clock_gate u_sram_gate (
+      .clk         (clk),
+      .enable      (pin_enable),
+      .test_enable (scan_en),
+      .gated_clk   (sram_clk)
+    );
+
     sram_2048x39 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk),
       .ce    (pin_enable),
       .we    (pin_write),
       .addr  (pin_address),
