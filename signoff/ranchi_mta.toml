@@ -70,6 +70,14 @@ output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# GOALS OF RELEASE 1.1
+# The block's own power at SS under the workload, without the SRAMs, whose
+# figure rests on their abstract view and the specification's 4 mW each.
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.4
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
