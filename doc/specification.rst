@@ -2421,11 +2421,15 @@ Floorplan
 ---------
 
 The die is a 1.2:1 landscape rectangle sized for 53% starting utilization
-(cells, taps and macros over the core). With five clients, 53% of the core
-holds 6,766 um2 of synthesized cells, 1,108 um2 more for the scan flops,
-319 um2 of taps and 27,096 um2 of SRAM, so the core is 66,580 um2. It is
-283.068 by 235.170 um (871 rows of 0.27 um by 5,242 sites of 0.054 um), and
-the die, 2.16 um wider on every side, is 287.388 by 239.490 um. The eight SRAMs (20.33 by 166.6 um,
+(cells, taps and macros over the core). With five clients and the register
+banks gated (Clock gating), 53% of the core holds 6,428 um2 of synthesized
+cells, 1,108 um2 more for the scan flops, 319 um2 of taps and 27,096 um2 of
+SRAM, so the core is 65,960 um2. It is 281.772 by 234.090 um (867 rows of
+0.27 um by 5,218 sites of 0.054 um), and the die, 2.16 um wider on every
+side, is 286.092 by 238.410 um. Releases 1.0 and 1.0.1 had 6,766 um2 of
+synthesized cells and a die of 287.388 by 239.490 um. The gating removed the
+hold multiplexers of the gated banks and moved the starting utilization to
+52.5%, so the outline was recomputed for release 1.1. The eight SRAMs (20.33 by 166.6 um,
 pins on one long edge on M4) stand in one row across the middle. The
 working buffer takes the west half and the standby buffer the east half.
 Within each group two pairs face each other across a 14 um channel, the left
@@ -2444,13 +2448,13 @@ with the ring node and configuration at its west end.
      - Height
      - Area
    * - Die
-     - 287.388 um
-     - 239.490 um
-     - 68,826.55 um2
+     - 286.092 um
+     - 238.410 um
+     - 68,207.19 um2
    * - Core
-     - 283.068 um
-     - 235.170 um
-     - 66,569.10 um2
+     - 281.772 um
+     - 234.090 um
+     - 65,960.01 um2
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
 rails, M5 and M6 straps over the logic, a macro grid from the SRAMs' M4 pins to
@@ -2607,5 +2611,5 @@ The RTL was frozen at commit b3bf0d7, after the sign-off runs of the routed
 layout and the bench's restart cases called for their last changes. Coverage
 runs in CI from then on, and a later change of the RTL needs a reason from a
 report, a review or a failing test, written in its commit. The die outline
-above (287.388 by 239.490 um, 68,826.55 um2) is the one that the limits can
-take in.
+of the freeze (287.388 by 239.490 um, 68,826.55 um2) is the one that the
+limits can take in. The outline of release 1.1 above is smaller.
