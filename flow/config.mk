@@ -12,7 +12,8 @@ export SDC_FILE            ?= $(PROJECT_HOME)/build/synth/ranchi_mta.sdc
 
 # LIBRARIES
 # LVT is the base flavour and SLVT serves late paths, as in synthesis. RVT is
-# loaded only for the port driver that the constraints name.
+# barred from the repairs, and is taken only by the leakage recovery below and
+# as the port driver that the constraints name.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -67,6 +68,18 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/tools/route_eco.tcl
 # track over after the stock 30 rounds of rip-up, each round still moving the
 # overflow from one spot to another, so it gets 100.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# LEAKAGE RECOVERY
+# After the routed ECO and before the fillers, logic cells with slack take
+# their RVT twins, which the kit draws with the same outline and pins, so no
+# wire changes. A path is taken no lower than these slacks, or left no worse
+# where it starts under them. Sign-off read setup ends up to 6.5 ps under the
+# stage's own extraction, and on the layout of run 14 a floor of 65 ps swapped
+# only 116 cells more, for 0.4% more of the leakage recovered. The hold floor
+# is the routed ECO's margin.
+export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/leakage_recovery.tcl
+export RECOVERY_SETUP_SLACK = 75
+export RECOVERY_HOLD_SLACK  = 8
 
 # PLACEMENT
 # The rate adapter's register array was packed to the target density just
