@@ -32,12 +32,16 @@ PLACE_INPUTS     := flow/scan_stitch.tcl
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_tree_post.tcl flow/scan_reorder.tcl flow/pin_buffers.tcl \
                     tools/clock_tree_options.tcl tools/trunk_layers.tcl
 ROUTE_INPUTS     := tools/route_eco.tcl
+RECOVERY_INPUTS  := flow/leakage_recovery.tcl
 FINISH_INPUTS    := $(wildcard flow/finish_*.tcl)
 
+# The leakage recovery runs in the fill cell step, the last of stage 5, so its
+# group names the databases of that step beside the later stages.
 stage_check = mkdir -p $(FLOW_RESULTS); \
   sum=$$(cat /dev/null $(2) | sha256sum | cut -c1-64); \
   if [ "$$sum" != "$$(cat $(FLOW_RESULTS)/.$(1).sha256 2>/dev/null)" ]; then \
-    echo "inputs of $(1) changed: clearing stages $(3) to 6"; \
+    echo "inputs of $(1) changed: clearing $(if $(4),$(notdir $(4)) and )stages $(3) to 6"; \
+    rm -f $(4); \
     for stage in $$(seq $(3) 6); do rm -f $(FLOW_RESULTS)/$${stage}_*.odb $(FLOW_RESULTS)/$${stage}_*.sdc; done; \
     rm -f $(FLOW_RESULTS)/6_final.*; \
     echo "$$sum" > $(FLOW_RESULTS)/.$(1).sha256; \
@@ -88,6 +92,7 @@ grt: cts
 	$(FLOW_MAKE) grt
 
 route: grt
+	@$(call stage_check,recovery,$(RECOVERY_INPUTS),6,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb)
 	$(FLOW_MAKE) route
 
 finish: route
