@@ -71,12 +71,13 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 
 # LEAKAGE RECOVERY
 # After the routed ECO and before the fillers, logic cells with slack take
-# their RVT twins, which the kit draws with the same outline and pins, so no
-# wire changes. A path is taken no lower than these slacks, or left no worse
-# where it starts under them. Sign-off read setup ends up to 6.5 ps under the
-# stage's own extraction, and on the layout of run 14 a floor of 65 ps swapped
-# only 116 cells more, for 0.4% more of the leakage recovered. The hold floor
-# is the routed ECO's margin.
+# their RVT twins, which the kit draws with the same outline and pins, and the
+# slack left is then spent on smaller cells, whose nets are routed again. A
+# path is taken no lower than these slacks, or left no worse where it starts
+# under them. Sign-off read setup ends up to 6.5 ps under the stage's own
+# extraction, and on the layout of run 14 a setup floor of 65 ps swapped only
+# 116 cells more, for 0.4% more of the leakage recovered. The hold floor is
+# the routed ECO's margin.
 export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/leakage_recovery.tcl
 export RECOVERY_SETUP_SLACK = 75
 export RECOVERY_HOLD_SLACK  = 8
