@@ -9,6 +9,8 @@ from collections import Counter
 from check_floorplan import def_statements, read_config, read_lef_sizes
 
 SLVT_LIMIT = 35.0
+HOLD_CELL_LIMIT = 2200
+HOLD_CELL = re.compile(r"^hold\d+$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_PREFIX = "TAPCELL"
@@ -23,10 +25,12 @@ def fail(message):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     results = os.path.join(root, "build/flow/results/asap7/ranchi_mta/base")
-    parser = argparse.ArgumentParser(description="Measures the SLVT share and the utilization of a layout.")
+    parser = argparse.ArgumentParser(description="Measures the SLVT share, the hold cells and the utilization of a layout.")
     parser.add_argument("layout", nargs="?", default=os.path.join(results, "6_final.def"))
     parser.add_argument("config", nargs="?", default=os.path.join(root, "flow/config.mk"))
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--hold-limit", type=int, default=HOLD_CELL_LIMIT,
+                        help="most cells that the hold repairs may add (named hold<N>)")
     arguments = parser.parse_args()
 
     for path in (arguments.layout, arguments.config, arguments.lef):
@@ -59,11 +63,14 @@ def main():
         return fail(f"die {layout_die} in {arguments.layout} differs from DIE_AREA {die} of the flow settings")
 
     masters = Counter()
+    hold_cells = 0
     for statement in def_statements(arguments.layout, "COMPONENTS"):
         words = statement.split()
         if len(words) < 3 or words[0] != "-":
             return fail(f"unreadable component in {arguments.layout}: {statement[:80]}")
         masters[words[2]] += 1
+        if HOLD_CELL.match(words[1]):
+            hold_cells += 1
     if not masters:
         return fail(f"{arguments.layout} has no COMPONENTS")
     unknown = sorted(master for master in masters if master not in sizes)
@@ -105,14 +112,22 @@ def main():
         print(f"{flavour:8s} {flavours[flavour]:10d} {100.0 * flavours[flavour] / counts['cell']:9.2f}%")
     print(f"utilization: {utilization:.2f}% ({used:.0f} um2 of cells, taps and macros over a core of {core_area:.0f} um2)")
 
+    print(f"hold cells: {hold_cells} (cells named hold<N>), limit {arguments.hold_limit}")
+
+    misses = []
     if slvt_share > SLVT_LIMIT:
-        print(f"MISS: SLVT share {slvt_share:.2f}% of {counts['cell']} cells, limit {SLVT_LIMIT}%")
+        misses.append(f"SLVT share {slvt_share:.2f}% of {counts['cell']} cells, limit {SLVT_LIMIT}%")
+    else:
+        print(f"SLVT share {slvt_share:.2f}% of {counts['cell']} cells, limit {SLVT_LIMIT}%")
+    if hold_cells > arguments.hold_limit:
+        misses.append(f"{hold_cells} hold cells, limit {arguments.hold_limit}")
+    for miss in misses:
+        print(f"MISS: {miss}")
+    if misses:
         print("TARGET CHECK FAILED")
         return 1
-    print(f"SLVT share {slvt_share:.2f}% of {counts['cell']} cells, limit {SLVT_LIMIT}%")
     print("TARGET CHECK PASSED")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
