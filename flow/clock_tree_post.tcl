@@ -64,7 +64,28 @@ foreach clock [all_clocks] {
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# REPAIRS
+# Setup first. The pin buffers then go in before hold is repaired, so that
+# the hold repair sees their delay on the port paths: placed after it, each
+# one added its delay to ends that were already padded.
+repair_timing_helper -setup
 source $::env(FLOW_SCRIPTS)/pin_buffers.tcl
+estimate_parasitics -placement
+
+# The worst hold paths before their repair, for comparison with the routed
+# layout.
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 2 > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+
+# HOLD CELLS
+# The kit's delay cells HB3 and HB4, in LVT and RVT, serve the hold repair
+# alone, and every other step keeps them barred with the other xp cells. A
+# port end that took two or three BUFx2 takes one of them. With HB1 and HB2
+# also allowed the repair took HB1 for most ends, and the layout held 9%
+# more hold cells.
+set hold_cells [get_lib_cells {HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # overridden here. DFFHQx4 has no scan twin, and the x1p and xp cells crowd the
 # pins of M1. FAx1 times its SN output from its own CON output, an arc that the
 # timing-view writer leaves out, so a port path through a full adder read up to
-# 8 ps optimistic in the Liberty view.
+# 8 ps optimistic in the Liberty view. The hold repairs lift the bar on the
+# delay cells HB3 and HB4 for their own calls.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4* SDFL* *_ASAP7_75t_R
 
 # FLOORPLAN
@@ -74,12 +75,14 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 # their RVT twins, which the kit draws with the same outline and pins, and the
 # slack left is then spent on smaller cells, whose nets are routed again. A
 # path is taken no lower than these slacks, or left no worse where it starts
-# under them. Sign-off read setup ends up to 6.5 ps under the stage's own
-# extraction, and on the layout of run 14 a setup floor of 65 ps swapped only
-# 116 cells more, for 0.4% more of the leakage recovered. The hold floor is
+# under them. Sign-off's extraction gives long wires more capacitance than
+# the stage's own: with a 75 ps floor, sign-off read 42.0 ps on the path from
+# scan_in[13] that the stage read at 80.5 ps (8.3 against 7.1 fF on its first
+# net). The floor is therefore 100 ps, so that sign-off keeps the 50 ps of
+# setup slack that the SRAM's typical-only view calls for. The hold floor is
 # the routed ECO's margin.
 export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/leakage_recovery.tcl
-export RECOVERY_SETUP_SLACK = 75
+export RECOVERY_SETUP_SLACK = 100
 export RECOVERY_HOLD_SLACK  = 8
 
 # PLACEMENT

@@ -276,7 +276,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_target -hold_margin $hold_target
+# The route after downsizing took 0.8 ps of setup slack on a trial with a
+# 100 ps floor, so downsizing stops 2 ps above the floor.
+repair_timing -recover_power 100 -setup_margin [expr {$setup_target + 2}] -hold_margin $hold_target
 global_route -end_incremental
 unset_dont_touch $held
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
