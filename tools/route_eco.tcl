@@ -21,11 +21,15 @@ foreach clock [all_clocks] {
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# The hold repair takes the delay cells of the clock tree stage.
+set hold_cells [get_lib_cells {HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 repair_routed_timing \
   -rounds 3 \
   -hold_margin 8 \
   -extract_args [list -for_timing -ext_model_file $::env(RCX_RULES)]
 
+set_dont_use $hold_cells
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
