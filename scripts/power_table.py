@@ -33,6 +33,34 @@ SRAM_ASSUMED_W = 0.004
 # number of new gates that a bank needs.
 REGISTERS_PER_GATE = 16
 
+# Every ungated bank larger than this needs its reason below.
+UNGATED_LIMIT = 16
+ALIGNER_REASON = ("the aligner and selector are proved against their mutants as logic on one clock, and a gate "
+                  "there stops that proof")
+RING_REASON = "ring domain at 100 MHz, where a flop costs about a tenth of a core flop and the tree has no gate"
+UNGATED_REASONS = {
+    "u_line_transmitter.block": "loads in almost every line cycle, because the mapper fills every free slot with "
+                                "an idle block",
+    "u_client_egress.m_axis_tdata": "its load (pop) follows m_axis_tready, the latest input path of the block",
+    "u_client_egress.read_select": "its load (pop) follows m_axis_tready, the latest input path of the block",
+    "u_protection_core.u_aligner.read_pointer": "its enable is the aligner's decision, which must settle in one "
+                                                "cycle",
+    "u_protection_core.u_aligner.distance": ALIGNER_REASON,
+    "u_protection_core.u_aligner.target": ALIGNER_REASON,
+    "u_protection_core.u_aligner.next_pointer": ALIGNER_REASON,
+    "u_protection_core.u_path_selector.odd_block": ALIGNER_REASON,
+    "u_protection_core.u_path_selector.sel_block": "no enable, it takes a block or the idle block in every cycle, "
+                                                   "and " + ALIGNER_REASON,
+    "u_protection_core.stage_position": "no enable, the read tags shift by one stage in every cycle beside the "
+                                        "SRAM read",
+    "u_rate_adapter.fill": "no enable, it counts the writes and the read of its client in every cycle, and a "
+                           "client has only 5 bits",
+    "u_rate_adapter.write_pointer": "no enable, it advances by the write count in every cycle, and a client has "
+                                    "only 4 bits",
+    "u_status_bridge.copy_count": RING_REASON,
+    "u_config_registers.calendar": RING_REASON + ", loaded by register writes",
+}
+
 REPORT_TOLERANCE_MW = 1e-6
 # The clock-pin session must give the sign-off's power to this share, or its
 # split is not trusted.
@@ -40,6 +68,13 @@ REPRODUCTION_LIMIT = 0.005
 # A gated bank's enable against the rate of its gated clock in the sign-off's
 # activity, and a bank's Q changes against its enable, in points of a percent.
 AGREEMENT_POINTS = 2.0
+# The probe and the sign-off run the same test in two simulators, whose random
+# generators give different frames from the same seed. The load on the client
+# side therefore differs between the two runs (by 5% in the workload), while
+# the line side follows the calendar. The probe's share of a bank in these
+# units is scaled by the two runs' accepted upstream beats per core cycle
+# before it is compared.
+CLIENT_UNITS = ("u_client_ingress", "u_encoder_66b", "u_rate_adapter", "u_decoder_66b", "u_client_egress")
 # The Liberty energy of the clock pin against the clock-pin session.
 LIBERTY_LIMIT = 0.02
 CHECKED_REGISTERS = 3
@@ -111,6 +146,20 @@ def read_groups(path):
     return groups
 
 
+def read_run(path):
+    """The core cycles and the accepted upstream beats of one bench run."""
+    figures = {}
+    for line in open_text(path):
+        match = re.match(r"^FIGURE cycles (\d+)$", line) or re.match(r"^SUMMARY upstream: (\d+) beats", line)
+        if match:
+            figures["cycles" if line.startswith("FIGURE") else "beats"] = int(match.group(1))
+    if set(figures) != {"cycles", "beats"}:
+        raise TableError(f"{path} lacks the run's FIGURE cycles or SUMMARY upstream line")
+    if figures["cycles"] <= 0:
+        raise TableError(f"{path}: no core cycle in the run")
+    return figures
+
+
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
@@ -128,6 +177,7 @@ def read_activity(path):
 def read_probe(path):
     banks = {}
     accesses = {}
+    sram_gates = {}
     verdict = None
     for line in open_text(path).read().splitlines():
         words = line.split()
@@ -141,11 +191,16 @@ def read_probe(path):
                            "enable": " ".join(words[7:])}
         elif words[:1] == ["ACCESS"] and len(words) == 5:
             accesses[words[1]] = tuple(int(word) for word in words[2:])
+        elif words[:2] == ["SRAM", "GATE"] and len(words) == 5:
+            edges, open_edges = int(words[3]), int(words[4])
+            if edges <= 0:
+                raise TableError(f"{path}: no clock edge for the gate of {words[2]}")
+            sram_gates[words[2]] = open_edges / edges
     if verdict != "ENABLE PROBE PASS":
         raise TableError(f"{path}: the probe did not pass ({verdict or 'no verdict'})")
     if not banks or not accesses:
         raise TableError(f"{path} has no ENABLE or ACCESS lines")
-    return banks, accesses
+    return banks, accesses, sram_gates
 
 
 # LIBERTY
@@ -275,6 +330,33 @@ def bank_of(name):
         else:
             parts.append(re.sub(r"\[\d+\]", "", part))
     return ".".join(parts)
+
+
+def gate_origins(gates):
+    """The RTL gate of every gate cell. The tree builder copies a gate under a
+    flat name (clone_N_ and the path with every bracket and dot turned into an
+    underscore)."""
+    flat = {re.sub(r"[\[\].]", "_", gate): gate for gate in gates if not gate.startswith("clone_")}
+    return {gate: flat.get(re.sub(r"^clone_\d+_", "", gate), gate) for gate in gates}
+
+
+def gate_label(cells, origins):
+    """The RTL clock gates behind a set of gate cells, with indices folded."""
+    if not cells:
+        return ""
+    rtl = {origins.get(cell, cell) for cell in cells}
+    shapes = defaultdict(list)
+    for gate in rtl:
+        name = re.sub(r"\.u_icg$", "", gate)
+        shapes[re.sub(r"\[\d+\]", "[]", name)].append(re.findall(r"\[(\d+)\]", name))
+    folded = []
+    for shape, indices in sorted(shapes.items()):
+        parts = shape.split("[]")
+        kept = [values[0] if len(set(values)) == 1 else "*" for values in zip(*indices)]
+        folded.append("".join(part + (f"[{kept[index]}]" if index < len(kept) else "")
+                              for index, part in enumerate(parts)))
+    return (f"{', '.join(code(name) for name in folded)} ({len(rtl)} in the RTL, {len(cells)} "
+            f"cell{'s' if len(cells) > 1 else ''})")
 
 
 def controller_of(name):
@@ -509,7 +591,9 @@ def build(arguments):
     full = read_power(split / "full.tsv")
     clock_only = read_power(split / "clock_pins.tsv")
     slews = read_slews(split / "clock_slews.tsv")
-    probe, accesses = read_probe(arguments.probe)
+    probe, accesses, sram_gates = read_probe(arguments.probe)
+    probe_run = read_run(arguments.probe)
+    signoff_run = read_run(signoff / "activity/run.log")
     netlist = Netlist(arguments.netlist)
     ports = output_ports(arguments.netlist)
     out = Path(arguments.out)
@@ -604,6 +688,10 @@ def build(arguments):
              if kind == "clock" and netlist.instances[name][0].startswith("ICG") and not controller_of(name)]
     for name in gates:
         gate_unit.setdefault(name, unit_of(name) or "none")
+    origins = gate_origins(gates)
+    unmatched = sorted(name for name, origin in origins.items() if origin.startswith("clone_"))
+    if unmatched:
+        raise TableError(f"{len(unmatched)} copied clock gates match no gate of the netlist, such as {unmatched[0]}")
 
     attributed = attribute_logic(graph, kinds, register_unit, gate_unit, ports)
 
@@ -766,6 +854,10 @@ def build(arguments):
     for name, entry in registers.items():
         if entry["kind"] == "register":
             members[entry["bank"]].append(name)
+    client_scale = ((signoff_run["beats"] / signoff_run["cycles"]) / (probe_run["beats"] / probe_run["cycles"]))
+    checks.append(f"the client side carries {client_scale:.4f} times the probe's load in the sign-off's run "
+                  f"({signoff_run['beats']:,} beats in {signoff_run['cycles']:,} cycles against "
+                  f"{probe_run['beats']:,} in {probe_run['cycles']:,})")
     rows = []
     agreement_rows = []
     opportunities = []
@@ -777,19 +869,32 @@ def build(arguments):
         domain = registers[names[0]]["domain"]
         if domain != measured["clock"]:
             raise TableError(f"the probe counts {bank} on {measured['clock']}, the netlist clocks it on {domain}")
+        unit = registers[names[0]]["unit"]
         high = 1.0 - measured["low"]
+        expected = high * (client_scale if unit in CLIENT_UNITS else 1.0)
         pin_w = sum(registers[name]["pin"] for name in names)
         net_w = sum(registers[name]["net"] for name in names)
         changes = sum(activity.get(f"{name}.QN", (0.0, 0.0))[0] for name in names) / len(names) / rate[domain]
         gated = all(registers[name]["gate"] for name in names)
+        if measured["kind"] == "gated" and not gated:
+            faults.append(f"the probe counts a clock gate for {bank}, whose registers the netlist clocks without one")
+        if measured["kind"] != "gated" and any(registers[name]["gate"] for name in names):
+            faults.append(f"{bank} is clocked through a gate in the netlist, for which the probe counts no gate")
+        gate_cells = ["", ""]
         if measured["kind"] == "gated":
             pulses = sum(activity[f"{name}.CLK"][0] for name in names) / 2 / len(names) / rate[domain]
-            agreement_rows.append([code(bank), f"{high * 100:.2f}", f"{pulses * 100:.2f}"])
-            if abs(high - pulses) * 100 > AGREEMENT_POINTS:
-                faults.append(f"{bank} has its enable high in {high * 100:.2f}% of edges and its gated clock "
-                              f"{pulses * 100:.2f}%")
-        if (changes - high) * 100 > AGREEMENT_POINTS:
-            faults.append(f"{bank} changes at {changes * 100:.1f}% of edges, its enable is high at {high * 100:.1f}%")
+            bank_gates = sorted({registers[name]["gate"] for name in names if registers[name]["gate"]})
+            gate_cells = [gate_label(bank_gates, origins), f"{high * 100:.2f}"]
+            agreement_rows.append([code(bank), gate_label(bank_gates, origins), f"{high * 100:.2f}",
+                                   "yes" if unit in CLIENT_UNITS else "no", f"{expected * 100:.2f}",
+                                   f"{pulses * 100:.2f}"])
+            if abs(expected - pulses) * 100 > AGREEMENT_POINTS:
+                scaled = f" ({high * 100:.2f}% in the probe's run)" if unit in CLIENT_UNITS else ""
+                faults.append(f"{bank} has its gate open in {expected * 100:.2f}% of edges{scaled} and its gated "
+                              f"clock {pulses * 100:.2f}%")
+        if (changes - expected) * 100 > AGREEMENT_POINTS:
+            faults.append(f"{bank} changes at {changes * 100:.1f}% of edges, its enable is high at "
+                          f"{expected * 100:.1f}%")
         saving = ""
         if gated:
             saving = "gated"
@@ -797,19 +902,27 @@ def build(arguments):
             saving_w = measured["low"] * (pin_w + net_w) - math.ceil(len(names) / REGISTERS_PER_GATE) * gate_w[domain]
             saving = uw(saving_w)
             opportunities.append((saving_w, bank, len(names), measured, domain))
-        unit = registers[names[0]]["unit"]
         rows.append([code(unit), code(bank[len(unit) + 1:] if bank.startswith(unit + ".") else bank),
-                     f"{len(names):,}", domain, measured["kind"], measured["enable"], f"{measured['low'] * 100:.1f}",
-                     f"{changes * 100:.1f}", uw(pin_w), uw(net_w), saving])
+                     f"{len(names):,}", domain, measured["kind"], measured["enable"], *gate_cells,
+                     f"{measured['low'] * 100:.1f}", f"{changes * 100:.1f}", uw(pin_w), uw(net_w), saving])
+    counted = {origins[registers[name]["gate"]] for bank in probe for name in members[bank] if registers[name]["gate"]}
+    counted |= {origins[registers[name]["gate"]] for name in srams if registers[name]["gate"] and name in sram_gates}
+    uncounted = sorted(set(origins.values()) - counted)
+    if uncounted:
+        faults.append(f"{len(uncounted)} clock gates of the RTL drive nothing that the probe counts, such as "
+                      f"{uncounted[0]}")
     if faults:
         raise TableError("the probe disagrees with the sign-off's activity: " + "; ".join(faults))
-    checks.append(f"every gated bank's enable matches its gated clock in the sign-off's activity, and no bank "
-                  f"changes more often than its enable is high, within {AGREEMENT_POINTS:.0f} points")
+    checks.append(f"the probe counts the registers or SRAM behind each of the {len(set(origins.values()))} clock "
+                  f"gates of the RTL")
+    checks.append(f"every gated bank's gate is open as often as its gated clock runs in the sign-off's activity, "
+                  f"and no bank changes more often than its enable is high, within {AGREEMENT_POINTS:.0f} points")
     sections.append(("Enables", list_table(
-        ["Unit", "Bank", "Bits", "Clock", "Kind", "Enable", "Enable low, %", "Q changes, % of edges",
-         "Clock pins, uW", "Clock net share, uW", "Saving, uW"], rows)))
+        ["Unit", "Bank", "Bits", "Clock", "Kind", "Enable", "Clock gate", "Gate open, % of edges (probe)",
+         "Enable low, %", "Q changes, % of edges", "Clock pins, uW", "Clock net share, uW", "Saving, uW"], rows)))
     sections.append(("Gated banks against the activity", list_table(
-        ["Bank", "Enable high, % of edges (probe)", "Gated clock, % of edges (sign-off activity)"], agreement_rows)))
+        ["Bank", "Clock gate", "Gate open, % of edges (probe)", "Client side", "Scaled to the sign-off's load, %",
+         "Gated clock, % of edges (sign-off activity)"], agreement_rows)))
 
     left = defaultdict(lambda: [0, 0.0, 0.0])
     for entry in registers.values():
@@ -822,6 +935,33 @@ def build(arguments):
             for (domain, unit), (count, pin_w, net_w) in sorted(left.items(), key=lambda item: -item[1][1])]
     sections.append(("Enable registers without a probe", list_table(
         ["Clock", "Unit", "Registers", "Clock pins, uW", "Clock net share, uW"], rows)))
+
+    ungated = defaultdict(list)
+    for name, entry in registers.items():
+        if entry["kind"] == "register" and not entry["gate"]:
+            ungated[entry["bank"]].append(name)
+    large = {bank: names for bank, names in ungated.items() if len(names) > UNGATED_LIMIT}
+    unexplained = sorted(set(large) - set(UNGATED_REASONS))
+    if unexplained:
+        raise TableError(f"ungated banks of more than {UNGATED_LIMIT} registers without a reason: "
+                         f"{', '.join(unexplained)}")
+    stale = sorted(set(UNGATED_REASONS) - set(large))
+    if stale:
+        raise TableError(f"reasons given for banks that are gated, smaller or gone: {', '.join(stale)}")
+    saving_of = {bank: saving_w for saving_w, bank, _bits, _measured, _domain in opportunities}
+    rows = []
+    for bank, names in sorted(large.items(), key=lambda item: (-len(item[1]), item[0])):
+        domain = registers[names[0]]["domain"]
+        changes = sum(activity.get(f"{name}.QN", (0.0, 0.0))[0] for name in names) / len(names) / rate[domain]
+        measured = probe.get(bank)
+        rows.append([code(bank), f"{len(names):,}", domain, measured["enable"] if measured else "none",
+                     f"{(1.0 - measured['low']) * 100:.1f}" if measured else "",
+                     f"{changes * 100:.1f}", uw(sum(registers[name]["pin"] for name in names)),
+                     uw(saving_of[bank]) if bank in saving_of else "", UNGATED_REASONS[bank]])
+    checks.append(f"each of the {len(large)} ungated banks of more than {UNGATED_LIMIT} registers has its reason")
+    sections.append((f"Ungated banks of more than {UNGATED_LIMIT} registers", list_table(
+        ["Bank", "Registers", "Clock", "Enable", "Enable high, % (probe)", "Q changes, % of edges",
+         "Clock pins, uW", "Saving of a gate, uW", "Reason"], rows)))
 
     top = sorted(opportunities, key=lambda item: -item[0])[:10]
     sections.append(("Top ten", list_table(["Bank", "Bits", "Clock", "Enable", "Enable low, %", "Saving, uW"], [
@@ -858,11 +998,15 @@ def build(arguments):
         for flavour, (count, leakage_w) in sorted(leakage.items(), key=lambda item: -item[1][1])])))
 
     # SRAMS
+    # An SRAM behind a clock gate is held, like a gated bank, to the share of
+    # edges in which the probe saw that gate open.
     sram_library = open_text(Path(arguments.liberty) / "fakeram7_2048x39.lib").read()
     _time_unit, sram_energy_unit = liberty_units(sram_library)
     clock_groups = pin_power(sram_library, "fakeram7_2048x39", "clk")
     rise, fall = clock_pin_energy(clock_groups, {}, 0.0, 0.0)
     rows = []
+    faults = [f"the probe counts a clock gate for {name}, which is not an SRAM of the instance file"
+              for name in sorted(set(sram_gates) - set(srams))]
     for name in srams:
         master, internal, switching, leakage_w = power[name]
         clock_rate = activity[f"{name}.clk"][0]
@@ -874,18 +1018,37 @@ def build(arguments):
         sram_total = internal + switching + leakage_w
         short = re.sub(r"^u_protection_core\.|\.u_delay_buffer|\.u_sram\.u_ram$", "", name)
         enable = activity[f"{name}.ce_in"][1]
-        rows.append([code(short), f"{enable * 100:.1f}", f"{activity[f'{name}.we_in'][1] * 100:.1f}", uw(pin_w),
-                     f"{pin_w / sram_total * 100:.1f}", uw(internal - pin_w), uw(switching), uw(leakage_w),
-                     uw(sram_total), uw((1.0 - enable) * pin_w)])
+        pulses = clock_rate / 2 / rate[registers[name]["domain"]]
+        gate = registers[name]["gate"]
+        gate_cells = ["", "", ""]
+        if gate:
+            if name not in sram_gates:
+                faults.append(f"{name} is clocked through {gate}, for which the probe counts no gate")
+            else:
+                gate_cells = [gate_label([gate], origins), uw(sum(power[gate][1:])), f"{sram_gates[name] * 100:.2f}"]
+                if abs(sram_gates[name] - pulses) * 100 > AGREEMENT_POINTS:
+                    faults.append(f"{name} has its gate open in {sram_gates[name] * 100:.2f}% of edges and its "
+                                  f"clock {pulses * 100:.2f}%")
+        elif name in sram_gates:
+            faults.append(f"the probe counts a clock gate for {name}, which the netlist clocks without one")
+        rows.append([code(short), f"{enable * 100:.1f}", f"{activity[f'{name}.we_in'][1] * 100:.1f}",
+                     f"{pulses * 100:.2f}", *gate_cells, uw(pin_w), f"{pin_w / sram_total * 100:.1f}",
+                     uw(internal - pin_w), uw(switching), uw(leakage_w), uw(sram_total)])
+    if faults:
+        raise TableError("the probe disagrees with the sign-off's activity: " + "; ".join(faults))
     checks.append("the SRAM clock pins agree with the Liberty energy times the clock rate")
+    if any(registers[name]["gate"] for name in srams):
+        checks.append(f"every gated SRAM's clock matches the probe's count of its gate within "
+                      f"{AGREEMENT_POINTS:.0f} points")
     sections.append(("SRAMs", list_table(
-        ["SRAM", "ce_in high, %", "we_in high, %", "Clock pin, uW", "Clock pin, % of Liberty",
-         "Access pins, uW", "Output switching, uW", "Leakage, uW", "Liberty total, uW",
-         "Clock pin while ce_in is low, uW"], rows)))
+        ["SRAM", "ce_in high, %", "we_in high, %", "Clock, % of core edges", "Clock gate", "Clock gate, uW",
+         "Gate open, % of edges (probe)", "Clock pin, uW", "Clock pin, % of Liberty", "Access pins, uW",
+         "Output switching, uW", "Leakage, uW", "Liberty total, uW"], rows)))
     rows = [[code(name), f"{edges:,}", f"{reads / edges * 100:.1f}", f"{writes / edges * 100:.1f}",
-             f"{(edges - reads - writes) / edges * 100:.1f}"] for name, (edges, reads, writes) in sorted(accesses.items())]
-    sections.append(("Buffer accesses", list_table(["Buffer", "Core cycles", "Reads, %", "Writes, %", "Idle, %"],
-                                                   rows)))
+             f"{(reads + writes) / edges * 100:.1f}", f"{(edges - reads - writes) / edges * 100:.1f}"]
+            for name, (edges, reads, writes) in sorted(accesses.items())]
+    sections.append(("Buffer accesses", list_table(["Buffer", "Core cycles", "Reads, %", "Writes, %", "Accesses, %",
+                                                    "Idle, %"], rows)))
 
     # OUTPUT
     text = "".join(f"{title}\n{'~' * len(title)}\n\n{body}\n" for title, body in sections)
