@@ -57,6 +57,10 @@ module decoder_66b #(
   logic [2:0]  block_count;
   logic [63:0] block_payload;
 
+  // The block's fields take cb_block only with cb_valid. The calendar
+  // demapper's block register is gated and stays unknown until its first
+  // valid block, and fields taken from it while invalid stayed unknown after
+  // reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       block_valid     <= 1'b0;
@@ -73,11 +77,11 @@ module decoder_66b #(
       block_client    <= cb_client;
       block_cut       <= cb_valid && cb_cut;
       block_discard   <= cb_discard;
-      block_start     <= start_block;
-      block_data      <= data_block;
-      block_terminate <= terminate_block;
-      block_express   <= (cb_block[65:58] == 8'hD5);
-      block_count     <= terminate_count;
+      block_start     <= cb_valid && start_block;
+      block_data      <= cb_valid && data_block;
+      block_terminate <= cb_valid && terminate_block;
+      block_express   <= cb_valid && (cb_block[65:58] == 8'hD5);
+      block_count     <= cb_valid ? terminate_count : 3'd0;
     end
   end
 
