@@ -114,8 +114,11 @@ clock-report: finish
 	CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(CURDIR)/build/clock_report \
 	  CLOCK_CONFIG=$(CURDIR)/$(CONFIG) sta -no_init -no_splash -exit scripts/clock_report.tcl
 
+# TARGETS_FLAGS passes options to the check, such as --hold-limit.
+TARGETS_FLAGS ?=
+
 targets: finish
-	python3 scripts/check_targets.py $(FINAL_DEF) flow/config.mk
+	python3 scripts/check_targets.py $(FINAL_DEF) flow/config.mk $(TARGETS_FLAGS)
 
 # The hold buffers of the routed layout by binding mode and endpoint class.
 hold-buffers: finish

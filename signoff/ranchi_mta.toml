@@ -193,10 +193,12 @@ says = "MISS   SPEF"
 needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/6_final.spef"]
 release = true
 
+# The hold cell count misses its own limit on this layout, so the check of
+# the SLVT fault lifts that limit, and the SLVT share alone decides.
 [[fault]]
 name = "slvt_over_limit"
 build = "python3 tests/faults/raise_slvt_share.py build/flow/results/asap7/ranchi_mta/base/6_final.def --share 36"
-command = "make -o finish targets"
+command = "make -o finish targets TARGETS_FLAGS='--hold-limit 1000000'"
 says = "MISS: SLVT share 36.00%"
 needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.def"]
 release = true
