@@ -9,11 +9,14 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.0.1 (tag ``v1.0.1``). It was built by commit
-b891187, the commit of the layout of run 14, and the figures below come from
-run 14 and its sign-off run. ``make views`` wrote the views of that layout in
-a fresh clone of the release commit 706de6e, which rebuilt the routed DEF of
-run 14 byte for byte, so the view read-back names 706de6e.
+that of release 1.1 (tag ``v1.1``), built by commit d304a93 in a fresh clone
+(run 16). Release 1.1 gated more register banks and the SRAM clocks, added
+a leakage recovery stage and changed the hold repair, so the netlist, the
+clock trees and the outline differ from release 1.0.1. Block and outline,
+Power and the view read-back give run 16. The other sections still give
+the figures of run 14, the layout of release 1.0.1 (b891187), where they
+name it; they describe the same structure, but their values were not
+measured again on run 16.
 
 Block and outline
 -----------------
@@ -26,22 +29,24 @@ Block and outline
      - Value
      - Source
    * - Die
-     - 287.388 by 239.490 um (68,826.55 um2), origin at the lower left
+     - 286.092 by 238.410 um (68,207.19 um2), origin at the lower left,
+       recomputed at 53% starting utilization for release 1.1 (287.388 by
+       239.490 um in release 1.0.1)
      - specification, Floorplan
    * - Core
      - 2.160 um inside the die on every side
      - specification, Floorplan
    * - Cells
-     - 50,478 placed cells without fill, taps and SRAMs, and eight SRAMs
+     - 44,057 placed cells without fill, taps and SRAMs, and eight SRAMs
        of 20.33 by 166.6 um in one row across the middle
-     - run 14, ``make targets``
+     - run 16, ``make targets``
    * - Routing layers
      - signals on M1 to M7, supply mesh on M8 and M9
      - specification, Floorplan
    * - Pins
      - 1,530 signal pins, on M5 on the north and south edges and on M6 on
        the west and east edges, and VDD and VSS on M9
-     - run 14, final DEF
+     - run 16, final DEF
 
 The abstract blocks M1 to M7 over the whole outline, so the chip routes no
 signal across the block, and gives M8 and M9 to the supply (see Power).
@@ -120,11 +125,14 @@ Inputs meet a buffer, an inverter or a hold buffer at the pin, and outputs
 name their driver. The input pin capacitance that each view states is given
 below by input group, together with the routed figure that it was held to.
 
-On run 14 the read-back passes. Through the Liberty views every port group's
-worst setup slack lies within 0.4 ps of the routed netlist, and its worst
-hold slack within 2.8 ps (the client inputs at SS, 58.2 ps through the view
-against 61.0 ps routed), inside the 5.0 ps allowed. Every input's pin
-capacitance in the views matches its routed net within 0.005 fF.
+On run 16 the read-back misses on one group. Through the Liberty views
+every port group's worst setup slack lies within 0.4 ps of the routed
+netlist, and its worst hold slack within 0.2 ps, except the client inputs'
+hold at SS: 71.2 ps through the view against 76.7 ps routed, 5.5 ps
+pessimistic against the 5.0 ps allowed (2.8 ps in run 14). At FF, where
+hold binds on these inputs, the view and the netlist agree (24.3 ps). Every
+input's pin capacitance in the views matches its routed net within
+0.005 fF.
 
 .. include:: view_readback.rst
 
@@ -716,23 +724,60 @@ between the nets, which stands for bumps at a 50 um pitch over the block.
      - Value
      - Source
    * - Power, workload activity, ``func``, SS (estimate)
-     - 78.1 mW, of which 6.1 mW in the clock and 2.1 mW leakage
-     - run 14, sign-off ``power``
+     - 66.2 mW, of which 6.2 mW in the clock and 2.0 mW leakage
+     - run 16, sign-off ``power``
    * - SRAM power within it (estimate)
-     - 54.8 mW for eight, 2.9 mW an SRAM from their Liberty view and the
+     - 48.4 mW for eight, 2.05 mW an SRAM from their Liberty view and the
        4 mW an SRAM assumed on top
-     - run 14, sign-off ``power``
+     - run 16, sign-off ``power``
+   * - The block's own power, without the SRAMs (estimate)
+     - 17.8 mW
+     - run 16, sign-off ``goals``
    * - Static IR drop, VDD, SS (estimate)
-     - 1.41% (8.86 mV of 0.63 V)
-     - run 14, sign-off ``ir``
+     - 1.15% (7.2 mV of 0.63 V)
+     - run 16, sign-off ``ir``
    * - Static IR drop, VSS, SS (estimate)
-     - 1.67% (10.5 mV of 0.63 V)
-     - run 14, sign-off ``ir``
+     - 1.42% (8.95 mV of 0.63 V)
+     - run 16, sign-off ``ir``
+
+The block's own power by cause, from ``make power-table`` on the sign-off
+run of run 16 (``runs/16-release-1.1.rst`` has the whole table):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Release 1.0.1 (run 14), mW
+     - Release 1.1 (run 16), mW
+   * - Clock networks
+     - 6.12
+     - 6.25
+   * - Register clock pins
+     - 6.09
+     - 3.14
+   * - Register data, scan and state
+     - 3.44
+     - 3.54
+   * - Combinational logic and buffers
+     - 6.42
+     - 4.56
+   * - Hold cells
+     - 1.23
+     - 0.33
+   * - Total without the SRAMs
+     - 23.30
+     - 17.81
+
+Release 1.1 gates the clock pin of each SRAM on its ``ce_in``. The SRAMs'
+Liberty power fell from 22.78 to 16.43 mW with it, but that figure rests on
+the clock-pin energy of the SRAM's abstract view, which is not trusted, so
+the chip should budget the SRAMs as before.
 
 Power and the drop are judged at SS (0.63 V), where the requirements state
 every target, and not at the typical corner. The worst drop of each rail
-lies at a clock buffer, a tree buffer at (50.4, 196.3) um on VDD and a leaf
-buffer at (95.6, 207.9) um on VSS.
+lies at a clock buffer, a tree buffer at (50.4, 152.6) um on VDD and one at
+(190.5, 113.4) um on VSS (run 16).
 
 The specification's limit of 3% a rail (Floorplan) is the block's share of
 the drop, measured from the feed points down to the cells. The drop of the

@@ -2217,6 +2217,11 @@ FIFOs):
      - 17 (1)
      - reset, or a change of the arm bit
      - at an arm only
+   * - ``delay_buffer``, each path
+     - the clock pins of its four SRAMs, a gate an SRAM
+     - 4 SRAMs (4)
+     - ``ce_in`` of the SRAM (a read or a write)
+     - 75% working, 66% standby
 
 The ungated banks of 16 bits or more:
 
@@ -2282,6 +2287,15 @@ copies that the tree builder makes of each gate. These are estimates, and
 the power check of the next layout gives the figure. The figures of run 14
 in the rest of this section and in Scan come from the layout before these
 gates.
+
+Release 1.1 (run 16) measured the result. The register clock pins draw
+3.15 mW, against 6.09 mW in run 14, and the block without its SRAMs draws
+17.94 mW, against 23.30 mW, with the hold cells and the leakage recovery of
+that release counted in. The SRAM gates hold each SRAM's clock pin while
+its ``ce_in`` is low, and the SRAMs' Liberty power fell from 22.78 to
+16.43 mW. That figure rests on the clock-pin energy of the SRAM's abstract
+view, which the integration notes do not trust, so it is reported apart
+and is not part of the block's own figure.
 
 Clock trees
 ~~~~~~~~~~~

@@ -156,3 +156,12 @@ stage does not give.
      - -
      - -
      - -
+   * - `16 release 1.1 <16-release-1.1.rst>`_
+     - d304a93
+     - full sign-off, SIGNOFF PASS; release run FAIL (faults, record)
+     - +105.4 (func SS, sign-off)
+     - 0
+     - +10.1 (shift FF)
+     - 0 edges
+     - 0
+     - 8,613 cells + 27,096 SRAM
