@@ -2289,8 +2289,8 @@ in the rest of this section and in Scan come from the layout before these
 gates.
 
 Release 1.1 (run 16) measured the result. The register clock pins draw
-3.15 mW, against 6.09 mW in run 14, and the block without its SRAMs draws
-17.94 mW, against 23.30 mW, with the hold cells and the leakage recovery of
+3.14 mW, against 6.09 mW in run 14, and the block without its SRAMs draws
+17.81 mW, against 23.30 mW, with the hold cells and the leakage recovery of
 that release counted in. The SRAM gates hold each SRAM's clock pin while
 its ``ce_in`` is low, and the SRAMs' Liberty power fell from 22.78 to
 16.43 mW. That figure rests on the clock-pin energy of the SRAM's abstract
