@@ -72,8 +72,9 @@ repair_timing_helper -setup
 source $::env(FLOW_SCRIPTS)/pin_buffers.tcl
 estimate_parasitics -placement
 
-# The worst hold paths before their repair, for comparison with the routed
-# layout.
+# The layout before the hold repair, for the list of hold ends by class, and
+# the worst hold paths, for comparison with the routed layout.
+write_def $::env(RESULTS_DIR)/4_cts_unrepaired.def
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins} -digits 2 > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
 
