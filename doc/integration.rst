@@ -9,9 +9,9 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.1 (tag ``v1.1``), built by commit d304a93 in a fresh clone
-(run 16). Release 1.1 gated more register banks and the SRAM clocks, added
-a leakage recovery stage and changed the hold repair, so the netlist, the
+that of release 1.1 (commit 56479e6), built by commit d304a93 in a fresh
+clone (run 16). Release 1.1 gated more register banks and the SRAM clocks,
+added a leakage recovery stage and changed the hold repair, so the netlist, the
 clock trees and the outline differ from release 1.0.1. Block and outline,
 Power and the view read-back give run 16. The other sections still give
 the figures of run 14, the layout of release 1.0.1 (b891187), where they
