@@ -20,10 +20,18 @@ Changes and what each gained
 ----------------------------
 
 Each step was laid out and judged with ``signoff run --only
-slack,power,ir``. The first two layouts were trial layouts of the commits
-named, built in an earlier session whose build folder is gone, so their
-figures come from the notes of that session and not from a committed
-output.
+slack,power,ir``. The build folders of the first two trial layouts, A and
+B, were lost, so each was rebuilt from its commit (f977312 and d41751e) in
+a fresh clone with an empty ``build/``: ``make finish FLOW_THREADS=8``,
+then ``signoff run signoff/ranchi_mta.toml --only slack,power,ir --out
+build/signoff/spi`` and ``make hold-buffers``, and their rows give the
+figures of these runs. The routed DEFs have MD5
+6b5635cd7fc4a74afb44a97cadcfbb77 (A) and 965e26fbd755b03898d7dc2ff324a145
+(B). The SRAM column is the sum of the eight SRAM rows of the sign-off's
+``power/instances.tsv``, which is ``macro_power_mw`` less the 32 mW
+assumed. Every rebuilt figure equals the one noted before the build
+folders were lost, and A's leakage and SRAM power, which were not noted,
+are new.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +51,8 @@ output.
      - 4,437
    * - A: register clock gates, outline at 53% (f977312)
      - 19.61
-     - not noted
-     - not noted
+     - 2.22
+     - 22.78 (from 54.78 with 32 mW assumed)
      - +109.6
      - 5,623
    * - B: A and the SRAM clock gates (d41751e)
@@ -387,7 +395,5 @@ Not checked or still open
   the fix of the SLVT fault's command is not yet judged by a release run.
 - The SRAM gates' saving rests on the SRAM view's clock-pin energy.
 - A narrower bar on FAx1 was not measured, and no datapath was isolated.
-- The trial layouts A and B of an earlier session are known from its notes
-  only; their build folders were lost with the machine.
 - The open items of release 1.0.1 carry over (README, Open).
 
