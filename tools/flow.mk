@@ -103,9 +103,10 @@ finish: route
 # GDS, routed netlist and SPEF are copied. The constraints of each mode and
 # corner are written by OpenSTA on the routed netlist, because it runs the
 # same branch of the sign-off SDC procedures as sign-off, where laypnr picked
-# other reference registers. laypnr writes the timing view of each corner and
-# the abstract. The views are then read back. The pin table, held to the
-# abstract too, goes with the views, and the read-back table lands in doc/.
+# other reference registers. laypnr writes the timing view of each corner, with
+# the options of tools/view_timing_options.tcl, and the abstract. The views are
+# then read back. The pin table, held to the abstract too, goes with the views,
+# and the read-back table lands in doc/.
 # VIEW_RESULTS may name another routed layout, which is then taken as it is.
 VIEW_DIR     ?= $(CURDIR)/build/views
 VIEW_RESULTS ?= $(FLOW_RESULTS)
@@ -135,9 +136,9 @@ views: $(if $(filter $(FLOW_RESULTS),$(VIEW_RESULTS)),finish)
 	  for session in $$sessions; do wait $$session || status=1; done; \
 	done; \
 	if [ $$status != 0 ]; then tail -n 5 $(VIEW_DIR)/constraints_*.log; exit 1; fi
-	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(call view_libs,SS)" RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
+	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(call view_libs,SS)" RESULTS_DIR=$(abspath $(VIEW_RESULTS)) PROJECT_HOME=$(CURDIR) \
 	  $(LAYPNR) -no_init -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/views_slow.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_slow.log; exit 1; }
-	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(call view_libs,FF)" RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
+	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(call view_libs,FF)" RESULTS_DIR=$(abspath $(VIEW_RESULTS)) PROJECT_HOME=$(CURDIR) \
 	  $(LAYPNR) -no_init -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/views_fast.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_fast.log; exit 1; }
 	rm -f $(VIEW_DIR)/model_func_*.sdc
 	status=0; \
