@@ -36,6 +36,7 @@ if {!$drivers} {
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+source $::env(PROJECT_HOME)/tools/view_timing_options.tcl
 write_timing_model -library_name ranchi_mta_$corner $out/ranchi_mta_$corner.lib
 
 if {$corner ne "slow"} {
