@@ -11,7 +11,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 
 .PHONY: all model test-model cases bench mutants mutant-proof coverage early-synth early \
         check-floorplan picture picture-routed layout power-sources clock-report \
-        targets clock-gates hold-buffers pin-order pin-table power-table generated ci signoff signoff-record clean
+        targets clock-gates hold-buffers hold-ends pin-order pin-table power-table generated ci signoff signoff-record clean
 
 all: place
 
@@ -123,6 +123,12 @@ targets: finish
 # The hold buffers of the routed layout by binding mode and endpoint class.
 hold-buffers: finish
 	tclsh scripts/hold_buffers.tcl
+
+# The ends that miss hold after the clock tree and before its hold repair, by
+# class, in every mode at SS and FF, on the parasitics estimated from the
+# placement.
+hold-ends: cts
+	HOLD_ENDS_DEF=$(FLOW_RESULTS)/4_cts_unrepaired.def tclsh scripts/hold_ends.tcl
 
 # The clock gates of the routed netlist by what they drive, for the
 # specification's description of the trees.
