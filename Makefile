@@ -127,8 +127,10 @@ hold-buffers: finish
 # The ends that miss hold after the clock tree and before its hold repair, by
 # class, in every mode at SS and FF, on the parasitics estimated from the
 # placement.
+# The DEF keeps no routing layers, so the clock wires are priced on M4 to M7,
+# where the tree is routed, and not at the platform's clock wire resistance.
 hold-ends: cts
-	HOLD_ENDS_DEF=$(FLOW_RESULTS)/4_cts_unrepaired.def tclsh scripts/hold_ends.tcl
+	HOLD_ENDS_DEF=$(FLOW_RESULTS)/4_cts_unrepaired.def HOLD_ENDS_CLOCK_LAYERS="M4 M5 M6 M7" tclsh scripts/hold_ends.tcl
 
 # The clock gates of the routed netlist by what they drive, for the
 # specification's description of the trees.
