@@ -55,14 +55,23 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # The delays of the first reading stay beside the new ones where they were
 # added to another clock's, so every port delay is removed first.
 set ::clock_tree_built 1
-foreach clock [all_clocks] {
-  unset_input_delay -clock $clock [all_inputs]
-  unset_input_delay -clock $clock -clock_fall [all_inputs]
-  unset_output_delay -clock $clock [all_outputs]
-  unset_output_delay -clock $clock -clock_fall [all_outputs]
+proc read_constraints_with_tree {} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_input_delay -clock $clock -clock_fall [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+    unset_output_delay -clock $clock -clock_fall [all_outputs]
+  }
+  read_sdc $::env(LAYOUT_SDC)
+  estimate_parasitics -placement
 }
-read_sdc $::env(LAYOUT_SDC)
-estimate_parasitics -placement
+read_constraints_with_tree
+
+# The registers that capture the bus inputs move up the tree, and the
+# constraints are read again, since the register nearest the mean may be one
+# of them.
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+read_constraints_with_tree
 
 # REPAIRS
 # Setup first. The pin buffers then go in before hold is repaired, so that

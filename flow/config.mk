@@ -100,4 +100,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_HOME)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN      = 5
 
+# The registers that capture the pass-through bus clock ahead of the mean
+# arrival by what their hold needs at FF: the derates of both clock paths
+# (about 19 ps), the hold uncertainty of 8 ps and the hold time, less the
+# port's own buffer. The limit keeps the skew of clk_core under 80 ps at SS.
+# The client and line inputs keep their place in the tree: their capturing
+# registers feed the next stage over short paths, and clocked ahead they
+# moved the hold cells there one for one (ingress: 99 fewer at the ports, 118
+# more into the encoder).
+export PORT_CLOCK_BUSES       = tm_in_data tm_in_valid
+export PORT_CLOCK_LEAD        = 20
+export PORT_CLOCK_LEAD_LIMIT  = 30
+
 
