@@ -201,10 +201,9 @@ proc offset {registers} {
 }
 
 # GROUPS
-# The subtrees under one tree and on one side of the die share a branch, so
-# that an ancestor net takes a single input pin for each group. A subtree's
-# ancestors are the nets of the builder's buffers up to the tree's root
-# buffer, whose own input net, from the controller, is left alone.
+# Each subtree has a branch of its own. A subtree's ancestors are the nets
+# of the builder's buffers up to the tree's root buffer, whose own input
+# net, from the controller, is left alone.
 proc ancestors {root} {
   set nets {}
   set node [tree_parent $root]
@@ -215,38 +214,10 @@ proc ancestors {root} {
   return $nets
 }
 
-# Subtrees under one tree are gathered in groups of at most three whose
-# roots stand within 20 um of the group's first root, from south to north.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {20 * $dbu}]
-set by_tree [dict create]
-dict for {name root} $roots {
-  set nets [ancestors $root]
-  if {![llength $nets]} continue
-  lassign [$root getLocation] x y
-  dict lappend by_tree [[lindex $nets end] getName] [list $y $x $root]
-}
 set groups [dict create]
-set count 0
-dict for {tree entries} $by_tree {
-  set open {}
-  foreach entry [lsort -integer -index 0 $entries] {
-    lassign $entry y x root
-    set placed 0
-    foreach index [lsort -integer -decreasing [dict keys $open]] {
-      lassign [dict get $open $index] first_x first_y
-      set members [dict get $groups $index]
-      if {[llength $members] < 3 && abs($x - $first_x) + abs($y - $first_y) <= $reach} {
-        dict lappend groups $index $root
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      dict set groups $count [list $root]
-      dict set open $count [list $x $y]
-      incr count
-    }
+dict for {name root} $roots {
+  if {[llength [ancestors $root]]} {
+    dict set groups $name [list $root]
   }
 }
 
