@@ -3,8 +3,8 @@
 # captures a port and clocks after the mean misses hold by its lateness, the
 # derates of both clock paths (no pessimism is removed between the reference
 # register and the capturing one) and the hold uncertainty. Each subtree of
-# the tree whose registers all capture bus inputs is hung from an ancestor
-# net instead, the nearest one that clocks its registers at least
+# the tree whose registers all capture the buses of PORT_CLOCK_BUSES gets a
+# branch from an ancestor net instead, so that its registers clock at least
 # PORT_CLOCK_LEAD ps before the mean at the fast corner, and none more than
 # PORT_CLOCK_LEAD_LIMIT ps before it, which bounds the skew.
 set block [ord::get_db_block]
@@ -103,7 +103,7 @@ proc fast_arrival {name} {
 }
 
 # CAPTURING REGISTERS
-# The walk goes forward from each bus input through buffers and at most one
+# The walk goes forward from each input of those buses through buffers and at most one
 # gate of logic, and stops at the first registers. A register behind more
 # logic has the hold margin of that logic.
 set ::port_registers [dict create]
