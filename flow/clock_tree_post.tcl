@@ -95,7 +95,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 # more hold cells.
 set hold_cells [get_lib_cells {HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_margin $::env(CTS_HOLD_SLACK_MARGIN)
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -98,7 +98,13 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_HOME)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN      = 5
+# The clock tree stage repairs hold to 5 ps on placement estimates. The global
+# route stage, which may use only BUFx2, repairs just the ends that still
+# fail: with 5 ps there it padded about 700 ends that stood between 0 and
+# 5 ps, and the routed ECO, on extracted wires and with the delay cells,
+# padded about 700 more.
+export CTS_HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN      = 0
 
 # The registers that capture the pass-through bus clock ahead of the mean
 # arrival by what their hold needs at FF: the derates of both clock paths
