@@ -47,8 +47,6 @@ foreach port {clk_core clk_line clk_ring scan_clk} {
 source $::env(PROJECT_HOME)/tools/trunk_layers.tcl
 utl::info FLW 943 "Trunk rule on [llength $::trunk_names] nets: $::trunk_names"
 
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-
 # TIMING WITH THE BUILT TREE
 # The port budgets count from the mean arrival of the tree, so the
 # constraints are read again now that the tree stands.
@@ -62,6 +60,11 @@ foreach clock [all_clocks] {
   unset_output_delay -clock $clock -clock_fall [all_outputs]
 }
 read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# SCAN ORDER
+# The chains are ordered by the shift clock's arrivals on the built tree.
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # REPAIRS
