@@ -47,8 +47,6 @@ foreach port {clk_core clk_line clk_ring scan_clk} {
 source $::env(PROJECT_HOME)/tools/trunk_layers.tcl
 utl::info FLW 943 "Trunk rule on [llength $::trunk_names] nets: $::trunk_names"
 
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-
 # TIMING WITH THE BUILT TREE
 # The port budgets count from the mean arrival of the tree, so the
 # constraints are read again now that the tree stands.
@@ -72,6 +70,11 @@ read_constraints_with_tree
 # of them.
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 read_constraints_with_tree
+
+# SCAN ORDER
+# The chains are ordered by the shift clock's arrivals on the built tree.
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+estimate_parasitics -placement
 
 # REPAIRS
 # Setup first. The pin buffers then go in before hold is repaired, so that
