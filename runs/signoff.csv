@@ -5,17 +5,17 @@ ranchi_mta,bench_fill_window_start_ns,11376
 ranchi_mta,bench_restart_resume_ns,6648
 ranchi_mta,bench_rx_fill_pct,78.126
 ranchi_mta,bench_tx_fill_pct,78.125
-ranchi_mta,block_power_mw,17.8129
-ranchi_mta,cell_area_um2,8613.18
+ranchi_mta,block_power_mw,17.7114
+ranchi_mta,cell_area_um2,8520
 ranchi_mta,core_area_um2,65960
 ranchi_mta,die_area_um2,68207.2
 ranchi_mta,excepted_endpoints,8588
 ranchi_mta,exceptions,36
-ranchi_mta,hold_slack_ns,0.010085
+ranchi_mta,hold_slack_ns,0.00542
 ranchi_mta,max_delays_ns,2.28
 ranchi_mta,period_ns,1
-ranchi_mta,power_mw,66.2429
-ranchi_mta,setup_slack_ns,0.105382
+ranchi_mta,power_mw,66.1401
+ranchi_mta,setup_slack_ns,0.097739
 ranchi_mta,synth_cells,33869
 ranchi_mta,timed_endpoints,97878
-ranchi_mta,wire_length_um,578430
+ranchi_mta,wire_length_um,584200
