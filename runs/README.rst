@@ -165,3 +165,12 @@ stage does not give.
      - 0 edges
      - 0
      - 8,613 cells + 27,096 SRAM
+   * - `17 release 1.2 <17-release-1.2.rst>`_
+     - ce4ef40
+     - full sign-off, SIGNOFF PASS; views read back; release run SIGNOFF PASS
+     - +97.7 (func SS, sign-off)
+     - 0
+     - +5.4 (shift FF)
+     - 0 edges
+     - 0
+     - 8,520 cells + 27,096 SRAM
