@@ -9,14 +9,17 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.1 (commit 56479e6), built by commit d304a93 in a fresh
-clone (run 16). Release 1.1 gated more register banks and the SRAM clocks,
-added a leakage recovery stage and changed the hold repair, so the netlist, the
-clock trees and the outline differ from release 1.0.1. Block and outline,
-Power and the view read-back give run 16. The other sections still give
-the figures of run 14, the layout of release 1.0.1 (b891187), where they
-name it; they describe the same structure, but their values were not
-measured again on run 16.
+that of release 1.2, built by commit ce4ef40 in a fresh clone (run 17).
+Release 1.2 clocks the pass-through bus's west registers ahead of the mean
+arrival on branches of their own, orders the scan chains along the built
+clock tree and repairs hold with fewer cells, so the clock trees, the hold
+cells and the scan order differ from release 1.1 (run 16), while the
+netlist before layout and the outline are the same. Power, the hold at the
+inputs (Port budgets) and the view read-back give run 17, and Block and
+outline gives run 16, whose outline and pins run 17 keeps. The other
+sections still give the figures of run 14, the layout of release 1.0.1
+(b891187), where they name it; they describe the same structure, but their
+values were not measured again.
 
 Block and outline
 -----------------
@@ -125,14 +128,12 @@ Inputs meet a buffer, an inverter or a hold buffer at the pin, and outputs
 name their driver. The input pin capacitance that each view states is given
 below by input group, together with the routed figure that it was held to.
 
-On run 16 the read-back misses on one group. Through the Liberty views
-every port group's worst setup slack lies within 0.4 ps of the routed
-netlist, and its worst hold slack within 0.2 ps, except the client inputs'
-hold at SS: 71.2 ps through the view against 76.7 ps routed, 5.5 ps
-pessimistic against the 5.0 ps allowed (2.8 ps in run 14). At FF, where
-hold binds on these inputs, the view and the netlist agree (24.3 ps). Every
-input's pin capacitance in the views matches its routed net within
-0.005 fF.
+On run 17 every group reads back. The timing-view writer now times each
+input of a gate on its own, as sign-off and a chip-level timer in OpenSTA
+do; where it took two inputs that carry one signal as switching together,
+the slow view read the client inputs' hold 5.5 ps pessimistic on run 16.
+Through the Liberty views of run 17 the client inputs' hold at SS reads
+61.7 ps against 61.0 ps routed.
 
 .. include:: view_readback.rst
 
@@ -452,6 +453,16 @@ registers (table above), with a minimum delay of zero. The constraints
 drive every input with ``BUFx2_ASAP7_75t_R`` and load every output with
 4 fF, and the chip's own drivers and loads must be no worse.
 
+Hold at the inputs is met by the tree where it can be. The registers that
+capture ``tm_in_data`` and ``tm_in_valid`` hang on branches of their own
+and clock 12.0 to 27.5 ps before the mean at FF and 5.0 to 37.3 ps before
+it at SS (run 17), so that a zero minimum delay meets their hold without
+delay cells on most bits; 239 hold cells remain on that bus, against 1,018
+in run 16. The other input registers clock within a few ps of the mean,
+and their hold is met by delay cells inside the block (328 on the client,
+line, ring and scan inputs in run 17, and 15 at ``tm_out_data``). The chip sees none of this beyond
+the budgets, and its own minimum delays must stay at zero or above.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 12 20 16 22
@@ -724,50 +735,58 @@ between the nets, which stands for bumps at a 50 um pitch over the block.
      - Value
      - Source
    * - Power, workload activity, ``func``, SS (estimate)
-     - 66.2 mW, of which 6.2 mW in the clock and 2.0 mW leakage
-     - run 16, sign-off ``power``
+     - 66.1 mW, of which 6.3 mW in the clock and 2.0 mW leakage
+     - run 17, sign-off ``power``
    * - SRAM power within it (estimate)
      - 48.4 mW for eight, 2.05 mW an SRAM from their Liberty view and the
        4 mW an SRAM assumed on top
-     - run 16, sign-off ``power``
+     - run 17, sign-off ``power``
    * - The block's own power, without the SRAMs (estimate)
-     - 17.8 mW
-     - run 16, sign-off ``goals``
+     - 17.7 mW
+     - run 17, sign-off ``goals``
    * - Static IR drop, VDD, SS (estimate)
-     - 1.15% (7.2 mV of 0.63 V)
-     - run 16, sign-off ``ir``
+     - 1.16% (7.29 mV of 0.63 V)
+     - run 17, sign-off ``ir``
    * - Static IR drop, VSS, SS (estimate)
-     - 1.42% (8.95 mV of 0.63 V)
-     - run 16, sign-off ``ir``
+     - 1.37% (8.65 mV of 0.63 V)
+     - run 17, sign-off ``ir``
 
 The block's own power by cause, from ``make power-table`` on the sign-off
-run of run 16 (``runs/16-release-1.1.rst`` has the whole table):
+run of run 17 (``runs/17-release-1.2.rst`` has the clock networks by
+domain):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Group
      - Release 1.0.1 (run 14), mW
      - Release 1.1 (run 16), mW
+     - Release 1.2 (run 17), mW
    * - Clock networks
      - 6.12
      - 6.25
+     - 6.35
    * - Register clock pins
      - 6.09
+     - 3.14
      - 3.14
    * - Register data, scan and state
      - 3.44
      - 3.54
+     - 3.55
    * - Combinational logic and buffers
      - 6.42
      - 4.56
+     - 4.47
    * - Hold cells
      - 1.23
      - 0.33
+     - 0.20
    * - Total without the SRAMs
      - 23.30
      - 17.81
+     - 17.71
 
 Release 1.1 gates the clock pin of each SRAM on its ``ce_in``. The SRAMs'
 Liberty power fell from 22.78 to 16.43 mW with it, but that figure rests on
@@ -776,8 +795,8 @@ the chip should budget the SRAMs as before.
 
 Power and the drop are judged at SS (0.63 V), where the requirements state
 every target, and not at the typical corner. The worst drop of each rail
-lies at a clock buffer, a tree buffer at (50.4, 152.6) um on VDD and one at
-(190.5, 113.4) um on VSS (run 16).
+lies at a hold buffer at (95.2, 115.3) um on VDD and at a tree buffer at
+(188.8, 204.1) um on VSS (run 17).
 
 The specification's limit of 3% a rail (Floorplan) is the block's share of
 the drop, measured from the feed points down to the cells. The drop of the
@@ -822,8 +841,8 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,160 flops in all.
 SDFH has only QN, so every stage inverts, and chain 14, of odd length,
 returns its input inverted. The layout writes the order of every chain,
 flop by flop, into ``scan_chain_order.txt`` beside the final netlist. The
-chains are stitched by location, so their lengths and order change with
-every layout. ``scan_en`` drives the scan enables and the test enables of the
+chains are stitched by location and ordered again along the clock tree, so
+their lengths and order change with every layout. ``scan_en`` drives the scan enables and the test enables of the
 functional clock gates through a buffer tree. ``scan_out`` is driven by a
 buffer.
 

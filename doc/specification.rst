@@ -2314,6 +2314,21 @@ the trees behind them. The tree builder works to a skew limit of 56 ps,
 which leaves it room for its own margin. At 40 ps it balanced with extra
 levels and took the latest register to 350.2 ps (run 11).
 
+The registers that capture the pass-through bus's inputs stand at the west
+edge, 137 um from the controllers, and the tree reached them after the
+mean arrival, so that every bit needed two or three delay cells for hold
+(the port budgets count from the mean). After the tree is
+built, each subtree whose registers all capture ``tm_in_data`` or
+``tm_in_valid`` gets a buffer of its own beside the driver of an ancestor
+net, with the trunk rule and layers on its net, chosen so that the
+subtree's registers clock at least 20 ps and at most 30 ps before the mean
+at FF by the layout's estimate (``flow/port_registers.tcl``). On the routed
+layout of run 17 they clock 12.0 to 27.5 ps before the mean at FF and 5.0
+to 37.3 ps at SS, and the skew of ``clk_core`` is 66.0 ps at SS with them.
+The other input buses keep their place: their first registers feed the
+next stage over short paths, and clocked ahead in a trial they moved the
+hold cells there.
+
 The plan had every functional clock gate as the last cell before its
 registers. The tree builder copies a gate whose registers one cell cannot
 drive, and otherwise keeps the gate and buffers behind it. In the routed
@@ -2412,8 +2427,15 @@ only QN, so every stage of a chain inverts. There are sixteen chains, each
 inside one clock domain, so no lockup latch is needed: chains 0 to 13 hold
 the core flops, chain 14 the line flops and chain 15 the ring flops. They
 are stitched by location after global placement and stitched again after
-the clock tree, each domain's flops grouped by the leaf net of their clock,
-so that a shift path seldom leaves one leaf net and needs no hold buffer.
+the clock tree, when the constraints have been read with the built tree.
+The second stitch walks each domain's tree from its root and keeps each leaf
+net's flops together, so that two neighbours on different leaf nets mostly
+hang on the same node above them and little of their clock path is derated
+apart. At every node the nearest leaf net or subtree is taken among those
+whose shift path from the flop before keeps 12 ps of hold slack at the fast
+corner by the placement estimate, and each leaf net ends on its flop with the
+slowest clock-to-QN. The estimate is that flop's clock-to-QN less 11 ps, less
+the late capture arrival over the early launch arrival below the shared node.
 No chain ends on a synchronizer's first stage, and every ``scan_out`` is
 driven by a buffer. ``scan_en`` reaches the flops and the test enables of
 the functional clock gates through a buffer tree. The layout writes the
