@@ -357,7 +357,9 @@ Release 1.1 against 1.2
 
 Every figure of run 17 is from its sign-off run (``build/signoff/full``),
 ``make targets``, ``make hold-buffers``, ``make clock-report`` and ``make
-power-table``; run 16's are from its record.
+power-table``. Run 16's are from its record, but for its insertion and
+skew by domain, which ``make clock-report`` gave on a rebuild of run 16's
+layout (DEF MD5 f3c0ae1a...).
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +407,15 @@ power-table``; run 16's are from its record.
    * - Hold, worst (shift at FF); func and capture at FF
      - +10.1 ps; +11.2 ps
      - +5.4 ps; +7.3 ps
-   * - Insertion, most: clk_core / clk_line / clk_ring (func, SS)
-     - 339.2 ps / not recorded / not recorded
+   * - Insertion, most, func SS: clk_core / clk_line / clk_ring
+     - 339.2 / 274.5 / 128.0 ps
      - 344.2 / 274.6 / 127.9 ps
-   * - Skew, most: clk_core (func, SS) / scan_clk (shift, SS)
-     - not recorded / 40.4 ps
-     - 66.0 / 66.0 ps
-   * - Skew at FF: clk_core / clk_line (func)
-     - not recorded
-     - 44.8 / 11.5 ps
+   * - Skew, SS: clk_core (func) / clk_line (func) / scan_clk (shift)
+     - 40.3 / 20.7 / 40.4 ps
+     - 66.0 / 19.1 / 66.0 ps
+   * - Skew, FF: clk_core (func) / clk_line (func) / scan_clk (shift)
+     - 25.3 / 11.5 / 30.7 ps
+     - 44.8 / 11.5 / 47.3 ps
    * - ``scan_en`` window margin, SS and FF
      - 1,823 and 2,075 ps
      - 1,453.9 and 2,086.9 ps
@@ -429,8 +431,7 @@ power-table``; run 16's are from its record.
 
 The clock network of ``clk_core`` takes 0.100 mW more, for the eight branch
 buffers and their wires to the west edge; the hold buffers take 0.123 mW
-less. The skew of ``clk_core`` at SS rose from 47.6 ps (run 14's figure in
-the specification) to 66.0 ps, because the pass-through bus's west
+less. The skew of ``clk_core`` at SS rose from 40.3 to 66.0 ps, because the pass-through bus's west
 registers now clock 5.0 to 37.3 ps before the mean at SS (12.0 to 27.5 ps
 at FF) by OpenSTA on the routed netlist. The 80 ps target holds with those
 offsets included. The sign-off's ``clocks`` check, which also judges
