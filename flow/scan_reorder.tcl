@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHAINS AS STITCHED
-# The order file of the stitch gives each chain's domain and flops.
+# The stitch's own copy of its order gives each chain's domain and flops. The
+# new order goes to the order file, which later stages and the shift
+# simulation read.
 set order_path $::env(RESULTS_DIR)/scan_chain_order.txt
-set file [open $order_path]
+set file [open $::env(RESULTS_DIR)/scan_chain_stitched.txt]
 gets $file
 set chain_domain [dict create]
 set chain_flops [dict create]

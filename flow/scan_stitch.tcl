@@ -195,4 +195,8 @@ foreach entry $chains {
 }
 close $report
 close $order
+
+# The clock tree stage reorders the chains from this copy, so that a rerun of
+# that stage alone starts from the same order as a whole build.
+file copy -force $::env(RESULTS_DIR)/scan_chain_order.txt $::env(RESULTS_DIR)/scan_chain_stitched.txt
 utl::info FLW 934 "Stitched $index scan chains: [dict get $shares core] core, [dict get $shares line] line, [dict get $shares ring] ring."
