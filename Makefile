@@ -146,6 +146,26 @@ pin-order: finish
 pin-table: generated
 	cp $(GENERATED_DIR)/pin_order.rst doc/pin_order.rst
 
+# FUNCTIONAL ECO
+# The RTL and bench of release 1.2 stay as they are. The ECO's changes are
+# patches, applied to a copy under build/, whose design file names the
+# patched files.
+ECO_SRC       := build/eco/src
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH  ?= eco/tb.patch
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh tb/*/*.v)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH)
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
+	mv $@.part $@
+
 # FULL SIGN-OFF
 # The own checks run first and every one is reported; the command then judges
 # the routed layout. A failure of either fails the target.
