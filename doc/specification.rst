@@ -488,24 +488,48 @@ The protocol model checks this window in its copy with ``STAGGER``
 other. The rule above alone fails there with a gap without a cut (759,991
 states), the seventh fault in `Faults of the cut rule`_. A steady other
 path is therefore a witness only once it has stayed steady for a lap, and
-a first word that may belong to an old stream is held on *probation*:
+a first word that may belong to an old stream is held on *probation*. A
+path on probation has no stream of its own yet, so it is never a witness:
+in the rules below, *steady* for the other path means steady and not on
+probation.
 
 - A first word that comes while the other path is steady, and lies below
   word 4,096 (the first words of sequences 0 to 7), puts its path on
   probation. The path is not usable and no jump goes to it until it has
   written a whole lap of 2,048 words since ``F``. It then takes the other
   path's bit if that path stayed steady throughout, and otherwise starts a
-  new stream. A first word at word 4,096 or above takes the other path's
-  bit at once, because a first word of a new stream that the other path
-  has not yet seen lies below sequence 5.
-- A first word without a steady other path that comes less than 8,191
-  cycles (more than a lap of the line) after a stream started can still be
-  of the old stream, read after the new one. It is on probation as well,
-  and starts a new stream once it has written a lap or no stream has been
-  started for 8,191 cycles.
+  new stream.
+- A first word at word 4,096 or above takes the bit of a steady other path
+  at once (the shortcut below).
+- A first word without a steady other path, at any index, starts a new
+  stream at once, unless it comes less than 8,191 cycles (more than a lap
+  of the line) after a stream started. Then it can still be of the old
+  stream, read after the new one. It is on probation as well, with its
+  witness lost, and starts a new stream once it has written a lap or no
+  stream has been started for 8,191 cycles. A first word beside a path on
+  probation is such a word.
+- A path on probation loses its witness when the other path stops being
+  steady, and never regains it during that probation.
 - A path that holds a lock when the other one starts a stream is restarted
   through the buffer's restart and put on probation, since it may still be
-  on the old stream.
+  on the old stream. When both probations end in one decision and both
+  would start a stream, working starts it and standby is restarted, so two
+  paths never start one stream together.
+
+The shortcut rests on two bounds, both from the tolerated delay (2,027
+words) by which the restart reaches the second line after the first. A path
+on the new stream that commits its first word while the other path is still
+steady on the old one does so less than 2,027 words plus a frame after the
+new stream started at word 0, so its first word lies below word 2,560
+(sequence 5). A path still on the old stream whose first word comes while
+the other path is steady on the new one finds ``R`` below word 2,027 of the
+new stream, and its words could be read only if they lay less than
+``FULL`` (2,032 words) above ``R``, that is below word 4,059. A first word
+at word 4,096 or above is therefore on the other path's stream. The
+shortcut applies only to a settled witness, because the stream of a path on
+probation is still open: a first word that copied it was read at once with
+a cut, and was cut again when that probation ended in a new stream (the
+eighth fault in `Faults of the cut rule`_).
 
 The restart reaches every line within the tolerated delay (2,027 words) of
 the first one, a path's first word comes at least a frame after the restart
@@ -1385,6 +1409,35 @@ case still reaches its scenario. Bench case 17 (`Bench scenarios`_) is the
 counterexample at the real size: it fails with the aligner of release 1.0,
 whose frame open at ``R`` holds blocks of both streams, and passes with the
 rule.
+
+An eighth fault was left open in release 1.2 and is closed by the ECO of
+release 1.3. The run ``resets`` showed it, and no model had it, because the
+shortcut at word 4,096 needs an absolute index. The line reset of that run
+comes less than 8,191 cycles after the stream of the preceding core reset
+started, and both paths lose lock:
+
+#. The first path to relock has no steady other path and a recent stream,
+   so it goes on probation with its witness lost.
+#. The second path's first word lies above word 4,096 (the bench's far end
+   numbers its sequences from 9,029), and the first path is locked, current
+   and out of signal fail. Under the rule of release 1.2 it copied the
+   first path's bit at once, was usable, and ``R`` jumped to it with a cut.
+#. No stream had been started for 8,191 cycles, so the first path's
+   probation ended in a new stream. The second path was restarted, and the
+   next read, from the first path, was a cut again although its words
+   followed the ones just delivered.
+
+Each cut ends the frame open on each client, so 10 frames ended with TUSER
+bit 1 where one cut ends 5. The bit that the second path copied was the old
+stream's, which the first path had not yet confirmed or replaced. A path on
+probation is now no witness (`Aligner`_), so the second path goes on
+probation too, or starts the stream itself when no stream is recent, and
+one stream is started with one cut. While the rule was written, a second
+gap was found in the same place: the RTL let two probations that end in one
+decision both start a stream, where the protocol model always let working
+go first and restarted standby. Both would then be read as one stream
+although either could still be on the old one. The rule now lets working go
+first in the RTL as well.
 
 What the writer of the rules had to decide:
 
