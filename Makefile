@@ -166,6 +166,20 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
+# The ECO's sign-off configuration runs the patched bench, mutants and
+# coverage on the copy.
+ECO_CONFIG := signoff/ranchi_mta_eco1.toml
+
+.PHONY: eco-bench eco-mutants eco-coverage
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-mutants: eco-source
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants
+
+eco-coverage: eco-source
+	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco_coverage
+
 # FULL SIGN-OFF
 # The own checks run first and every one is reported; the command then judges
 # the routed layout. A failure of either fails the target.
@@ -186,7 +200,7 @@ signoff-record: finish generated
 # CI
 # Each step is run even when an earlier one fails, so that the log shows every
 # result; the summary line counts them.
-CI_STEPS := test-model bench latency mutants coverage synth place equivalence-placed early check-floorplan
+CI_STEPS := test-model bench latency mutants coverage eco-bench eco-mutants eco-coverage synth place equivalence-placed early check-floorplan
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
