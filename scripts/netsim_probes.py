@@ -301,7 +301,7 @@ def read_resets(path):
 
 
 def read_record(path):
-    """The register record of synthesis: source register to fate, instance, pin and detail."""
+    """The register record of synthesis: source register to fate, instance, pin, detail and polarity."""
     record = {}
     with open(path) as source:
         for number, line in enumerate(source, start=1):
@@ -311,7 +311,7 @@ def read_record(path):
             if len(words) != 6:
                 fail(f"{path}:{number}: cannot read '{line.rstrip()}'")
                 continue
-            record[words[0]] = (words[1], words[2], words[3], words[5])
+            record[words[0]] = (words[1], words[2], words[3], words[5], words[4])
     return record
 
 
@@ -408,16 +408,140 @@ def reset_main(arguments):
     print(f"reset probes: {len(watched)} of {len(registers)} reset registers of the RTL watched, {len(dropped)} not in the netlist")
 
 
+# LATENCY PROBES
+# Registers that the latency bench reads, by their RTL names, with their widths.
+LATENCY_REGISTERS = [
+    ("read_pointer", "u_protection_core.u_aligner.read_pointer", 25),
+    ("distance", "u_protection_core.u_aligner.distance", 50),
+    ("usable", "u_protection_core.u_aligner.usable", 2),
+    ("selector_state", "u_protection_core.u_path_selector.state", 2),
+    ("sel_valid", "u_protection_core.u_path_selector.sel_valid", 1),
+    ("sel_position", "u_protection_core.u_path_selector.sel_position", 10),
+    ("sel_block", "u_protection_core.u_path_selector.sel_block", 66),
+    ("egress_free", "u_client_egress.free", 6),
+]
+LATENCY_SRAM = "u_protection_core.g_buffer[{path}].u_delay_buffer.g_sram[{index}].u_sram.u_ram"
+SRAM_PINS = {"ce_in": "sram_enable", "we_in": "sram_write", "addr_in": "sram_address", "rd_out": "sram_data"}
+
+
+def register_bits(record, name, width):
+    """The record's entries for the bits of one register, lowest first."""
+    if width == 1 and name in record:
+        return [(name, record[name])]
+    bits = []
+    for index in range(width):
+        key = f"{name}[{index}]"
+        if key not in record:
+            fail(f"the register record has no entry for {key}")
+            continue
+        bits.append((key, record[key]))
+    pattern = re.compile(re.escape(name) + r"\[(\d+)\]")
+    extra = sorted(key for key in record if (match := pattern.fullmatch(key)) and int(match.group(1)) >= width)
+    if extra:
+        fail(f"the register record has more bits of {name} than the {width} that the bench reads, e.g. {extra[0]}")
+    return bits
+
+
+def bit_probe(netlist, source, entry, prefix):
+    fate, instance, pin, polarity = entry[0], entry[1], entry[2], entry[4]
+    if fate != "kept":
+        fail(f"{source}: {fate} by synthesis ({entry[3]}), so the netlist has no register to read")
+        return None
+    if instance not in netlist.instances:
+        fail(f"{source}: kept by synthesis as {instance}, which is not in the netlist")
+        return None
+    master, pins = netlist.instances[instance]
+    if not master.startswith(("DFF", "SDF")):
+        fail(f"{source}: kept by synthesis as {instance}, which is a {master}, not a flop")
+        return None
+    if pin not in pins:
+        fail(f"{source}: the record names pin {pin} of {instance}, which the netlist does not connect")
+        return None
+    if polarity not in ("same", "inverted"):
+        fail(f"{source}: polarity '{polarity}' in the register record")
+        return None
+    probe = f"{prefix}.{escaped(instance)}.{pin}"
+    return f"~{probe}" if polarity == "inverted" else probe
+
+
+def latency_main(arguments):
+    label = "LATENCY PROBES"
+    inputs = "the netlist or the register record"
+    prefix = arguments.instance
+    try:
+        netlist = Netlist(arguments.netlist)
+    except NetlistError as error:
+        fail(str(error))
+        stop(label, inputs)
+    try:
+        record = read_record(arguments.listing)
+    except OSError as error:
+        fail(f"cannot read register record {arguments.listing}: {error.strerror}")
+        stop(label, inputs)
+
+    lines = []
+    clock = None
+    for signal, name, width in LATENCY_REGISTERS:
+        lines.append(f"wire [{width - 1}:0] {signal};")
+        for index, (source, entry) in enumerate(register_bits(record, name, width)):
+            probe = bit_probe(netlist, source, entry, prefix)
+            if probe is not None:
+                lines.append(f"assign {signal}[{index}] = {probe};")
+            if signal == "read_pointer" and index == 0 and probe is not None:
+                clock = entry[1]
+        lines.append("")
+
+    # The aligner's own leaf clock paces the bench, and it must come from controller A.
+    if clock is not None:
+        root, inversions, _ = trace_clock(netlist, netlist.pin_net(clock, "CLK"), ROOTS)
+        if root != "core" or inversions % 2:
+            fail(f"{clock}: its clock traces to {root} through {inversions} inverters, expected controller A and none")
+        lines.insert(0, f"wire core_clock = {prefix}.{escaped(clock)}.CLK;\n")
+
+    srams = [LATENCY_SRAM.format(path=path, index=index) for path in range(2) for index in range(4)]
+    lines.append("wire [7:0] sram_enable;")
+    lines.append("wire [7:0] sram_write;")
+    lines.append("wire [7:0][10:0] sram_address;")
+    lines.append("wire [7:0][38:0] sram_data;")
+    for number, name in enumerate(srams):
+        if name not in netlist.instances or netlist.instances[name][0] != SRAM:
+            fail(f"SRAM {name} is not in the netlist")
+            continue
+        pins = netlist.instances[name][1]
+        root, _, _ = trace_clock(netlist, pins.get("clk"), ROOTS)
+        if root != "core":
+            fail(f"SRAM {name}: its clock traces to {root}, expected controller A")
+        for pin, signal in SRAM_PINS.items():
+            if pin not in pins:
+                fail(f"SRAM {name} has no connection on {pin}")
+                continue
+            lines.append(f"assign {signal}[{number}] = {prefix}.{escaped(name)}.{pin};")
+    if failures:
+        stop(label, inputs)
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    bits = sum(width for _, _, width in LATENCY_REGISTERS)
+    print(f"latency probes: {bits} register bits of {len(LATENCY_REGISTERS)} registers and the pins of {len(srams)} SRAMs, "
+          f"clock from {clock}/CLK")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Probe lists for the netlist simulations.")
-    parser.add_argument("kind", choices=["scan", "capture", "reset"])
+    parser.add_argument("kind", choices=["scan", "capture", "reset", "latency"])
     parser.add_argument("netlist")
-    parser.add_argument("listing", help="scan chain order file of the layout, or for reset the reset register table")
+    parser.add_argument("listing", help="scan chain order file of the layout, for reset the reset register table, "
+                        "for latency the register record of synthesis")
     parser.add_argument("output", help="SystemVerilog include to write")
     parser.add_argument("--record", help="register record of synthesis, for reset")
+    parser.add_argument("--instance", default=INSTANCE, help="hierarchical name of the netlist in the bench")
     arguments = parser.parse_args()
     if arguments.kind == "reset":
         reset_main(arguments)
+        return
+    if arguments.kind == "latency":
+        latency_main(arguments)
         return
     label = "SCAN PROBES" if arguments.kind == "scan" else "CAPTURE PROBES"
 
