@@ -166,6 +166,46 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
+# ECO CHECKS
+# The own checks on the ECO's files: eco-latency on the patched copy, the
+# netlist simulations on the ECO's routed netlist with the record of the
+# patched synthesis, and the layout checks on its DEF, netlist and SPEF.
+# These targets build none of their inputs, and fail when one is missing.
+ECO_FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/ranchi_mta/eco1
+ECO_RECORD       ?= build/eco/synth/registers.tsv
+ECO_CONFIG       ?= signoff/ranchi_mta_eco1.toml
+ECO_DEF          := $(ECO_FLOW_RESULTS)/6_final.def
+ECO_NETLIST      := $(ECO_FLOW_RESULTS)/6_final.v
+ECO_SPEF         := $(ECO_FLOW_RESULTS)/6_final.spef
+ECO_OWN_CHECKS   := eco-latency eco-latency-netlist eco-scan-shift eco-x-check eco-capture-sim \
+                    eco-clock-report eco-targets eco-pin-order
+
+# A shell command that prints a file list of the copy's design file.
+eco_files = python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))$(1)))"
+
+# $(1) label of the check, $(2) its input files
+require_inputs = @for input in $(2); do [ -r $$input ] || { echo "$(1) FAIL: cannot read $$input"; exit 1; }; done
+
+.PHONY: eco-clock-report eco-targets eco-pin-order eco-checks
+
+eco-clock-report:
+	$(call require_inputs,CLOCK REPORT,$(ECO_NETLIST) $(ECO_SPEF) $(ECO_DEF) $(ECO_CONFIG))
+	CLOCK_NETLIST=$(ECO_NETLIST) CLOCK_SPEF=$(ECO_SPEF) CLOCK_DEF=$(ECO_DEF) CLOCK_OUT=$(CURDIR)/build/eco/clock_report \
+	  CLOCK_CONFIG=$(CURDIR)/$(ECO_CONFIG) sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+eco-targets:
+	$(call require_inputs,TARGET CHECK,$(ECO_DEF))
+	python3 scripts/check_targets.py $(ECO_DEF) flow/config.mk $(TARGETS_FLAGS)
+
+eco-pin-order:
+	$(call require_inputs,PIN ORDER,$(ECO_DEF))
+	mkdir -p build/eco/pin_order
+	python3 scripts/pin_order.py $(ECO_DEF) --rst build/eco/pin_order/pin_order.rst
+
+# Every ECO check is run and reported, and any failure fails the target.
+eco-checks:
+	bash scripts/ci_steps.sh $(ECO_OWN_CHECKS)
+
 # FULL SIGN-OFF
 # The own checks run first and every one is reported; the command then judges
 # the routed layout. A failure of either fails the target.
