@@ -8,6 +8,7 @@ NETSIM_ORDER    ?= $(dir $(NETSIM_NETLIST))scan_chain_order.txt
 NETSIM_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SRAM     ?= tb/models/fakeram7_2048x39.v
 NETSIM_RECORD   ?= $(SYNTH_DIR)/registers.tsv
+NETSIM_DESIGN   ?= design.json
 NETSIM_THREADS  ?= 2
 NETSIM_WALL_S   ?= 1800
 
@@ -32,7 +33,7 @@ define netsim_run
 	fi
 endef
 
-.PHONY: scan-shift x-check capture-sim
+.PHONY: scan-shift x-check capture-sim eco-scan-shift eco-x-check eco-capture-sim
 
 scan-shift:
 	$(call netsim_run,scan_shift,SCAN SHIFT,python3 scripts/netsim_probes.py scan $(NETSIM_NETLIST) $(NETSIM_ORDER) $(NETSIM_DIR)/scan_shift/scan_chains.svh)
@@ -40,9 +41,26 @@ scan-shift:
 # The register record gives the fate of a reset register that synthesis
 # removed. Without it, such a register passes only if it drives nothing.
 x-check:
-	$(call netsim_run,x_check,X CHECK,python3 scripts/reset_registers.py design.json $(NETSIM_DIR)/x_check/reset_registers.tsv \
+	$(call netsim_run,x_check,X CHECK,python3 scripts/reset_registers.py $(NETSIM_DESIGN) $(NETSIM_DIR)/x_check/reset_registers.tsv \
 	  && python3 scripts/netsim_probes.py reset $(NETSIM_NETLIST) $(NETSIM_DIR)/x_check/reset_registers.tsv \
 	  $(NETSIM_DIR)/x_check/reset_probes.svh --record $(NETSIM_RECORD))
 
 capture-sim:
 	$(call netsim_run,capture,CAPTURE SIM,python3 scripts/netsim_probes.py capture $(NETSIM_NETLIST) $(NETSIM_ORDER) $(NETSIM_DIR)/capture/capture_leaves.svh)
+
+# ECO RUNS
+# The same benches on the ECO's routed netlist and its scan order. The X
+# check takes the reset registers from the patched copy and needs the record
+# of the patched synthesis, because a missing record would let a lost
+# register pass by name.
+ECO_NETSIM = $(MAKE) --no-print-directory NETSIM_NETLIST=$(ECO_FLOW_RESULTS)/6_final.v NETSIM_DIR=build/eco/netsim
+
+eco-scan-shift:
+	$(ECO_NETSIM) scan-shift
+
+eco-x-check: eco-source
+	@[ -r $(ECO_RECORD) ] || { echo "X CHECK FAIL: cannot read $(ECO_RECORD)"; exit 1; }
+	$(ECO_NETSIM) x-check NETSIM_RECORD=$(ECO_RECORD) NETSIM_DESIGN=$(ECO_SRC)/design.json
+
+eco-capture-sim:
+	$(ECO_NETSIM) capture-sim
