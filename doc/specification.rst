@@ -2572,6 +2572,22 @@ fails above 1. In the sign-off run of run 14 (commit b891187) the even block
 took 4 cycles, the odd block 5 and the decision 1, over 14,890 words and
 3,418 decisions.
 
+``make latency-netlist`` applies the same bounds to the routed netlist
+(``tests/netlist/latency_netlist_tb.sv``). The netlist keeps no module
+boundaries, so the bench reads the registers under the names that the
+register record of synthesis gives them and the SRAM pins at the macros. The
+egress room and the forced-switch drain, which are nets in the RTL, are
+decoded from the egress free count and the selector state. On the routed
+netlist of release 1.2 (run 17) the workload gave the same figures as the RTL:
+4 cycles for the even block, 5 for the odd block and 1 for the decision, over
+14,890 even and 14,889 odd blocks and 3,418 decisions.
+
+The ECO has the same checks under ``eco-`` names: ``make eco-latency`` on the
+patched copy of the RTL, and ``make eco-latency-netlist``, ``eco-scan-shift``,
+``eco-x-check``, ``eco-capture-sim``, ``eco-clock-report``, ``eco-targets`` and
+``eco-pin-order`` on the ECO's routed layout. ``make eco-checks`` runs them
+all. They build none of their inputs, and a missing input fails them.
+
 Besides the sign-off command, own checks run on the routed layout:
 
 .. list-table::
