@@ -174,9 +174,9 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco
 ECO_FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/ranchi_mta/eco1
 ECO_RECORD       ?= build/eco/synth/registers.tsv
 ECO_CONFIG       ?= signoff/ranchi_mta_eco1.toml
-ECO_DEF          := $(ECO_FLOW_RESULTS)/6_final.def
-ECO_NETLIST      := $(ECO_FLOW_RESULTS)/6_final.v
-ECO_SPEF         := $(ECO_FLOW_RESULTS)/6_final.spef
+ECO_FINAL_DEF     = $(ECO_FLOW_RESULTS)/6_final.def
+ECO_FINAL_NETLIST = $(ECO_FLOW_RESULTS)/6_final.v
+ECO_FINAL_SPEF    = $(ECO_FLOW_RESULTS)/6_final.spef
 ECO_OWN_CHECKS   := eco-latency eco-latency-netlist eco-scan-shift eco-x-check eco-capture-sim \
                     eco-clock-report eco-targets eco-pin-order
 
@@ -189,18 +189,18 @@ require_inputs = @for input in $(2); do [ -r $$input ] || { echo "$(1) FAIL: can
 .PHONY: eco-clock-report eco-targets eco-pin-order eco-checks
 
 eco-clock-report:
-	$(call require_inputs,CLOCK REPORT,$(ECO_NETLIST) $(ECO_SPEF) $(ECO_DEF) $(ECO_CONFIG))
-	CLOCK_NETLIST=$(ECO_NETLIST) CLOCK_SPEF=$(ECO_SPEF) CLOCK_DEF=$(ECO_DEF) CLOCK_OUT=$(CURDIR)/build/eco/clock_report \
-	  CLOCK_CONFIG=$(CURDIR)/$(ECO_CONFIG) sta -no_init -no_splash -exit scripts/clock_report.tcl
+	$(call require_inputs,CLOCK REPORT,$(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_FINAL_DEF) $(ECO_CONFIG))
+	CLOCK_NETLIST=$(ECO_FINAL_NETLIST) CLOCK_SPEF=$(ECO_FINAL_SPEF) CLOCK_DEF=$(ECO_FINAL_DEF) CLOCK_OUT=$(CURDIR)/build/eco/clock_report \
+	  CLOCK_CONFIG=$(abspath $(ECO_CONFIG)) sta -no_init -no_splash -exit scripts/clock_report.tcl
 
 eco-targets:
-	$(call require_inputs,TARGET CHECK,$(ECO_DEF))
-	python3 scripts/check_targets.py $(ECO_DEF) flow/config.mk $(TARGETS_FLAGS)
+	$(call require_inputs,TARGET CHECK,$(ECO_FINAL_DEF))
+	python3 scripts/check_targets.py $(ECO_FINAL_DEF) flow/config.mk $(TARGETS_FLAGS)
 
 eco-pin-order:
-	$(call require_inputs,PIN ORDER,$(ECO_DEF))
+	$(call require_inputs,PIN ORDER,$(ECO_FINAL_DEF))
 	mkdir -p build/eco/pin_order
-	python3 scripts/pin_order.py $(ECO_DEF) --rst build/eco/pin_order/pin_order.rst
+	python3 scripts/pin_order.py $(ECO_FINAL_DEF) --rst build/eco/pin_order/pin_order.rst
 
 # Every ECO check is run and reported, and any failure fails the target.
 eco-checks:
