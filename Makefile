@@ -166,10 +166,48 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
+# ECO CHECKS
+# The own checks on the ECO's files: eco-latency on the patched copy, the
+# netlist simulations on the ECO's routed netlist with the record of the
+# patched synthesis, and the layout checks on its DEF, netlist and SPEF.
+# These targets build none of their inputs, and fail when one is missing.
+ECO_FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/ranchi_mta/eco1
+ECO_RECORD       ?= build/eco/synth/registers.tsv
+ECO_CONFIG       ?= signoff/ranchi_mta_eco1.toml
+ECO_FINAL_DEF     = $(ECO_FLOW_RESULTS)/6_final.def
+ECO_FINAL_NETLIST = $(ECO_FLOW_RESULTS)/6_final.v
+ECO_FINAL_SPEF    = $(ECO_FLOW_RESULTS)/6_final.spef
+ECO_OWN_CHECKS   := eco-latency eco-latency-netlist eco-scan-shift eco-x-check eco-capture-sim \
+                    eco-clock-report eco-targets eco-pin-order
+
+# A shell command that prints a file list of the copy's design file.
+eco_files = python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))$(1)))"
+
+# $(1) label of the check, $(2) its input files
+require_inputs = @for input in $(2); do [ -r $$input ] || { echo "$(1) FAIL: cannot read $$input"; exit 1; }; done
+
+.PHONY: eco-clock-report eco-targets eco-pin-order eco-checks
+
+eco-clock-report:
+	$(call require_inputs,CLOCK REPORT,$(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_FINAL_DEF) $(ECO_CONFIG))
+	CLOCK_NETLIST=$(ECO_FINAL_NETLIST) CLOCK_SPEF=$(ECO_FINAL_SPEF) CLOCK_DEF=$(ECO_FINAL_DEF) CLOCK_OUT=$(CURDIR)/build/eco/clock_report \
+	  CLOCK_CONFIG=$(abspath $(ECO_CONFIG)) sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+eco-targets:
+	$(call require_inputs,TARGET CHECK,$(ECO_FINAL_DEF))
+	python3 scripts/check_targets.py $(ECO_FINAL_DEF) flow/config.mk $(TARGETS_FLAGS)
+
+eco-pin-order:
+	$(call require_inputs,PIN ORDER,$(ECO_FINAL_DEF))
+	mkdir -p build/eco/pin_order
+	python3 scripts/pin_order.py $(ECO_FINAL_DEF) --rst build/eco/pin_order/pin_order.rst
+
+# Every ECO check is run and reported, and any failure fails the target.
+eco-checks:
+	bash scripts/ci_steps.sh $(ECO_OWN_CHECKS)
+
 # The ECO's sign-off configuration runs the patched bench, mutants and
 # coverage on the copy.
-ECO_CONFIG := signoff/ranchi_mta_eco1.toml
-
 .PHONY: eco-bench eco-mutants eco-coverage
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
