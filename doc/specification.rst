@@ -491,51 +491,60 @@ path is therefore a witness only once it has stayed steady for a lap, and
 a first word that may belong to an old stream is held on *probation*. A
 path on probation has no stream of its own yet, so it is never a witness:
 in the rules below, *steady* for the other path means steady and not on
-probation.
+probation. Steady counts the demapper's signal fail, not the buffer margin.
 
-- A first word that comes while the other path is steady, and lies below
-  word 4,096 (the first words of sequences 0 to 7), puts its path on
-  probation. The path is not usable and no jump goes to it until it has
-  written a whole lap of 2,048 words since ``F``. It then takes the other
-  path's bit if that path stayed steady throughout, and otherwise starts a
-  new stream.
-- A first word at word 4,096 or above takes the bit of a steady other path
-  at once (the shortcut below).
-- A first word without a steady other path, at any index, starts a new
-  stream at once, unless it comes less than 8,191 cycles (more than a lap
-  of the line) after a stream started. Then it can still be of the old
-  stream, read after the new one. It is on probation as well, with its
-  witness lost, and starts a new stream once it has written a lap or no
-  stream has been started for 8,191 cycles. A first word beside a path on
-  probation is such a word.
+- A first word that comes while the other path is steady, at any index,
+  puts its path on probation. The path is not usable and no jump goes to
+  it until it has written a whole lap of 2,048 words since ``F``. It then
+  takes the other path's bit if that path stayed steady throughout, and
+  otherwise starts a new stream.
+- A first word without a steady other path starts a new stream at once,
+  unless it comes less than 8,191 cycles (more than a lap of the line)
+  after a stream started. Then it can still be of the old stream, read
+  after the new one. It is on probation as well, with its witness lost,
+  and starts a new stream once it has written a lap or no stream has been
+  started for 8,191 cycles. A first word beside a path on probation is
+  such a word.
 - A path on probation loses its witness when the other path stops being
-  steady, and never regains it during that probation.
+  steady, and never regains it during that probation. A probation ends
+  only in a decision in which its own path is current and out of signal
+  fail, so a path in signal fail keeps waiting, and the other path's
+  probation may end first.
 - A path that holds a lock when the other one starts a stream is restarted
-  through the buffer's restart and put on probation, since it may still be
-  on the old stream. When both probations end in one decision and both
-  would start a stream, working starts it and standby is restarted, so two
-  paths never start one stream together.
+  through the buffer's restart and put on probation, with the path that
+  started the stream as its witness from that decision on.
+- When both paths would start a stream in one decision, from two first
+  words or from two probations that end together, the selected path starts
+  it, and the other one is restarted as above. Two paths never start one
+  stream together, since either could still be on the old one.
 
-The shortcut rests on two bounds, both from the tolerated delay (2,027
-words) by which the restart reaches the second line after the first. A path
-on the new stream that commits its first word while the other path is still
-steady on the old one does so less than 2,027 words plus a frame after the
-new stream started at word 0, so its first word lies below word 2,560
-(sequence 5). A path still on the old stream whose first word comes while
-the other path is steady on the new one finds ``R`` below word 2,027 of the
-new stream, and its words could be read only if they lay less than
-``FULL`` (2,032 words) above ``R``, that is below word 4,059. A first word
-at word 4,096 or above is therefore on the other path's stream. The
-shortcut applies only to a settled witness, because the stream of a path on
-probation is still open: a first word that copied it was read at once with
-a cut, and was cut again when that probation ended in a new stream (the
-eighth fault in `Faults of the cut rule`_).
+A core reset clears the probation and witness flags and the stream bits,
+and counts no stream as recent, so the first path to commit a word after it
+starts a stream at once.
+
+Release 1.2 let a first word at word 4,096 or above copy a steady other
+path's bit at once. That shortcut assumed that every stream starts at
+sequence 0, so that a new stream's first words lie below word 4,096 while
+the restart has not yet reached the other line. Nothing at the ports
+ensures that: the bench's own far end starts at sequence 9,029, and a far
+end that restarts where it started gives the seventh fault again. An old
+stream's first word above word 4,096 beside a new stream could also be
+jumped to once the new stream's path failed. The shortcut also copied the
+bit of a path that was itself on probation, which cut the stream twice (the
+eighth fault in `Faults of the cut rule`_). Release 1.3 has no shortcut.
+A relock beside a steady path therefore always waits a lap before it
+protects the stream, and it costs no cut.
 
 The restart reaches every line within the tolerated delay (2,027 words) of
 the first one, a path's first word comes at least a frame after the restart
 reached its line, and the other path is in signal fail at most a frame
 after the restart reaches it, so a lap is enough for a steady other path on
-the old stream to fail. Nothing at the ports tells a start from a restart
+the old stream to fail. The margin is small: the lap ends no earlier than
+2,560 words after the restart reached the first line, and the other path is
+in signal fail by 2,539 words, 21 words (54 ns) earlier. It holds because
+the demapper locks only on two POHs whose sequences follow each other, so
+no lock pairs a POH of the old stream with one of the new, and the first bad
+POH sets signal fail within a few cycles. Nothing at the ports tells a start from a restart
 near the far end's start, so the lap is paid wherever a first word may
 belong to an old stream: by the second path at every start-up, by a relock
 near the far end's start or a wrap of the index, and by a relock after both
@@ -545,7 +554,7 @@ paths failed within 8,191 cycles of a stream start. A lap of the line is
 At a normal start-up the first path to commit a word is taken as a new
 stream, which costs nothing because the first read after ``R`` is loaded is
 a cut anyway. The second path commits its first word while the first is
-steady and below word 4,096, so it is on probation for a lap. It then
+steady, so it is on probation for a lap. It then
 copies the first path's bit and is read without a cut, and the paths are
 aligned about 7.8 us after the start in the bench run ``workload``.
 
@@ -1394,9 +1403,9 @@ states in 372 s, and with ``SILENT_RESTART`` 13,292,265 states in 468 s).
 The RTL has the rule from commit 77efd9e (`Aligner`_). It keeps a probation
 flag and a flag for a lost witness per path, takes ``W - F >= 2048`` in the
 read slot beside ``R - F``, counts 8,191 cycles after a stream starts, and
-restarts the other path through the buffer's restart. It takes the other
-path's bit at once when the first word lies at word 4,096 or above, which
-the model, at its size, does not have. With the rule, the bench first
+restarts the other path through the buffer's restart. Up to release 1.2 it
+took the other path's bit at once when the first word lay at word 4,096 or
+above, which the model, at its size, did not have (the eighth fault below). With the rule, the bench first
 failed 5 of 18 runs (run 13), all on its own waits: every start-up waits a
 lap for the second path, so the paths aligned 6,780 ns after the start where
 the bench allowed 6,000 ns, a restart within reach came before the second
@@ -1432,12 +1441,14 @@ bit 1 where one cut ends 5. The bit that the second path copied was the old
 stream's, which the first path had not yet confirmed or replaced. A path on
 probation is now no witness (`Aligner`_), so the second path goes on
 probation too, or starts the stream itself when no stream is recent, and
-one stream is started with one cut. While the rule was written, a second
-gap was found in the same place: the RTL let two probations that end in one
-decision both start a stream, where the protocol model always let working
-go first and restarted standby. Both would then be read as one stream
-although either could still be on the old one. The rule now lets working go
-first in the RTL as well.
+one stream is started with one cut. A review of the changed rule then found
+that the shortcut at word 4,096 itself rests on streams that start at
+sequence 0, which nothing ensures, and release 1.3 drops it (`Aligner`_).
+The same review found that two probations that end in one decision could
+both start a stream in the RTL, where the protocol model always let
+working go first, and that working went first even under a forced switch to
+standby. The selected path now goes first, and the other is restarted. The
+findings of that review are listed in the design review (E-1 to E-5).
 
 What the writer of the rules had to decide:
 
