@@ -493,11 +493,15 @@ path on probation has no stream of its own yet, so it is never a witness:
 in the rules below, *steady* for the other path means steady and not on
 probation. Steady counts the demapper's signal fail, not the buffer margin.
 
-- A first word that comes while the other path is steady, at any index,
-  puts its path on probation. The path is not usable and no jump goes to
-  it until it has written a whole lap of 2,048 words since ``F``. It then
-  takes the other path's bit if that path stayed steady throughout, and
-  otherwise starts a new stream.
+- A first word that comes while the other path is steady, and lies below
+  word 4,096 (the first words of sequences 0 to 7), puts its path on
+  probation. The path is not usable and no jump goes to it until it has
+  written a whole lap of 2,048 words since ``F``. It then takes the other
+  path's bit if that path stayed steady throughout, and otherwise starts a
+  new stream.
+- A first word at word 4,096 or above takes the bit of a steady other path
+  at once, if no stream has been started for 8,191 cycles (the shortcut
+  below). Otherwise it is on probation as in the first case.
 - A first word without a steady other path starts a new stream at once,
   unless it comes less than 8,191 cycles (more than a lap of the line)
   after a stream started. Then it can still be of the old stream, read
@@ -522,18 +526,31 @@ A core reset clears the probation and witness flags and the stream bits,
 and counts no stream as recent, so the first path to commit a word after it
 starts a stream at once.
 
-Release 1.2 let a first word at word 4,096 or above copy a steady other
-path's bit at once. That shortcut assumed that every stream starts at
-sequence 0, so that a new stream's first words lie below word 4,096 while
-the restart has not yet reached the other line. Nothing at the ports
-ensures that: the bench's own far end starts at sequence 9,029, and a far
-end that restarts where it started gives the seventh fault again. An old
-stream's first word above word 4,096 beside a new stream could also be
-jumped to once the new stream's path failed. The shortcut also copied the
-bit of a path that was itself on probation, which cut the stream twice (the
-eighth fault in `Faults of the cut rule`_). Release 1.3 has no shortcut.
-A relock beside a steady path therefore always waits a lap before it
-protects the stream, and it costs no cut.
+The shortcut rests on two bounds. Both assume that a far end starts every
+stream at sequence 0, as this block does after a core reset, and both
+use the tolerated delay (2,027 words) by which a restart reaches the second
+line after the first:
+
+- A path on the new stream that commits its first word while the other
+  path is still steady on the old one does so less than 2,027 words plus a
+  frame after the new stream started at word 0, so its first word lies
+  below word 2,560 (sequence 5).
+- A path still on the old stream whose first word comes while the other
+  path is steady on the new one does so less than 2,027 words after the
+  restart reached the first line. The new stream was started after that,
+  by the other path, so the first word comes less than 8,191 cycles after
+  a stream start. Release 1.2 took the shortcut there too. A jump could
+  then go to that path once the new stream's path failed, and read the old
+  stream after the new one.
+
+A first word at word 4,096 or above with no recent stream is therefore on
+the other path's stream, as long as the far end restarts at sequence 0. A
+far end that restarts elsewhere, for example where it started, can join a
+new stream to the old one without a cut through the shortcut. The
+requirement of sequence 0 is stated in the integration notes, and the case
+is listed as open. The shortcut also takes only a settled witness: in
+release 1.2 it copied the bit of a path that was itself on probation, which
+cut the stream twice (the eighth fault in `Faults of the cut rule`_).
 
 The restart reaches every line within the tolerated delay (2,027 words) of
 the first one, a path's first word comes at least a frame after the restart
@@ -554,7 +571,8 @@ paths failed within 8,191 cycles of a stream start. A lap of the line is
 At a normal start-up the first path to commit a word is taken as a new
 stream, which costs nothing because the first read after ``R`` is loaded is
 a cut anyway. The second path commits its first word while the first is
-steady, so it is on probation for a lap. It then
+steady and less than 8,191 cycles after the first started the stream, so it
+is on probation for a lap at any index. It then
 copies the first path's bit and is read without a cut, and the paths are
 aligned about 7.8 us after the start in the bench run ``workload``.
 
@@ -1442,11 +1460,13 @@ stream's, which the first path had not yet confirmed or replaced. A path on
 probation is now no witness (`Aligner`_), so the second path goes on
 probation too, or starts the stream itself when no stream is recent, and
 one stream is started with one cut. A review of the changed rule then found
-that the shortcut at word 4,096 itself rests on streams that start at
-sequence 0, which nothing ensures, and release 1.3 drops it (`Aligner`_).
+that the shortcut at word 4,096 also took an old stream's first word
+beside a new stream that had just started, and that it rests on streams
+that start at sequence 0 (`Aligner`_). The shortcut now needs a stream
+start more than 8,191 cycles ago, and the sequence-0 condition is stated.
 The same review found that two probations that end in one decision could
-both start a stream in the RTL, where the protocol model always let
-working go first, and that working went first even under a forced switch to
+both start a stream in the RTL, where the protocol model always let working
+go first, and that working went first even under a forced switch to
 standby. The selected path now goes first, and the other is restarted. The
 findings of that review are listed in the design review (E-1 to E-5).
 
