@@ -154,10 +154,19 @@ ECO_SRC       := build/eco/src
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH  ?= eco/tb.patch
 
+ECO_SOURCES   = $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh tb/*/*.v)
+
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh tb/*/*.v)
+# The copy is made again when the content or the names of its sources
+# change, not their dates, so that a switch to another patch is seen.
+$(ECO_SRC).sha256: $(ECO_SOURCES) FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$({ echo $(ECO_SOURCES); cat $(ECO_SOURCES); } | sha256sum | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
+
+$(ECO_SRC)/design.json: $(ECO_SRC).sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -191,6 +200,9 @@ CI_STEPS := test-model bench latency mutants coverage synth place equivalence-pl
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
+
+.PHONY: FORCE
+FORCE:
 
 clean:
 	rm -rf build/*
