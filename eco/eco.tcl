@@ -376,7 +376,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_check_drc.rpt -verbose 0
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt
 set channel [open $::env(REPORTS_DIR)/eco_check_drc.rpt]
 set drc [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
@@ -389,6 +389,11 @@ puts [format "ECO SUMMARY worst setup %.2f ps, worst hold %.2f ps" [sta::worst_s
 puts "ECO SUMMARY routing violations $drc, antenna violations $antennas"
 set channel [open $::env(RESULTS_DIR)/eco_removed.txt w]
 puts $channel [join $removed "\n"]
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_registers.txt w]
+foreach inst [dict keys $clock_neighbours] {
+  puts $channel [$inst getName]
+}
 close $channel
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

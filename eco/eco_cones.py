@@ -620,7 +620,7 @@ def main():
     for name in registers:
         print(f"  changed: {name}")
     for name in sorted(new_registers):
-        print(f"  new: {name}, clocked like {new_registers[name][3][0]} or its neighbours")
+        print(f"  new: {name}, clocked as the nearest of {len(new_registers[name][3])} registers of its clock that it reads or feeds")
     for name, pin in removed:
         print(f"  removed: {name} {pin}")
     print(f"ECO CONES cells to add {len(patch.cells)}, new nets {len(created)}, existing nets reused {len(patch.reused)}")
