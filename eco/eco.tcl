@@ -4,7 +4,6 @@ source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 proc inst_of {name} {
   set inst [$::block findInst $name]
@@ -26,20 +25,17 @@ proc is_filler {inst} {
   return [expr {[[$inst getMaster] getType] == "CORE_SPACER"}]
 }
 
+# Clock tree cells are known by their clock nets.
 proc is_kept {inst} {
   set master [$inst getMaster]
-  if { [$master getType] != "CORE" || [$master isSequential] || [$inst isDoNotTouch] } {
-    return 1
-  }
-  if { [$inst getPlacementStatus] == "FIXED" } {
+  if { [$master getType] != "CORE" || [$master isSequential] || [$inst isDoNotTouch]
+       || [$inst getPlacementStatus] == "FIXED" } {
     return 1
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] != "SIGNAL" } {
-      if { [$net getSigType] ni {POWER GROUND} } {
-        return 1
-      }
+    if { $net != "NULL" && [$net getSigType] ni {SIGNAL POWER GROUND} } {
+      return 1
     }
   }
   return 0
