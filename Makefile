@@ -228,17 +228,39 @@ eco-coverage: eco-source
 	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco_coverage
 
 # FULL SIGN-OFF
-# The own checks run first and every one is reported; the command then judges
-# the routed layout. A failure of either fails the target.
-OWN_CHECKS := latency scan-shift x-check capture-sim clock-report targets pin-order
+# Release 1.2 is built and judged first, then the ECO on its routed
+# database (release 1.3). The own checks of each run first and every one is
+# reported; the command then judges each routed layout. A failure of any
+# fails the target. make signoff-base judges release 1.2 alone.
+OWN_CHECKS := latency latency-netlist scan-shift x-check capture-sim clock-report targets pin-order
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-signoff: finish generated
+.PHONY: signoff-base eco-generated eco-picture
+
+signoff-base: finish generated
 	status=0; \
 	bash scripts/ci_steps.sh $(OWN_CHECKS) || status=1; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# The pin table of the ECO's layout, for the sign-off comparison with the
+# committed one, which the ECO must leave as it is.
+eco-generated: eco
+	mkdir -p build/eco/generated
+	python3 scripts/pin_order.py $(ECO_FINAL_DEF) --rst build/eco/generated/pin_order.rst || [ $$? -eq 1 ]
+
+eco-picture: eco
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed.png LAYOUT_VIEW=routed \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+signoff: finish generated eco eco-generated
+	status=0; \
+	bash scripts/ci_steps.sh $(OWN_CHECKS) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	bash scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-record: finish generated
