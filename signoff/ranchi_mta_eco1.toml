@@ -11,13 +11,34 @@ def = "build/flow/results/asap7/ranchi_mta/eco1/6_final.def"
 gds = "build/flow/results/asap7/ranchi_mta/eco1/6_final.gds"
 
 # The ECO starts from release 1.2's routed database, whose DEF make eco
-# copies after checking it against release 1.2's checksum.
+# copies after checking it against release 1.2's checksum. It adds no
+# register, and the cells that it removes are listed by name below, as make
+# eco printed them (run 18).
 [frozen]
 start = "build/eco/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
-except = []
-reason = "to be filled"
+except = [
+  "_50408_", "_50432_", "_50434_", "_50437_", "_50410_", "_50413_",
+  "_50415_", "_50418_", "_50420_", "_50422_", "_50426_", "_50428_",
+  "_50430_", "_51649_", "_51656_", "_51248_", "_51651_", "_51657_",
+  "_51748_", "_51752_", "_50431_", "_50433_", "_50436_", "_50409_",
+  "_50412_", "_50414_", "_50417_", "_50419_", "_50421_", "_50425_",
+  "_50427_", "_50429_", "_51648_", "_51647_", "_51220_", "_51654_",
+  "_51655_", "_51653_", "_51745_", "_51747_", "_51744_", "_51750_",
+  "_51751_", "_51749_", "_36243_", "_36245_", "_50411_", "_50416_",
+  "_50407_", "_50424_", "_51209_", "_51219_", "_51652_", "_51746_",
+  "_50405_", "remap7137", "_51218_", "_51216_", "_36280_", "rebuffer4980",
+  "remap7127", "_51217_", "_51215_", "_36268_", "_36269_", "_36279_",
+  "remap7126", "_51214_", "_36267_", "_36278_", "remap7115", "_36256_",
+  "rebuffer1841", "_36265_", "_36277_", "remap7114", "remap7107", "_36253_",
+  "_36255_", "_36264_", "_36276_", "_36260_", "remap7106", "_36248_",
+  "_36251_", "remap7071", "_36254_", "_36271_", "_36273_", "_36275_",
+  "_36258_", "_36227_", "_36250_", "remap7011", "_36225_", "_36249_",
+  "remap6930", "_36241_", "remap6866", "remap6844", "_36228_", "remap6826",
+  "_36229_", "remap6814", "remap6805", "_36231_", "remap6802"
+]
+reason = "the gates of the old next-state logic of the aligner's stream, probation, doubt, renew and age registers, which nothing reads after the ECO; make eco lists them in eco_removed.txt of its results"
 
 [[mode]]
 name = "func"
@@ -153,3 +174,62 @@ built = "build/generated/cases/*.hex"
 [[rebuilt]]
 committed = "doc/pin_order.rst"
 built = "build/eco/generated/pin_order.rst"
+
+# OWN CHECKS AGAINST PLANTED FAULTS
+# The same slips as in the main configuration, planted in the ECO's files,
+# and a start database that is not release 1.2's. The ECO targets build
+# none of their inputs, so the copied files are judged as they are.
+[[fault]]
+name = "eco_start_not_release"
+build = "python3 tests/faults/move_pin.py build/flow/results/asap7/ranchi_mta/base/6_final.def clk_line"
+command = "make -o finish eco-start"
+says = "ECO START FAIL"
+needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.def"]
+
+[[fault]]
+name = "scan_order_swapped"
+build = "python3 tests/faults/swap_scan_order.py build/flow/results/asap7/ranchi_mta/eco1/scan_chain_order.txt --chain 0 --position 10"
+command = "make eco-scan-shift"
+says = "chain 0 position 10 "
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.v", "build/flow/results/asap7/ranchi_mta/eco1/scan_chain_order.txt"]
+release = true
+
+[[fault]]
+name = "core_reset_sync_without_clear"
+build = "python3 tests/faults/netlist_fault.py drop-clear build/flow/results/asap7/ranchi_mta/eco1/6_final.v u_core_reset_sync"
+command = "make eco-x-check"
+says = "m_axis_tvalid is x"
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.v", "build/eco/synth/registers.tsv", "build/eco/src/design.json"]
+release = true
+
+[[fault]]
+name = "capture_window_held"
+build = "python3 tests/faults/netlist_fault.py hold-window build/flow/results/asap7/ranchi_mta/eco1/6_final.v u_clock_controller_a"
+command = "make eco-capture-sim"
+says = "core pulse 3:"
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.v", "build/flow/results/asap7/ranchi_mta/eco1/scan_chain_order.txt"]
+release = true
+
+[[fault]]
+name = "delay_cell_on_clock_leaf"
+build = "python3 tests/faults/netlist_fault.py slow-leaf build/flow/results/asap7/ranchi_mta/eco1/6_final.v u_passthrough_bus.out_valid"
+command = "make eco-clock-report"
+says = "MISS   SPEF"
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.v", "build/flow/results/asap7/ranchi_mta/eco1/6_final.spef", "build/flow/results/asap7/ranchi_mta/eco1/6_final.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/raise_slvt_share.py build/flow/results/asap7/ranchi_mta/eco1/6_final.def --share 36"
+command = "make eco-targets TARGETS_FLAGS='--hold-limit 1000000'"
+says = "MISS: SLVT share 36.00%"
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.def"]
+release = true
+
+[[fault]]
+name = "bus_bits_swapped"
+build = "python3 tests/faults/move_pin.py build/flow/results/asap7/ranchi_mta/eco1/6_final.def tm_out_data[7] --swap tm_out_data[8]"
+command = "make eco-pin-order"
+says = "bit order differs"
+needs = ["build/flow/results/asap7/ranchi_mta/eco1/6_final.def"]
+release = true
