@@ -2,6 +2,7 @@
 """Find the registers whose next state the patched RTL changes, and write the
 cells and connections that give them their new fan-in cones in the layout."""
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import os
@@ -295,8 +296,12 @@ def write_miter(old_cones, new_cones, keys, old_points, new_points, functions, p
     outputs = {}
     for key in keys:
         outputs[key] = (sides["gold"].signal(old_points[key][2]), sides["gate"].signal(new_points[key][2]))
-    leaves = sorted(sides["gold"].leaves | sides["gate"].leaves)
+    # Each output is taken through its own XOR with a free input, because
+    # outputs that share a net would be joined in one wire, and the proof
+    # then pairs the wrong ends of the two netlists.
     names = {key: verilog_name(f"E:{key[0]}/{key[1]}") for key in keys}
+    masks = {key: verilog_name(f"K:{key[0]}/{key[1]}") for key in keys}
+    leaves = sorted(sides["gold"].leaves | sides["gate"].leaves | set(masks.values()))
     with open(path, "w") as out:
         for index, (module, side) in enumerate(sides.items()):
             ports = leaves + [names[key] for key in keys]
@@ -304,7 +309,7 @@ def write_miter(old_cones, new_cones, keys, old_points, new_points, functions, p
             out.writelines(f"  input {leaf};\n" for leaf in leaves)
             out.writelines(f"  output {names[key]};\n" for key in keys)
             out.write("\n".join(side.lines) + "\n")
-            out.writelines(f"  assign {names[key]} = {outputs[key][index]};\n" for key in keys)
+            out.writelines(f"  assign {names[key]} = {outputs[key][index]} ^ {masks[key]};\n" for key in keys)
             out.write("endmodule\n")
 
 
@@ -339,10 +344,6 @@ class Patch:
         self.cells = {}
         self.nets = {}
         self.order = []
-        self.reused = set()
-        self.index = {}
-        for net in sorted(set(old.drivers) | old.inputs):
-            self.index.setdefault(old_cones.of(net), net)
         self.added = {}
         self.old_instances = {source: instance for instance, source in old_cones.registers.items()}
         self.layout_registers = {}
@@ -359,7 +360,10 @@ class Patch:
         return self.layout_registers.get(stem(new_instance))
 
     def existing(self, net):
-        """A layout net with the same cone as the new net, or None."""
+        """The layout net of a leaf of the cone: a register or macro output,
+        or an input port. Gates in between are always copied, because the
+        layout's repairs keep gate and net names but may change what a named
+        net carries (an inverter moved in front of a gate complements it)."""
         if net in TIES:
             return None
         if net in self.new.inputs:
@@ -378,21 +382,7 @@ class Patch:
                 if not isinstance(layout_net, str):
                     raise EcoError(f"{target}/{pin} is not connected in the layout")
                 return layout_net
-        old_net = self.index.get(self.new_cones.of(base))
-        if old_net is None or old_net in TIES:
-            return None
-        if old_net in self.old.inputs:
-            return self.port_net(old_net)
-        old_driver = self.old.driver(old_net)
-        layout_driver = self.layout.driver(old_net)
-        if old_driver is None or layout_driver is None or old_driver[0] != layout_driver[0]:
-            return None
-        old_master, _ = self.old.instances[old_driver[0]]
-        layout_master, _ = self.layout.instances[layout_driver[0]]
-        if function(old_master) != function(layout_master):
-            return None
-        self.reused.add(old_net)
-        return old_net
+        return None
 
     def add_register(self, instance):
         """A register that only the new netlist has, with the layout
@@ -508,17 +498,22 @@ def main():
     parser.add_argument("--old-registers", required=True)
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--new-registers", required=True)
-    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--layout", help="netlist of the routed layout")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare: pass when every input of the new netlist has its function in the old one")
+    parser.add_argument("--skip-ports", nargs="*", default=[], help="output ports that the check leaves out, as globs")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the synthesis")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--jobs", type=int, default=8, help="equivalence runs side by side")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if not args.check and not args.layout:
+        parser.error("--layout is needed unless --check is given")
     try:
         old = FlatNetlist(args.old)
         new = FlatNetlist(args.new)
-        layout = FlatNetlist(args.layout)
+        layout = None if args.check else FlatNetlist(args.layout)
     except NetlistError as error:
         sys.exit(f"eco_cones: {error}")
 
@@ -528,6 +523,11 @@ def main():
     # CHANGED ENDPOINTS
     old_points = endpoints(old, old_cones.registers)
     new_points = endpoints(new, new_cones.registers)
+    if args.skip_ports:
+        for points in (old_points, new_points):
+            for key in [key for key in points if key[1] == "port"
+                        and any(fnmatch.fnmatchcase(key[0], pattern) for pattern in args.skip_ports)]:
+                del points[key]
     restructured = [key for key in sorted(set(old_points) & set(new_points))
                     if old_cones.of(old_points[key][2]) != new_cones.of(new_points[key][2])]
     os.makedirs(args.out, exist_ok=True)
@@ -538,6 +538,15 @@ def main():
         sys.exit(f"eco_cones: {error}")
     added = sorted(set(new_points) - set(old_points))
     removed = sorted(set(old_points) - set(new_points))
+    if args.check:
+        print(f"ECO CHECK inputs compared {len(set(old_points) & set(new_points))}, of other structure "
+              f"{len(restructured)}, differing {len(changed)}, missing {len(added)}, only in {args.old} {len(removed)}")
+        for name, pin in changed:
+            print(f"  differs: {name} {pin}")
+        for name, pin in added:
+            print(f"  missing: {name} {pin}")
+        print("ECO CHECK " + ("FAIL" if changed or added else "PASS"))
+        sys.exit(1 if changed or added else 0)
     ports = [key for key in changed + added if key[1] == "port"]
     if ports:
         sys.exit(f"eco_cones: output ports change, which this ECO does not handle: {ports}")
@@ -623,7 +632,7 @@ def main():
         print(f"  new: {name}, clocked as the nearest of {len(new_registers[name][3])} registers of its clock that it reads or feeds")
     for name, pin in removed:
         print(f"  removed: {name} {pin}")
-    print(f"ECO CONES cells to add {len(patch.cells)}, new nets {len(created)}, existing nets reused {len(patch.reused)}")
+    print(f"ECO CONES cells to add {len(patch.cells)}, new nets {len(created)}")
 
 
 if __name__ == "__main__":
