@@ -175,6 +175,18 @@ $(ECO_SRC)/design.json: $(ECO_SRC).sha256
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
+# The routed netlist of the ECO against the synthesis of the patched RTL,
+# register by register: every register, clock gate and macro input and every
+# output port but the scan outputs must have the same function of register
+# outputs and input ports in both. The RVT cells of the leakage recovery
+# need their own libraries.
+.PHONY: eco-check
+eco-check: eco
+	python3 eco/eco_cones.py --check --skip-ports "scan_out*" \
+	  --old $(ECO_RESULTS)/6_final.v --old-registers $(SYNTH_DIR)/registers.tsv \
+	  --new $(ECO_SYNTH_DIR)/ranchi_mta.v --new-registers $(ECO_SYNTH_DIR)/registers.tsv \
+	  --liberty $(call view_libs,SS) --out build/eco/check
+
 # FULL SIGN-OFF
 # The own checks run first and every one is reported; the command then judges
 # the routed layout. A failure of either fails the target.
