@@ -34,7 +34,8 @@ ECO_LOGS       = $(FLOW_WORK)/logs/asap7/ranchi_mta/$(ECO_VARIANT)
 ECO_START     := build/eco/start
 ECO_START_MD5 ?= cc1a8a625e1f874ab5c8d4af1e6b52ed
 ECO_CONES     := build/eco/cones
-ECO_INPUTS     = $(ECO_START)/6_final.def $(ECO_SYNTH_DIR)/ranchi_mta.v $(SYNTH_DIR)/ranchi_mta.v \
+ECO_INPUTS     = $(ECO_START)/6_final.def $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc v) \
+                 $(addprefix $(SYNTH_DIR)/,ranchi_mta.v registers.tsv) $(addprefix $(ECO_SYNTH_DIR)/,ranchi_mta.v registers.tsv) \
                  eco/eco.tcl eco/eco_cones.py scripts/netlist_reader.py tools/eco_repair.tcl tools/eco.mk $(FLOW_CONFIG)
 
 .PHONY: eco-start eco
