@@ -227,6 +227,18 @@ eco-mutants: eco-source
 eco-coverage: eco-source
 	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco_coverage
 
+# The routed netlist of the ECO against the synthesis of the patched RTL,
+# register by register: every register, clock gate and macro input and every
+# output port but the scan outputs must have the same function of register
+# outputs and input ports in both. The RVT cells of the leakage recovery
+# need their own libraries.
+.PHONY: eco-check
+eco-check: eco
+	python3 eco/eco_cones.py --check --skip-ports "scan_out*" \
+	  --old $(ECO_RESULTS)/6_final.v --old-registers $(SYNTH_DIR)/registers.tsv \
+	  --new $(ECO_SYNTH_DIR)/ranchi_mta.v --new-registers $(ECO_SYNTH_DIR)/registers.tsv \
+	  --liberty $(call view_libs,SS) --out build/eco/check
+
 # FULL SIGN-OFF
 # Release 1.2 is built and judged first, then the ECO on its routed
 # database (release 1.3). The own checks of each run first and every one is
