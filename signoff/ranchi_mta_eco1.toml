@@ -23,20 +23,23 @@ except = [
   "_50415_", "_50418_", "_50420_", "_50422_", "_50426_", "_50428_",
   "_50430_", "_51649_", "_51656_", "_51248_", "_51651_", "_51657_",
   "_51748_", "_51752_", "_50431_", "_50433_", "_50436_", "_50409_",
-  "_50412_", "_50414_", "_50417_", "_50419_", "_50421_", "_50425_",
-  "_50427_", "_50429_", "_51648_", "_51647_", "_51220_", "_51654_",
-  "_51655_", "_51653_", "_51745_", "_51747_", "_51744_", "_51750_",
-  "_51751_", "_51749_", "_36243_", "_36245_", "_50411_", "_50416_",
-  "_50407_", "_50424_", "_51209_", "_51219_", "_51652_", "_51746_",
-  "_50405_", "remap7137", "_51218_", "_51216_", "_36280_", "rebuffer4980",
-  "remap7127", "_51217_", "_51215_", "_36268_", "_36269_", "_36279_",
-  "remap7126", "_51214_", "_36267_", "_36278_", "remap7115", "_36256_",
-  "rebuffer1841", "_36265_", "_36277_", "remap7114", "remap7107", "_36253_",
-  "_36255_", "_36264_", "_36276_", "_36260_", "remap7106", "_36248_",
-  "_36251_", "remap7071", "_36254_", "_36271_", "_36273_", "_36275_",
-  "_36258_", "_36227_", "_36250_", "remap7011", "_36225_", "_36249_",
-  "remap6930", "_36241_", "remap6866", "remap6844", "_36228_", "remap6826",
-  "_36229_", "remap6814", "remap6805", "_36231_", "remap6802"
+  "_36233_", "_50412_", "_50414_", "_50417_", "_50419_", "_50421_",
+  "_50425_", "_50427_", "_50429_", "_51648_", "_51647_", "_51220_",
+  "_51654_", "_51655_", "_51653_", "_51650_", "_51745_", "_51747_",
+  "_51744_", "_51750_", "_51751_", "_51749_", "_36243_", "_36245_",
+  "_36232_", "_50411_", "_50416_", "_50407_", "_50423_", "_50424_",
+  "_51209_", "_51219_", "_51652_", "_51746_", "_50405_", "remap7137",
+  "_51218_", "_51216_", "_36280_", "rebuffer4980", "remap7127", "_51217_",
+  "_51215_", "_36268_", "_36269_", "_36279_", "remap7126", "_51214_",
+  "_36267_", "_36278_", "remap7115", "_51213_", "_36256_", "rebuffer1841",
+  "_36265_", "_36277_", "remap7114", "remap7107", "_51210_", "_51211_",
+  "_51212_", "_36253_", "_36255_", "_36264_", "_36276_", "_36260_",
+  "remap7106", "_36262_", "_36248_", "_36251_", "_36252_", "remap7071",
+  "_36254_", "_36271_", "_36273_", "_36275_", "_36258_", "_36227_",
+  "_36250_", "remap7011", "_36225_", "_36270_", "_36272_", "_36274_",
+  "_36257_", "_36249_", "_36226_", "remap6930", "_36241_", "remap6866",
+  "_36239_", "remap6844", "_36228_", "remap6826", "_36229_", "remap6814",
+  "_36230_", "remap6805", "_36231_", "remap6802"
 ]
 reason = "the gates of the old next-state logic of the aligner's stream, probation, doubt, renew and age registers, which nothing reads after the ECO; make eco lists them in eco_removed.txt of its results"
 
