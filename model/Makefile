@@ -34,14 +34,18 @@ $(BUILD)/protection_restart.c: $(BUILD)/protection_restart.m
 
 # The copy with STAGGER lets the restart reach one line first. It runs with
 # three events and without commands to stay within the time-out. It fails
-# without the probation of a first word (FIX_LAP and FIX_RECENT).
+# without the probation of a first word (FIX_LAP and FIX_RECENT). It counts
+# the far end's index, because only there can a path on the old stream and
+# one on the new stream commit first words side by side.
 $(BUILD)/protection_stagger.m: protection.m | $(BUILD)
 	sed -e 's/^  SILENT_RESTART: false;/  SILENT_RESTART: true;/' \
 	    -e 's/^  STAGGER: false;/  STAGGER: true;/' \
 	    -e 's/^  COMMANDS: true;/  COMMANDS: false;/' \
+	    -e 's/^  COUNTED: false;/  COUNTED: true;/' \
 	    -e 's/^  BUDGET: 4;/  BUDGET: 3;/' $< > $@.part
 	grep -q "^  STAGGER: true;" $@.part
 	grep -q "^  COMMANDS: false;" $@.part
+	grep -q "^  COUNTED: true;" $@.part
 	grep -q "^  BUDGET: 3;" $@.part
 	mv $@.part $@
 

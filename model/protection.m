@@ -11,6 +11,9 @@ const
   SILENT_RESTART: false; -- a far-end restart leaves previous as the RTL keeps it
   STAGGER: false;  -- the restart reaches one line first, the other up to DMAX words later
   COMMANDS: true;  -- forced and manual commands among the events
+  EARLY: 2 * N;    -- first words below this index wait a lap beside a steady other path
+  LATE: EARLY + DMAX; -- the far end's index saturates here
+  COUNTED: false;  -- the far end's index is counted, else a first word may lie either side of EARLY
 
   FIX_START: true;     -- a relocked path starts only when R reaches its first word
   FIX_WAIT_END: true;  -- the forced wait ends when the selected path is not usable
@@ -29,6 +32,8 @@ const
   FIX_WITNESS: true;    -- a relock takes its stream from a steady other path or starts a new one
   FIX_LAP: true;        -- a first word beside a steady other path waits a buffer lap
   FIX_RECENT: true;     -- so does a first word less than a lap after a stream started
+  FIX_SETTLED: true;    -- a path on probation is no witness
+  FIX_SHORT_JUMP: false; -- a path joined at or above EARLY is no jump target for a lap
 
 type
   path_t: 0..1;
@@ -44,6 +49,8 @@ var
   tx_epoch: epoch_t;
   sent: 0..DMAX;
   old_tx: index_t;   -- end of the old stream while a line still carries it
+  count: 0..LATE;    -- index of tx in the far end's numbering
+  old_count: 0..LATE;   -- the same for old_tx
   reached: array [path_t] of boolean;   -- the line carries the stream of tx
 
   -- PATHS AND BUFFERS
@@ -58,6 +65,8 @@ var
   origin: array [path_t] of index_t;   -- first word of this lock session
   stale: array [path_t] of boolean;    -- locked, relock pulse still to come
   relock_at: array [path_t] of index_t;   -- first word of that lock
+  late: array [path_t] of boolean;        -- that first word lies at or above EARLY
+  joined: array [path_t] of 0..N;         -- words written since its first word took the shortcut
 
   -- ALIGNER
   read_ptr: index_t;
@@ -95,6 +104,8 @@ var
   last_aligned: boolean;
   lock_lost: boolean;    -- a path has lost its lock since the last read
   unproven: boolean;     -- a path was joined without words to compare, no read since
+  cut_quiet: boolean;    -- a stream was started after the last loss, signal fail or restart
+  after_cut: boolean;    -- the last cut delivered came after it, and none of these since
 
   budget: 0..BUDGET;
 
@@ -115,6 +126,12 @@ function line_epoch(p: path_t): epoch_t;
 begin
   if reached[p] then return tx_epoch; endif;
   return 0;
+end;
+
+function line_count(p: path_t): 0..LATE;
+begin
+  if reached[p] then return count; endif;
+  return old_count;
 end;
 
 function failing(p: path_t): boolean;
@@ -172,6 +189,13 @@ begin
   return locked[p] & !stale[p] & known[p] & !failing(p);
 end;
 
+-- A path on probation has no stream of its own yet.
+function witness(p: path_t): boolean;
+begin
+  if FIX_SETTLED & !isundefined(vouch[p]) then return false; endif;
+  return steady(p);
+end;
+
 -- Nothing shows whether the far end restarted, so the path starts a new
 -- stream. Its stream and the other path's are then guesses, and their old
 -- words count only once they have been read. With FIX_LAP the other path,
@@ -179,6 +203,7 @@ end;
 -- restarted and put on probation with this path as its witness.
 procedure start_stream(p: path_t);
 begin
+  cut_quiet := true;
   stream[p] := !read_stream;
   unproven := true;
   if FIX_RECENT then
@@ -206,6 +231,13 @@ begin
   endif;
   if !cut then
     assert !last_old & epoch = last_epoch "gap without a cut";
+  elsif after_cut & !last_old then
+    assert epoch != last_epoch "second cut";
+  endif;
+  -- The first word after the start ends no frame, so it counts as no cut.
+  if cut then
+    after_cut := !isundefined(cut_quiet) & !isundefined(last_epoch);
+    undefine cut_quiet;
   endif;
   last_epoch := epoch;
   last_old := false;
@@ -290,9 +322,11 @@ begin
   jump := false;
   for p: path_t do
     if !read_valid then
-      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p]);
+      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
+                      & isundefined(joined[p]);
     elsif !any_usable then
       candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
+                      & isundefined(joined[p])
                       & (!st[p] | z[p] = AHEAD
                          | (FIX_RELOAD & z[p] = FAR & fresh[p]));
     else
@@ -430,6 +464,13 @@ begin
   wait_time := 0;
 end;
 
+-- A loss of lock, a signal fail or the restart may justify one more cut.
+procedure disturb();
+begin
+  undefine cut_quiet;
+  after_cut := false;
+end;
+
 -- The pulse comes with the first block after the lock, and from it the
 -- aligner sees the new lock's pointers.
 procedure relock_pulse(p: path_t);
@@ -467,7 +508,9 @@ end;
 -- whole buffer lap, and takes that stream only if the other path stayed
 -- steady until then. A path whose first word comes less than a lap after
 -- a stream was started may still be on the old stream, so it is on
--- probation as well.
+-- probation as well. A first word at or above EARLY takes the other path's
+-- stream at once. Without FIX_SETTLED a path on probation counts as the
+-- other path here, as in release 1.2.
 procedure first_word(p: path_t);
 begin
   if joining[p] then
@@ -475,16 +518,23 @@ begin
     if !FIX_FIRST_LOCK then
       stream[p] := stream[1 - p];
       history[p] := true;
-    elsif FIX_LAP & (steady(1 - p) | (FIX_RECENT & age < N)) then
+    elsif FIX_LAP & witness(1 - p) & late[p] then
+      stream[p] := stream[1 - p];
+      history[p] := history[1 - p];
+      if FIX_SHORT_JUMP then
+        joined[p] := 0;
+      endif;
+    elsif FIX_LAP & (witness(1 - p) | (FIX_RECENT & age < N)) then
       vouch[p] := 0;
-      doubt[p] := !steady(1 - p);
-    elsif steady(1 - p) then
+      doubt[p] := !witness(1 - p);
+    elsif witness(1 - p) then
       stream[p] := stream[1 - p];
       history[p] := history[1 - p];
     else
       start_stream(p);
     endif;
   endif;
+  undefine late[p];
   if !FIX_GUESS then
     history[p] := true;
   endif;
@@ -498,7 +548,7 @@ procedure settle();
 begin
   for p: path_t do
     if !isundefined(vouch[p]) then
-      if !steady(1 - p) then
+      if !witness(1 - p) then
         doubt[p] := true;
       endif;
       if steady(p) & (vouch[p] = N | (doubt[p] & (!FIX_RECENT | age = N))) then
@@ -524,6 +574,7 @@ begin
   endif;
   locked[p] := false;
   lock_lost := true;
+  disturb();
   if known[p] then
     previous[p] := write_ptr[p];
     prior_stream[p] := false;
@@ -549,6 +600,8 @@ begin
   bad_poh[p] := false;
   undefine vouch[p];
   undefine doubt[p];
+  undefine late[p];
+  undefine joined[p];
   -- Without the fix the aligner keeps the old lock's pointers and flags
   -- until the next relock pulse.
   if FIX_STALE | !known[p] then
@@ -601,6 +654,12 @@ begin
     endfor;
   endif;
 
+  -- Without events no path relocks, so the index no longer matters.
+  if budget = 0 then
+    undefine count;
+    undefine old_count;
+  endif;
+
   -- Old words more than DMAX behind the far end are below any relock,
   -- so they are held there.
   for p: path_t do
@@ -620,6 +679,13 @@ begin
   if written[p] < GUARD + 2 then written[p] := written[p] + 1; endif;
   if !isundefined(vouch[p]) then
     if vouch[p] < N then vouch[p] := vouch[p] + 1; endif;
+  endif;
+  if !isundefined(joined[p]) then
+    if joined[p] < N - 1 then
+      joined[p] := joined[p] + 1;
+    else
+      undefine joined[p];
+    endif;
   endif;
   known[p] := true;
   undefine previous[p];
@@ -647,6 +713,22 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- The new stream starts at index 0 of the far end's numbering, so it lies
+-- count words below tx. A saturated count stands for any index from LATE
+-- up, and then also for one just before a wrap, above tx.
+function fits_count(v: index_t): boolean;
+var distance: -M..M;
+begin
+  if !COUNTED then return true; endif;
+  if read_valid then
+    distance := sdiff(tx, read_ptr) + sdiff(read_ptr, v);
+  else
+    distance := sdiff(tx, v);
+  endif;
+  if count < LATE then return distance = count; endif;
+  return distance >= LATE | distance < 0;
 end;
 
 function can_write(p: path_t; send: boolean): boolean;
@@ -694,6 +776,9 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     if send then
       tx := (tx + 1) % M;
       if sent < DMAX then sent := sent + 1; endif;
+      if !isundefined(count) then
+        if count < LATE then count := count + 1; endif;
+      endif;
       if age < N then age := age + 1; endif;
     endif;
     if write0 then write_word(0); endif;
@@ -709,7 +794,8 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     -- wait for one when no path is usable.
     if !progress & read_valid & !usable(0) & !usable(1) then
       for p: path_t do
-        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p]) then
+        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p])
+           & isundefined(joined[p]) then
           assert zone(p) != FAR & zone(p) != AHEAD
             "R waits for a path beyond its reach";
         endif;
@@ -718,7 +804,8 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
 
     if progress
        | forall p: path_t do
-           !(locked[p] & !failing(p) & known[p] & isundefined(vouch[p]))
+           !(locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
+             & isundefined(joined[p]))
          endforall then
       stall := 0;
     -- While a line has not yet seen the restart, only words sent count.
@@ -752,7 +839,7 @@ ruleset p: path_t do
     quiet();
   end;
 
-  ruleset k: 0..DMAX do
+  ruleset k: 0..DMAX; above: boolean do
     -- Within one stream a path relocks at or ahead of its old words,
     -- because locking takes two frames. After a far-end restart it may
     -- relock anywhere in the new stream, also once that has passed them.
@@ -761,10 +848,12 @@ ruleset p: path_t do
       & ((reached[p] & k <= sent) | (!reached[p] & k + sent <= DMAX))
       & (isundefined(previous[p]) | prior_stream[p]
          | sdiff((line_tx(p) + M - k) % M, previous[p]) >= 0)
+      & (!COUNTED | above = (line_count(p) >= EARLY + k))
     ==>
     begin
       locked[p] := true;
       relock_at[p] := (line_tx(p) + M - k) % M;
+      late[p] := above;
       -- With the fix the aligner ignores the path until its pulse, as it
       -- ignores a path whose first word is not yet written, so the lock
       -- and the pulse can be one step.
@@ -792,6 +881,7 @@ ruleset p: path_t do
   ==>
   begin
     fail[p] := !fail[p];
+    disturb();
     budget := budget - 1;
     settle();
     quiet();
@@ -829,6 +919,7 @@ endruleset;
 ruleset v: index_t do
   rule "far end resets"
     tx_epoch = 0 & budget > 0 & (STAGGER | below_old_words(v))
+    & (!STAGGER | fits_count(v))
     & (!read_valid
        | (sdiff(v, read_ptr) >= DMAX - M / 2 & sdiff(v, read_ptr) < M / 2 - 1))
     & (!STAGGER | read_valid
@@ -837,6 +928,9 @@ ruleset v: index_t do
   begin
     if STAGGER then
       old_tx := tx;
+      if COUNTED then
+        old_count := count;
+      endif;
       for p: path_t do
         reached[p] := false;
       endfor;
@@ -853,6 +947,10 @@ ruleset v: index_t do
     tx_epoch := 1;
     tx := v;
     sent := 0;
+    if COUNTED then
+      count := 0;
+    endif;
+    disturb();
     budget := budget - 1;
     settle();
     quiet();
@@ -869,6 +967,7 @@ ruleset p: path_t do
   ==>
   begin
     reached[p] := true;
+    disturb();
     if locked[p] then
       bad_poh[p] := true;
     elsif !isundefined(previous[p]) then
@@ -876,6 +975,7 @@ ruleset p: path_t do
     endif;
     if reached[1 - p] then
       undefine old_tx;
+      undefine old_count;
     endif;
     settle();
     quiet();
@@ -894,12 +994,19 @@ endruleset;
 -- Both paths lock at the start, each at its own lag, and on one stream. With
 -- ONE_DOWN one path is out of lock instead and locks later for the first
 -- time, and the stream bit of the other comes with its first word.
-procedure start(k0: 0..DMAX; k1: 0..DMAX; down: 0..2);
+procedure start(k0: 0..DMAX; k1: 0..DMAX; down: 0..2; index: DMAX..LATE;
+                above0: boolean; above1: boolean);
 begin
   tx := DMAX;
   tx_epoch := 0;
   sent := DMAX;
+  if COUNTED then
+    count := index;
+  else
+    undefine count;
+  endif;
   undefine old_tx;
+  undefine old_count;
   for p: path_t do
     reached[p] := true;
     locked[p] := true;
@@ -920,9 +1027,18 @@ begin
     undefine previous[p];
     undefine prior_stream[p];
     undefine relock_at[p];
+    undefine late[p];
+    undefine joined[p];
   endfor;
   write_ptr[0] := DMAX - k0;
   write_ptr[1] := DMAX - k1;
+  if COUNTED then
+    late[0] := index >= EARLY + k0;
+    late[1] := index >= EARLY + k1;
+  else
+    late[0] := above0;
+    late[1] := above1;
+  endif;
   for p: path_t do
     first[p] := write_ptr[p];
     origin[p] := write_ptr[p];
@@ -936,6 +1052,7 @@ begin
     undefine origin[down];
     undefine written[down];
     undefine session[down];
+    undefine late[down];
   endif;
   read_valid := false;
   read_stream := false;
@@ -950,6 +1067,8 @@ begin
   last_aligned := false;
   lock_lost := false;
   unproven := false;
+  undefine cut_quiet;
+  after_cut := false;
   budget := BUDGET;
   age := N;
   stall := 0;
@@ -957,14 +1076,16 @@ begin
 end;
 
 -- A start repeats for the values that its run does not use, which only
--- gives the same state again.
-ruleset down: path_t; k0: 0..DMAX; k1: 0..DMAX do
+-- gives the same state again. The old stream may have started, or the
+-- index wrapped, at any time before.
+ruleset down: path_t; k0: 0..DMAX; k1: 0..DMAX; index: DMAX..LATE;
+        above0: boolean; above1: boolean do
   startstate
   begin
     if ONE_DOWN then
-      start(k0, k0, down);
+      start(k0, k0, down, index, above0, above1);
     else
-      start(k0, k1, 2);
+      start(k0, k1, 2, index, above0, above1);
     endif;
   end;
 endruleset;
