@@ -716,8 +716,7 @@ The protection protocol and the buffer's pipeline were model-checked in
 Murphi before their RTL was written, and the models follow every later
 change of the rules. ``make -C model`` generates each verifier with rumur,
 compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of
-15 minutes (the restart copy takes close to nine minutes on a loaded
-machine), and fails when a model reports an error or runs out of time. Both
+15 minutes, and fails when a model reports an error or runs out of time. Both
 models use the smallest sizes at which requests collide: a buffer of 3 words,
 an index modulus of 12, ``GUARD`` 0 and ``FULL`` 2. Their rules are the ones
 above at these sizes, and each rule has a switch among the model's
@@ -737,43 +736,60 @@ states.
    * - ``protection``
      - both paths locked on one stream at the start with a lag of 0 to 2
        words, then any four of: lock loss, relock, signal fail on or off,
-       forced or manual command, one far-end restart
-     - 9,108,112
-     - 282 s
+       forced or manual command, one far-end restart. Every first word may
+       lie on either side of ``EARLY``
+     - 13,519,043
+     - 518 s
    * - ``protection`` with ``ONE_DOWN``
      - one path locked at the start with a lag of 0 to 2 words and the
        other out of lock, then any four of the same events, the first lock
        of the other path among them
-     - 10,088,713
-     - 351 s
+     - 18,363,542
+     - 650 s
    * - ``buffer_pipeline``
      - fixed line delays of 0 to 3 blocks, a block in at least every second
        cycle while a path is locked, then any two of: lock loss, relock,
        forced or manual switch between usable paths, forced-switch pause, one
        far-end restart
      - 14,165,086
-     - 180 s
+     - 129 s
    * - ``protection`` with ``SILENT_RESTART``
      - as the first row, with the old words kept over the restart
-     - 13,292,265
-     - 520 s
+     - 20,427,753
+     - 805 s
    * - ``protection`` with ``STAGGER``
      - as the row above, but the restart reaches one line up to 2 words
-       before the other, and any three of the events without the commands
-     - 8,807,045
-     - 211 s
+       before the other, any three of the events without the commands, and
+       the far end's index counted from any of 2 to 8 words at the start
+     - 4,322,099 to the error
+     - 120 s
 
-The figures come from one run of ``make model`` on four threads at commit
-b891187 (run 14), with the probation rule (``FIX_LAP`` and ``FIX_RECENT``),
-in which every model reports no error. Without the rule the copy with
-``STAGGER`` fails with a gap without a cut after 759,991 states (run 13),
-and the first four rows had 6,954,746, 4,624,363, 14,165,086 and 9,948,510
-states, as in the release run at commit 4b2a0d3. Before the rule of
-``FIX_WITNESS`` the copy with ``SILENT_RESTART`` failed with a gap without
-a cut after 214,692 states (see `Faults of the cut rule`_). The machine was shared with other jobs,
-and the times grow with its load. The protocol model's two starts run
-separately (``make`` writes the copy with ``ONE_DOWN`` set), because an
-earlier version of the model with both starts in one run took 388 s.
+The figures come from ``make model`` on four threads at commit 96a4035, two
+copies at a time, with the shortcut at word 4,096 and a path on probation
+as no witness (``FIX_SETTLED``). Every copy reports no error except the
+copy with ``STAGGER``, which fails with an old stream after a new stream
+(the ninth fault in `Faults of the cut rule`_, open), and its row gives the
+states to the error. The machine was shared with other jobs at a load
+average of up to 40 on 15 cores. In that run the copy with ``ONE_DOWN``
+reached the limit of 900 s after 17.1 million states, so its row comes from
+the run before, of the same model without the unused switch
+``FIX_SHORT_JUMP``, which does not change its states. The copies with
+``ONE_DOWN`` and ``SILENT_RESTART`` have grown by 82% and 54% with the
+shortcut and leave little margin under such a load. At commit 7b345c4,
+before the shortcut was in the model, the same machine gave 9,108,112
+states in 290 s, 10,088,713 in 302 s, 14,165,086 in 129 s, 13,292,265 in
+351 s and 8,807,045 in 137 s for the five rows, the states of run 14 at
+commit b891187. The pipeline model has not changed, so its row comes from
+that run. Without the
+probation rule (``FIX_LAP`` and ``FIX_RECENT``) the copy with ``STAGGER``
+fails with a gap without a cut after 759,991 states (run 13), and the first
+four rows had 6,954,746, 4,624,363, 14,165,086 and 9,948,510 states, as in
+the release run at commit 4b2a0d3. Before the rule of ``FIX_WITNESS`` the
+copy with ``SILENT_RESTART`` failed with a gap without a cut after 214,692
+states (see `Faults of the cut rule`_). The times grow with the machine's
+load. The protocol model's two starts run separately (``make`` writes the
+copy with ``ONE_DOWN`` set), because an earlier version of the model with
+both starts in one run took 388 s.
 
 Both models have been cut down. A run of the protocol model with five
 events had explored 12.4 million states when it reached five minutes, so it
@@ -785,6 +801,11 @@ relock of both paths, is therefore checked only in the protocol model. Each
 of the three faults of the cut rule needs such a sequence, so copies of the
 pipeline model without a part of the stream rule still pass (see
 `Results`_).
+
+Only the copy with ``STAGGER`` counts the far end's index. A copy with
+``ONE_DOWN`` that counted it explored 35,519,836 states in 1,117 s, beyond
+the limit, and in the copies without ``STAGGER`` the free choice of a first
+word's side of ``EARLY`` covers every position that the count gives.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -849,6 +870,37 @@ threads. The restart's own signal fail and loss of lock cost no event, so
 three events still give the restart, a relock on the new stream and one
 more failure or relock. Commands are checked by the other copies.
 
+A first word at or above ``EARLY`` (6 words, two laps, for word 4,096)
+takes the bit of a steady other path at once, as in the RTL (`Aligner`_),
+and a path on probation is no witness (``FIX_SETTLED``). Where a first word
+lies against ``EARLY`` matters only in the copy with ``STAGGER``, because
+only there can a path on the old stream commit a first word beside a path
+on the new one. That copy counts the far end's index, saturating at
+``EARLY + DMAX`` (8 words), so that a relock up to ``DMAX`` words behind the
+far end is still placed exactly. The old stream's index at the start is
+any of 2 to 8, where 8 stands for any higher index, and the new stream
+starts at 0. The restart is then placed from the count: the new stream
+begins that many words below the far end's last old word, or, with a
+saturated count, at least 8 words below it or anywhere above it, as just
+before a wrap of the index. The other copies do not count the index. In
+them both paths lose lock at the restart, so two paths on different streams
+never commit first words side by side, and every first word may lie on
+either side of ``EARLY``. That covers every index, and a wrap of the index
+at any time, at the cost of first words that lie late right after the
+restart, which cannot happen.
+
+The two bounds on which the shortcut rests (`Aligner`_) come from the
+model's sizes and are not built in. While a line still carries the old
+stream the far end has sent at most ``DMAX`` words of the new one, and a
+path cannot write word ``tx``, so a first word of the new stream beside a
+path steady on the old one lies at word 1 at most, below ``EARLY``. A late
+first word on the old stream beside a steady path on the new one lies at
+least ``EARLY - DMAX`` words (4, beyond ``FULL``) above ``R``, or below the
+whole new stream when the far end restarted just before a wrap of the
+index. It is therefore never read while the other path serves ``R``. The
+bound says nothing about a jump, and the copy with ``STAGGER`` fails there
+(`Faults of the cut rule`_, ninth fault).
+
 The model has two starts, each run on its own. In the first, both paths are
 locked and on one stream, as after a normal start-up. In the second
 (``ONE_DOWN``), one path is locked and the other is out of lock without old
@@ -878,15 +930,29 @@ The model checks that:
   on a path that is not usable and not in the word's mask;
 - while both paths stay in the mask and keep their lock, every word is
   delivered without a cut;
+- once a cut has been delivered after a stream was started, a further cut
+  at a word that follows the last word delivered in the same stream needs a
+  loss of lock, a signal fail, the far-end restart or its arrival on a line
+  in between (no second cut);
 - ``R`` never moves backwards within one stream;
 - ``R`` stands still for at most 11 line words while a path is locked and not
   in signal fail, and never waits for a fresh path beyond reach;
 - a forced switch waits at most 5 reads, counting only reads and cycles in
   which the selected path is not usable.
 
+The check for a second cut is armed by a stream start only. A jump does
+not arm it, because one signal fail can both give a path the margin, so
+that ``R`` later jumps past it, and take the witness of a path on
+probation, which then starts a stream. The copy with ``ONE_DOWN`` gave
+that sequence when a jump armed the check. The check is armed at the start
+of the stream rather than at the delivery of its cut, because an event can
+come between the two when the egress has no room, and the first word after
+the start ends no frame, so it arms nothing.
+
 It leaves out the read pipeline (a decision acts at once), block contents,
 error blocks and SEC-DED, and the egress credit (room is a free input in
-every step). It also leaves out a second far-end restart. The copy with
+every step). It also leaves out a second far-end restart, and in the copy
+with ``STAGGER`` a wrap of the index during a run. The copy with
 ``STAGGER`` leaves out the blocks of the new stream that a path writes at
 old indices between the restart and its first bad POH, which are block
 contents to the aligner and are delivered as they arrived, the words that a
@@ -1004,6 +1070,13 @@ described in `Faults of the cut rule`_ together with the rule that closes
 it, whose two parts (``FIX_LAP`` and ``FIX_RECENT``) are on in every copy,
 as the RTL has them.
 
+The eighth fault came from the bench run ``resets`` and needed the shortcut
+at word 4,096, which the model did not have. With the shortcut and a check
+against a second cut (`Protocol model`_), the copies with ``FIX_SETTLED``
+off give the fault, and the rule of `Aligner`_ passes in every copy but the
+one with ``STAGGER``. That copy then found a ninth fault in the shortcut,
+which is open (`Faults of the cut rule`_).
+
 Every rule was checked by turning it off in a copy of a model, which then
 gives the counterexample in the table. The copies are made from the models
 as they stand. The rows marked as earlier come from the models before the
@@ -1114,6 +1187,26 @@ models no longer hold.
      - buffer_pipeline
      - wrong word delivered
      - 2,907,956
+   * - a path on probation is no witness (``FIX_SETTLED``)
+     - protection
+     - second cut
+     - 6,961,649
+   * - the same
+     - protection, ``ONE_DOWN``
+     - gap without a cut
+     - 300,795
+   * - the same
+     - protection, ``SILENT_RESTART``
+     - second cut
+     - 9,515,176
+   * - the same
+     - protection, ``STAGGER``
+     - old stream after new stream (ninth fault)
+     - 4,582,794
+   * - the same, with ``FIX_SHORT_JUMP`` on
+     - protection, ``STAGGER``
+     - none
+     - 13,049,767 explored
 
 The protocol model gives no error with a forced hold on a usable path
 (6,991,647 states) or with no hold at all (5,313,601 states), because no
@@ -1123,6 +1216,18 @@ pipeline model with ``FIX_FIRST_WORD``, ``FIX_SAME_RESTART`` or
 and 14,318,968 states), because each of those faults needs three events. Nor does a
 copy with ``FIX_FIRST_LOCK`` turned off (13,548,575 states), because the
 pipeline model has no start with one path out of lock.
+
+The rows of ``FIX_SETTLED`` come from commit 96a4035. The gap without a cut
+of the copy with ``ONE_DOWN`` needs a first word that lies late two words
+after the far-end restart, which that copy allows because it does not count
+the index. Working's probation there comes from the stream that standby
+started before the restart. At the real size the new stream reaches word
+4,096 only more than 8,191 cycles after the restart, when that stream is no
+longer recent. In the copy with ``STAGGER`` the ninth fault comes first, so
+``FIX_SETTLED`` is also turned off in a copy that has the rule of the ninth
+fault (``FIX_SHORT_JUMP``). That copy passes with the same states as with
+``FIX_SETTLED``, because its three events without commands cannot make a
+second cut.
 
 Faults of the cut rule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1396,7 +1501,7 @@ flag and a flag for a lost witness per path, takes ``W - F >= 2048`` in the
 read slot beside ``R - F``, counts 8,191 cycles after a stream starts, and
 restarts the other path through the buffer's restart. It takes the other
 path's bit at once when the first word lies at word 4,096 or above, which
-the model, at its size, does not have. With the rule, the bench first
+the model did not have until the eighth fault below. With the rule, the bench first
 failed 5 of 18 runs (run 13), all on its own waits: every start-up waits a
 lap for the second path, so the paths aligned 6,780 ns after the start where
 the bench allowed 6,000 ns, a restart within reach came before the second
@@ -1438,6 +1543,72 @@ decision both start a stream, where the protocol model always let working
 go first and restarted standby. Both would then be read as one stream
 although either could still be on the old one. The rule now lets working go
 first in the RTL as well.
+
+The protocol model now has the shortcut (`Protocol model`_), and its copy
+with ``FIX_SETTLED`` off, which is the rule of release 1.2, fails with a
+second cut (6,961,649 states). In its trace standby starts the stream
+that makes working's first word recent, so only standby fails:
+
+#. Both paths are locked on one stream, working at lag 0 and standby at lag
+   1, and neither has written a word. Standby writes word 1 and loads
+   ``R``, and word 1 is delivered.
+#. Standby loses lock, relocks at word 2 and loses lock again before its
+   odd block. The demapper writes its first word, word 2, and since
+   working has no word yet and no stream is recent, standby starts a
+   stream.
+#. Standby relocks at word 3, which is late. In one step working writes its
+   first word, word 2, and standby writes word 3. Working has no witness
+   and the stream is recent, so it goes on probation with its witness
+   lost. Standby takes working's bit by the shortcut, and ``R`` jumps to
+   word 3, which is delivered with a cut.
+#. No stream has been started for a lap, so working's probation ends in a
+   new stream and standby is restarted. Word 4 is read from working and
+   delivered with a cut, although it follows word 3.
+
+With ``FIX_SETTLED`` standby's first word finds no witness beside working's
+probation, so it goes on probation too. When no stream has been started for
+a lap, working starts the stream, standby is restarted on probation with
+working as its witness, and the stream has one cut.
+
+A ninth fault was found by the copy of the protocol model with ``STAGGER``
+once it had the shortcut, and it is open. The shortcut rests on the bound
+that a late first word on the old stream is never read while the path on
+the new stream serves ``R``. A jump ignores that bound: a path that is not
+started, is full, or is fresh and beyond reach is a jump target once no
+path is usable. The copy's trace (old stream after new stream, 4,322,099
+states, with ``FIX_SETTLED``) is:
+
+#. Working is locked at lag 0 and standby at lag 1, and neither has written
+   a word. The far end has sent old words up to word 7 or above, and the
+   new stream starts 3 words above the last of them, as it can just before
+   a wrap of the index.
+#. The restart reaches working's line first. Working is in signal fail,
+   loses lock at its third bad POH and relocks on the new stream at word 0.
+   No path is steady and no stream is recent, so working starts a stream,
+   ``R`` is loaded from it, and new word 0 is delivered.
+#. Standby, still on the old stream, writes its first word, old word 7.
+   That is late and working is steady and settled, so standby takes
+   working's bit at once. Its words lie more than a buffer below ``R``.
+#. Working loses lock. No path is usable and standby is fresh and beyond
+   reach, so ``R`` reloads from it, and old word 7 is delivered after new
+   word 0.
+
+At the real size the restart reaches standby's line up to 3.96 frames after
+working's, and working can commit a first word of the new stream one frame
+after the restart reached its line if it was out of lock then, so the
+window exists. It does not need the wrap: an old first word at 4,096 or
+above and less than 2\ :sup:`24` words above ``R`` is not started and full,
+which also makes it a jump target. It needs three failures close together
+(working out of lock at the restart, standby's lock on the old stream and
+working's loss of lock before the restart reaches standby's line), so it is
+outside the hitless requirement, but it breaks the order of the streams.
+
+A rule that closes it in the model is ``FIX_SHORT_JUMP``: a path that took
+the other path's bit by the shortcut is no jump or reload target until it
+has written a lap, as a path on probation is not. With it the copy with
+``STAGGER`` passes (13,049,767 states in 391 s at commit 96a4035). The RTL
+and `Aligner`_ do not have this rule, and the model keeps it off, so that
+copy of ``make model`` fails until a rule is chosen.
 
 What the writer of the rules had to decide:
 
