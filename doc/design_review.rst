@@ -7,7 +7,10 @@ shown with a failing case and fixed in the plan before the RTL was written.
 A second review of the plan added the findings R2-1 to R2-6, and the Murphi
 models and the bench found the faults recorded in the specification (Model
 checking) and in ``runs/02-bench-faults.rst``. B-1 came from a bench run
-after RTL freeze, and M-1 and M-2 from copies of the protocol model after it. The last column names the bench run (``+test=NAME`` in
+after RTL freeze, and M-1 and M-2 from copies of the protocol model after it.
+E-1 to E-5 come from a review of the stream rule of release 1.3 (the eighth
+fault in the specification's Faults of the cut rule), made before its RTL
+patch was written, by working concrete cases through the rule as written. The last column names the bench run (``+test=NAME`` in
 design.json), the own check or the flow run that covers the finding.
 
 .. list-table::
@@ -212,3 +215,59 @@ design.json), the own check or the flow run that covers the finding.
        by a lap.
      - ``restarts`` (case 8, bench case 17); protocol model copy
        ``protection_stagger`` (run 14)
+   * - E-1
+     - A far end starts at sequence 9,029 and later restarts at 9,029.
+       Standby's line is 3,600 blocks later. The restart reaches working's
+       line first, and working relocks at the new sequence 9,032 while
+       standby is still steady on the old stream. The first word lies above
+       word 4,096, so working copies standby's bit at once, and when
+       standby fails the new stream follows the old one without a cut.
+     - high
+     - Not closed. The shortcut at word 4,096 rests on every stream
+       starting at sequence 0, as this block's own does after a core reset.
+       The condition is stated in the specification (Aligner) and the
+       integration notes, and the case is listed open.
+     - none; no model copy restarts the far end at a sequence other than 0
+   * - E-2
+     - Standby is 4,400 blocks later than working, beyond the 4,096 blocks
+       of a buffer. Standby is never read and stays fresh, so when working
+       fails ``R`` jumps back about 2,200 words to it and 5.6 us of frames
+       leave a second time without TUSER bit 1.
+     - high, beyond the required differential delay
+     - Not closed in release 1.3. The requirements bound the differential
+       delay at 5.2 us (4,096 blocks), and the fix (a jump back only beyond
+       the measured differential delay, and a probation as long as that
+       delay) changes the jump rule, not the cut rule. Listed open.
+     - none
+   * - E-3
+     - The far end restarts while standby is out of lock, and working
+       relocks on the new stream, starts it, and ``R`` jumps back with a
+       cut. Standby then locks on the old stream above word 4,096 and copies
+       working's bit through the shortcut. When working fails, ``R`` jumps
+       to standby, which is not started, and about 190 old words are
+       delivered again after the new stream.
+     - high, needs three events
+     - The shortcut applies only when no stream has been started for 8,191
+       cycles. An old stream's first word beside a new one always comes
+       sooner.
+     - protocol model copy ``protection_stagger``, which counts the far end's index
+   * - E-4
+     - Both paths relock after a line reset while a stream is recent, and
+       both go on probation without a witness. Under a forced switch to
+       standby, both probations end in one decision, working starts the
+       stream, and standby is restarted, so the forced selection holds a
+       path that is not usable and a lap of words is dropped. The text also
+       did not say that a probation waits while its path is in signal fail.
+     - medium
+     - When both paths would start a stream, the selected path starts it.
+       A probation ends only while its path is current and out of signal
+       fail, as the RTL already had it, and the specification now says so.
+     - protocol model, whose probations end in the order of the selection
+   * - E-5
+     - The text left open two first words in one decision, the witness of a
+       path restarted when the other starts a stream, the aligner's state
+       after a core reset, whether the margin counts as signal fail in the
+       steady test, and the 21-word margin of the lap.
+     - low
+     - Each is stated in the specification (Aligner).
+     - specification text only
