@@ -33,7 +33,8 @@ const
   FIX_LAP: true;        -- a first word beside a steady other path waits a buffer lap
   FIX_RECENT: true;     -- so does a first word less than a lap after a stream started
   FIX_SETTLED: true;    -- a path on probation is no witness
-  FIX_SHORT_JUMP: false; -- a path joined at or above EARLY is no jump target for a lap
+  FIX_SHORTCUT_RECENT: true; -- a first word at or above EARLY waits a lap while a stream is recent
+  FIX_SELECTED_FIRST: true;  -- the selected path starts a stream when both would
 
 type
   path_t: 0..1;
@@ -66,7 +67,6 @@ var
   stale: array [path_t] of boolean;    -- locked, relock pulse still to come
   relock_at: array [path_t] of index_t;   -- first word of that lock
   late: array [path_t] of boolean;        -- that first word lies at or above EARLY
-  joined: array [path_t] of 0..N;         -- words written since its first word took the shortcut
 
   -- ALIGNER
   read_ptr: index_t;
@@ -322,11 +322,9 @@ begin
   jump := false;
   for p: path_t do
     if !read_valid then
-      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
-                      & isundefined(joined[p]);
+      candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p]);
     elsif !any_usable then
       candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
-                      & isundefined(joined[p])
                       & (!st[p] | z[p] = AHEAD
                          | (FIX_RELOAD & z[p] = FAR & fresh[p]));
     else
@@ -502,6 +500,38 @@ begin
   undefine relock_at[p];
 end;
 
+-- A probation ends only while its own path is steady, after a whole lap,
+-- or once its witness is lost and no stream is recent. A path that lost its
+-- witness then starts a stream.
+function probation_ends(p: path_t): boolean;
+begin
+  if isundefined(vouch[p]) then return false; endif;
+  if !steady(p) then return false; endif;
+  if vouch[p] = N then return true; endif;
+  return (doubt[p] | !witness(1 - p)) & (!FIX_RECENT | age = N);
+end;
+
+procedure end_probation(p: path_t);
+begin
+  if !isundefined(vouch[p]) then
+    if !witness(1 - p) then
+      doubt[p] := true;
+    endif;
+    if probation_ends(p) then
+      if doubt[p] then
+        undefine vouch[p];
+        undefine doubt[p];
+        start_stream(p);
+      else
+        undefine vouch[p];
+        undefine doubt[p];
+        stream[p] := stream[1 - p];
+        history[p] := history[1 - p];
+      endif;
+    endif;
+  endif;
+end;
+
 -- A path without old words takes the stream of the other path when that
 -- path is current, has written its first word and is not in signal fail.
 -- With FIX_LAP it is on probation instead, unused, until it has written a
@@ -509,21 +539,28 @@ end;
 -- steady until then. A path whose first word comes less than a lap after
 -- a stream was started may still be on the old stream, so it is on
 -- probation as well. A first word at or above EARLY takes the other path's
--- stream at once. Without FIX_SETTLED a path on probation counts as the
--- other path here, as in release 1.2.
+-- stream at once, with FIX_SHORTCUT_RECENT only while no stream is recent.
+-- Without FIX_SETTLED a path on probation counts as the other path here,
+-- as in release 1.2.
 procedure first_word(p: path_t);
+var alone: boolean;
 begin
   if joining[p] then
     joining[p] := false;
+
+    -- The other path's probation may end in this same decision. It goes
+    -- first unless this path is selected and starts a stream itself.
+    alone := !witness(1 - p) & (!FIX_RECENT | age = N);
+    if FIX_SELECTED_FIRST & probation_ends(1 - p) & (p != selected | !alone) then
+      end_probation(1 - p);
+    endif;
+
     if !FIX_FIRST_LOCK then
       stream[p] := stream[1 - p];
       history[p] := true;
-    elsif FIX_LAP & witness(1 - p) & late[p] then
+    elsif FIX_LAP & witness(1 - p) & late[p] & (!FIX_SHORTCUT_RECENT | age = N) then
       stream[p] := stream[1 - p];
       history[p] := history[1 - p];
-      if FIX_SHORT_JUMP then
-        joined[p] := 0;
-      endif;
     elsif FIX_LAP & (witness(1 - p) | (FIX_RECENT & age < N)) then
       vouch[p] := 0;
       doubt[p] := !witness(1 - p);
@@ -541,30 +578,18 @@ begin
 end;
 
 -- A restart reaches every line within the tolerated delay, which is less
--- than a lap, and puts a path on the old stream into signal fail. A path
--- that has lost its witness starts a stream as soon as no stream has been
--- started for a lap.
+-- than a lap, and puts a path on the old stream into signal fail. When both
+-- probations end in one decision, the selected path goes first, so that it
+-- starts the stream and the other one is restarted beside it.
 procedure settle();
 begin
-  for p: path_t do
-    if !isundefined(vouch[p]) then
-      if !witness(1 - p) then
-        doubt[p] := true;
-      endif;
-      if steady(p) & (vouch[p] = N | (doubt[p] & (!FIX_RECENT | age = N))) then
-        if doubt[p] then
-          undefine vouch[p];
-          undefine doubt[p];
-          start_stream(p);
-        else
-          undefine vouch[p];
-          undefine doubt[p];
-          stream[p] := stream[1 - p];
-          history[p] := history[1 - p];
-        endif;
-      endif;
-    endif;
-  endfor;
+  if FIX_SELECTED_FIRST then
+    end_probation(selected);
+    end_probation(1 - selected);
+  else
+    end_probation(0);
+    end_probation(1);
+  endif;
 end;
 
 procedure lose_lock(p: path_t);
@@ -601,7 +626,6 @@ begin
   undefine vouch[p];
   undefine doubt[p];
   undefine late[p];
-  undefine joined[p];
   -- Without the fix the aligner keeps the old lock's pointers and flags
   -- until the next relock pulse.
   if FIX_STALE | !known[p] then
@@ -679,13 +703,6 @@ begin
   if written[p] < GUARD + 2 then written[p] := written[p] + 1; endif;
   if !isundefined(vouch[p]) then
     if vouch[p] < N then vouch[p] := vouch[p] + 1; endif;
-  endif;
-  if !isundefined(joined[p]) then
-    if joined[p] < N - 1 then
-      joined[p] := joined[p] + 1;
-    else
-      undefine joined[p];
-    endif;
   endif;
   known[p] := true;
   undefine previous[p];
@@ -781,8 +798,14 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
       endif;
       if age < N then age := age + 1; endif;
     endif;
-    if write0 then write_word(0); endif;
-    if write1 then write_word(1); endif;
+    -- Of two first words in one tick the selected path's decides first.
+    if FIX_SELECTED_FIRST & selected = 1 then
+      if write1 then write_word(1); endif;
+      if write0 then write_word(0); endif;
+    else
+      if write0 then write_word(0); endif;
+      if write1 then write_word(1); endif;
+    endif;
     settle();
     decide(room);
     select();
@@ -794,8 +817,7 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     -- wait for one when no path is usable.
     if !progress & read_valid & !usable(0) & !usable(1) then
       for p: path_t do
-        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p])
-           & isundefined(joined[p]) then
+        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p]) then
           assert zone(p) != FAR & zone(p) != AHEAD
             "R waits for a path beyond its reach";
         endif;
@@ -804,8 +826,7 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
 
     if progress
        | forall p: path_t do
-           !(locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
-             & isundefined(joined[p]))
+           !(locked[p] & !failing(p) & known[p] & isundefined(vouch[p]))
          endforall then
       stall := 0;
     -- While a line has not yet seen the restart, only words sent count.
@@ -1028,7 +1049,6 @@ begin
     undefine prior_stream[p];
     undefine relock_at[p];
     undefine late[p];
-    undefine joined[p];
   endfor;
   write_ptr[0] := DMAX - k0;
   write_ptr[1] := DMAX - k1;
