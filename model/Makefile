@@ -34,7 +34,8 @@ $(BUILD)/protection_restart.c: $(BUILD)/protection_restart.m
 
 # The copy with STAGGER lets the restart reach one line first. It runs with
 # three events and without commands to stay within the time-out. It fails
-# without the probation of a first word (FIX_LAP and FIX_RECENT). It counts
+# without the probation of a first word (FIX_LAP and FIX_RECENT) and without
+# the shortcut's guard for a recent stream (FIX_SHORTCUT_RECENT). It counts
 # the far end's index, because only there can a path on the old stream and
 # one on the new stream commit first words side by side.
 $(BUILD)/protection_stagger.m: protection.m | $(BUILD)
