@@ -765,50 +765,48 @@ states.
        words, then any four of: lock loss, relock, signal fail on or off,
        forced or manual command, one far-end restart. Every first word may
        lie on either side of ``EARLY``
-     - 13,519,043
-     - 518 s
+     - 12,534,190
+     - 485 s
    * - ``protection`` with ``ONE_DOWN``
      - one path locked at the start with a lag of 0 to 2 words and the
        other out of lock, then any four of the same events, the first lock
        of the other path among them
-     - 18,363,542
-     - 650 s
+     - 14,593,046
+     - 592 s
    * - ``buffer_pipeline``
      - fixed line delays of 0 to 3 blocks, a block in at least every second
        cycle while a path is locked, then any two of: lock loss, relock,
        forced or manual switch between usable paths, forced-switch pause, one
        far-end restart
      - 14,165,086
-     - 129 s
+     - 189 s
    * - ``protection`` with ``SILENT_RESTART``
      - as the first row, with the old words kept over the restart
-     - 20,427,753
-     - 805 s
+     - 19,419,658
+     - 622 s
    * - ``protection`` with ``STAGGER``
      - as the row above, but the restart reaches one line up to 2 words
        before the other, any three of the events without the commands, and
        the far end's index counted from any of 2 to 8 words at the start
-     - 4,322,099 to the error
-     - 120 s
+     - 12,682,768
+     - 315 s
 
-The figures come from ``make model`` on four threads at commit 96a4035, two
-copies at a time, with the shortcut at word 4,096 and a path on probation
-as no witness (``FIX_SETTLED``). Every copy reports no error except the
-copy with ``STAGGER``, which fails with an old stream after a new stream
-(the ninth fault in `Faults of the cut rule`_, open), and its row gives the
-states to the error. The machine was shared with other jobs at a load
-average of up to 40 on 15 cores. In that run the copy with ``ONE_DOWN``
-reached the limit of 900 s after 17.1 million states, so its row comes from
-the run before, of the same model without the unused switch
-``FIX_SHORT_JUMP``, which does not change its states. The copies with
-``ONE_DOWN`` and ``SILENT_RESTART`` have grown by 82% and 54% with the
-shortcut and leave little margin under such a load. At commit 7b345c4,
-before the shortcut was in the model, the same machine gave 9,108,112
-states in 290 s, 10,088,713 in 302 s, 14,165,086 in 129 s, 13,292,265 in
-351 s and 8,807,045 in 137 s for the five rows, the states of run 14 at
-commit b891187. The pipeline model has not changed, so its row comes from
-that run. Without the
-probation rule (``FIX_LAP`` and ``FIX_RECENT``) the copy with ``STAGGER``
+The figures come from ``make model`` on four threads at commit 49b1b78, one
+copy at a time, with the stream rule of release 1.3: the shortcut at word
+4,096 only beside a settled witness and while no stream is recent, and the
+selected path first when both paths would start a stream. Every copy
+reports no error. The machine was shared with other jobs at a load average
+of 15 to 35 on 15 cores. At commit 96a4035 the shortcut took any settled
+witness, and the copy with ``STAGGER`` failed with an old stream after a
+new stream after 4,322,099 states (the ninth fault in `Faults of the cut
+rule`_). The first four rows had 13,519,043, 18,363,542, 14,165,086 and
+20,427,753 states there. The copy with ``SILENT_RESTART`` took 805 s, and
+the copy with ``ONE_DOWN`` reached the limit of 900 s at a load average of
+up to 40 and took 650 s in an earlier run. At commit 7b345c4, before the
+shortcut was in the model, the same machine gave 9,108,112 states in 290 s,
+10,088,713 in 302 s, 14,165,086 in 129 s, 13,292,265 in 351 s and 8,807,045
+in 137 s for the five rows, the states of run 14 at commit b891187. Without
+the probation rule (``FIX_LAP`` and ``FIX_RECENT``) the copy with ``STAGGER``
 fails with a gap without a cut after 759,991 states (run 13), and the first
 four rows had 6,954,746, 4,624,363, 14,165,086 and 9,948,510 states, as in
 the release run at commit 4b2a0d3. Before the rule of ``FIX_WITNESS`` the
@@ -897,9 +895,19 @@ threads. The restart's own signal fail and loss of lock cost no event, so
 three events still give the restart, a relock on the new stream and one
 more failure or relock. Commands are checked by the other copies.
 
-A first word at or above ``EARLY`` (6 words, two laps, for word 4,096)
-takes the bit of a steady other path at once, as in the RTL (`Aligner`_),
-and a path on probation is no witness (``FIX_SETTLED``). Where a first word
+The stream rule is the RTL's of release 1.3 (`Aligner`_), with a switch
+for each part. A path on probation is no witness (``FIX_SETTLED``). A first
+word at or above ``EARLY`` (6 words, two laps, for word 4,096) takes the bit
+of a steady other path at once only when no stream is recent
+(``FIX_SHORTCUT_RECENT``). The model counts the words sent since a stream
+was started up to ``N``, and ``N`` stands for 8,191 cycles. When both paths
+would start a stream in one step, the selected path goes first
+(``FIX_SELECTED_FIRST``): of two first words in one step the selected
+path's is decided first, two probations end in the order of the selection,
+and a probation that ends in the step of the other path's first word is
+decided first, unless that path is selected and starts the stream itself.
+The selection used is the one from before the step, as the RTL's decision
+uses its registered selection. Where a first word
 lies against ``EARLY`` matters only in the copy with ``STAGGER``, because
 only there can a path on the old stream commit a first word beside a path
 on the new one. That copy counts the far end's index, saturating at
@@ -925,8 +933,10 @@ first word on the old stream beside a steady path on the new one lies at
 least ``EARLY - DMAX`` words (4, beyond ``FULL``) above ``R``, or below the
 whole new stream when the far end restarted just before a wrap of the
 index. It is therefore never read while the other path serves ``R``. The
-bound says nothing about a jump, and the copy with ``STAGGER`` fails there
-(`Faults of the cut rule`_, ninth fault).
+bound says nothing about a jump. Such a first word comes less than ``N``
+words after the new stream was started, so with ``FIX_SHORTCUT_RECENT`` it
+goes on probation, and no jump goes to it. Without that guard the copy with
+``STAGGER`` fails there (`Faults of the cut rule`_, ninth fault).
 
 The model has two starts, each run on its own. In the first, both paths are
 locked and on one stream, as after a normal start-up. In the second
@@ -1100,9 +1110,13 @@ as the RTL has them.
 The eighth fault came from the bench run ``resets`` and needed the shortcut
 at word 4,096, which the model did not have. With the shortcut and a check
 against a second cut (`Protocol model`_), the copies with ``FIX_SETTLED``
-off give the fault, and the rule of `Aligner`_ passes in every copy but the
-one with ``STAGGER``. That copy then found a ninth fault in the shortcut,
-which is open (`Faults of the cut rule`_).
+off give the fault. The copy with ``STAGGER`` then found a ninth fault in
+the shortcut, which the review of the changed rule also found (design
+review, E-3). The RTL of release 1.3 takes the shortcut only when no
+stream is recent, and lets the selected path start a stream when both
+would. The model has both parts (``FIX_SHORTCUT_RECENT`` and
+``FIX_SELECTED_FIRST``), and every copy passes with them (`Model
+checking`_).
 
 Every rule was checked by turning it off in a copy of a model, which then
 gives the counterexample in the table. The copies are made from the models
@@ -1217,23 +1231,23 @@ models no longer hold.
    * - a path on probation is no witness (``FIX_SETTLED``)
      - protection
      - second cut
-     - 6,961,649
+     - 10,729,663
    * - the same
      - protection, ``ONE_DOWN``
      - gap without a cut
-     - 300,795
+     - 300,795 (commit 96a4035)
    * - the same
      - protection, ``SILENT_RESTART``
      - second cut
-     - 9,515,176
+     - 9,515,176 (commit 96a4035)
    * - the same
      - protection, ``STAGGER``
-     - old stream after new stream (ninth fault)
-     - 4,582,794
-   * - the same, with ``FIX_SHORT_JUMP`` on
-     - protection, ``STAGGER``
      - none
-     - 13,049,767 explored
+     - 12,682,768 explored
+   * - the shortcut only when no stream is recent (``FIX_SHORTCUT_RECENT``)
+     - protection, ``STAGGER``
+     - old stream after new stream (ninth fault)
+     - 4,957,842
 
 The protocol model gives no error with a forced hold on a usable path
 (6,991,647 states) or with no hold at all (5,313,601 states), because no
@@ -1244,17 +1258,18 @@ and 14,318,968 states), because each of those faults needs three events. Nor doe
 copy with ``FIX_FIRST_LOCK`` turned off (13,548,575 states), because the
 pipeline model has no start with one path out of lock.
 
-The rows of ``FIX_SETTLED`` come from commit 96a4035. The gap without a cut
-of the copy with ``ONE_DOWN`` needs a first word that lies late two words
-after the far-end restart, which that copy allows because it does not count
-the index. Working's probation there comes from the stream that standby
-started before the restart. At the real size the new stream reaches word
-4,096 only more than 8,191 cycles after the restart, when that stream is no
-longer recent. In the copy with ``STAGGER`` the ninth fault comes first, so
-``FIX_SETTLED`` is also turned off in a copy that has the rule of the ninth
-fault (``FIX_SHORT_JUMP``). That copy passes with the same states as with
-``FIX_SETTLED``, because its three events without commands cannot make a
-second cut.
+The rows of ``FIX_SETTLED`` and ``FIX_SHORTCUT_RECENT`` come from commit
+49b1b78, except the two marked with commit 96a4035, whose copies were not
+run again with the shortcut's guard for a recent stream and the selected
+path first. The gap without a cut of the copy with ``ONE_DOWN`` there needs
+a first word that lies late two words after the far-end restart, which that
+copy allows because it does not count the index. Working's probation there
+comes from the stream that standby started before the restart. At the real
+size the new stream reaches word 4,096 only more than 8,191 cycles after
+the restart, when that stream is no longer recent. The copy with
+``STAGGER`` passes with ``FIX_SETTLED`` off, with the same states as with
+it, because its three events without commands cannot make a second cut.
+No copy was run with ``FIX_SELECTED_FIRST`` off.
 
 Faults of the cut rule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1575,10 +1590,12 @@ go first, and that working went first even under a forced switch to
 standby. The selected path now goes first, and the other is restarted. The
 findings of that review are listed in the design review (E-1 to E-5).
 
-The protocol model now has the shortcut (`Protocol model`_), and its copy
-with ``FIX_SETTLED`` off, which is the rule of release 1.2, fails with a
-second cut (6,961,649 states). In its trace standby starts the stream
-that makes working's first word recent, so only standby fails:
+The protocol model has the shortcut since commit 96a4035 (`Protocol
+model`_). Its copy with ``FIX_SETTLED`` off then had the rule of release
+1.2, since the model had neither the shortcut's guard for a recent stream
+nor the selected path first, and it failed with a second cut (6,961,649
+states). In its trace standby starts the stream that makes working's first
+word recent, so only standby fails:
 
 #. Both paths are locked on one stream, working at lag 0 and standby at lag
    1, and neither has written a word. Standby writes word 1 and loads
@@ -1599,15 +1616,44 @@ that makes working's first word recent, so only standby fails:
 With ``FIX_SETTLED`` standby's first word finds no witness beside working's
 probation, so it goes on probation too. When no stream has been started for
 a lap, working starts the stream, standby is restarted on probation with
-working as its witness, and the stream has one cut.
+working as its witness, and the stream has one cut. The guard for a recent
+stream alone also keeps standby from the shortcut in this trace.
+
+With the rest of release 1.3's rule in the model (commit 49b1b78), the copy
+with ``FIX_SETTLED`` off still fails with a second cut (10,729,663 states).
+The fault now comes through a lap instead of the shortcut:
+
+#. Both paths are locked on one stream at lag 0, and neither has written a
+   word. Standby writes word 2 and loads ``R``, and word 2 is delivered.
+#. Standby loses lock, relocks at word 3 and loses lock again before its
+   odd block. The demapper writes its first word, word 3, and since
+   working has no word yet and no stream is recent, standby starts a
+   stream.
+#. Standby relocks at word 4. In one step standby writes its first word,
+   word 4, and working writes its first word, word 2. Standby is selected
+   and decides first. It has no witness and the stream is recent, so it
+   goes on probation with its witness lost. Working's first word is late,
+   but the stream is recent, so it goes on probation too, with standby as
+   its witness.
+#. Working writes a lap, and standby stayed locked and out of signal fail,
+   so working takes standby's bit. Word 3 is read from working and
+   delivered with a cut.
+#. No stream has been started for a lap, so standby's probation ends in a
+   new stream and working is restarted. Word 4 is read from standby and
+   delivered with a cut, although it follows word 3.
+
+The bit that working took was again one that a path on probation had not
+confirmed.
 
 A ninth fault was found by the copy of the protocol model with ``STAGGER``
-once it had the shortcut, and it is open. The shortcut rests on the bound
-that a late first word on the old stream is never read while the path on
-the new stream serves ``R``. A jump ignores that bound: a path that is not
-started, is full, or is fresh and beyond reach is a jump target once no
-path is usable. The copy's trace (old stream after new stream, 4,322,099
-states, with ``FIX_SETTLED``) is:
+once it had the shortcut, and the review of the changed rule found the same
+case (design review, E-3). It is closed in the RTL of release 1.3 by the
+shortcut's guard for a recent stream (`Aligner`_). The shortcut rests on
+the bound that a late first word on the old stream is never read while the
+path on the new stream serves ``R``. A jump ignores that bound: a path that
+is not started, is full, or is fresh and beyond reach is a jump target once
+no path is usable. The copy's trace (old stream after new stream, 4,322,099
+states at commit 96a4035, with ``FIX_SETTLED``) is:
 
 #. Working is locked at lag 0 and standby at lag 1, and neither has written
    a word. The far end has sent old words up to word 7 or above, and the
@@ -1634,12 +1680,16 @@ which also makes it a jump target. It needs three failures close together
 working's loss of lock before the restart reaches standby's line), so it is
 outside the hitless requirement, but it breaks the order of the streams.
 
-A rule that closes it in the model is ``FIX_SHORT_JUMP``: a path that took
-the other path's bit by the shortcut is no jump or reload target until it
-has written a lap, as a path on probation is not. With it the copy with
-``STAGGER`` passes (13,049,767 states in 391 s at commit 96a4035). The RTL
-and `Aligner`_ do not have this rule, and the model keeps it off, so that
-copy of ``make model`` fails until a rule is chosen.
+Standby's first word in step 3 comes less than 8,191 cycles after working
+started the new stream in step 2, so under the guard it goes on probation
+beside working. No jump goes to it there, and the restart reaches its line,
+which puts it in signal fail, before its lap ends. In the model the guard
+is ``FIX_SHORTCUT_RECENT``. With it the copy with ``STAGGER`` passes
+(12,682,768 states at commit 49b1b78), and without it the copy fails with
+an old stream after a new stream as above (4,957,842 states). The model had
+earlier closed the fault with another rule, under which a path that took
+the other path's bit by the shortcut was no jump target for a lap. The RTL
+does not have that rule, and it was taken out of the model.
 
 What the writer of the rules had to decide:
 
