@@ -1269,7 +1269,7 @@ size the new stream reaches word 4,096 only more than 8,191 cycles after
 the restart, when that stream is no longer recent. The copy with
 ``STAGGER`` passes with ``FIX_SETTLED`` off, with the same states as with
 it, because its three events without commands cannot make a second cut.
-The copy of the first row with ``FIX_SELECTED_FIRST`` off gives no error
+The copy ``protection`` with ``FIX_SELECTED_FIRST`` off gives no error
 either (12,167,891 states at commit 49b1b78). The words lost there when a
 forced request holds the selection on the path that was restarted are
 exempt from the check that every word read is delivered, so no check
