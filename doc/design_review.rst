@@ -262,7 +262,10 @@ design.json), the own check or the flow run that covers the finding.
      - When both paths would start a stream, the selected path starts it.
        A probation ends only while its path is current and out of signal
        fail, as the RTL already had it, and the specification now says so.
-     - protocol model, whose probations end in the order of the selection
+     - none; the protocol model ends probations in the order of the
+       selection, but its copy with that order turned off gives no error,
+       since the words that a forced hold drops are exempt from its
+       delivery check
    * - E-5
      - The text left open two first words in one decision, the witness of a
        path restarted when the other starts a stream, the aligner's state
