@@ -428,7 +428,7 @@ class Patch:
         if len(loads) == 1:
             instance, _ = loads[0]
             master, pins = self.layout.instances[instance]
-            if BUFFERS.match(function(master)) and instance.startswith("input"):
+            if master.startswith(("BUF", "HB")):
                 return pins["Y"]
         return port
 
