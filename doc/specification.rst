@@ -1844,14 +1844,33 @@ the bench sends on both lines.
    passed every other case of the bench and fails this one: bit 4 is set
    270 ns after the jump, and without that check a corrupted frame leaves
    ``m_axis``.
+#. Relock beside a path on probation (the eighth fault). Number the far
+   end's sequences from 9,029 after the core reset, so that every first word
+   lies above word 4,096, and hold ``line_rx_working_valid`` low from the
+   core reset, so that standby alone starts the stream and loads ``R``.
+   Restore working's valid just before its next POH. Hold
+   ``line_rx_standby_valid`` low from half a frame after standby's next POH,
+   so that standby loses lock before working locks and working's first word
+   comes with no witness, less than 8,191 cycles after the start. Restore
+   standby's valid just before the following POH of its line, so that
+   standby relocks about 4 us after the start, with working still on
+   probation. Expect the frames open at ``m_axis`` when standby stopped to
+   end with TUSER bit 1, and each client to end at most one frame with
+   TUSER bit 1 from standby's stop to the end of the case. With the aligner
+   of release 1.2 the case fails: standby takes working's bit by the
+   shortcut and is read after a cut, and the end of working's probation
+   starts a new stream and cuts again, so 10 frames end with TUSER bit 1,
+   two of each client.
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``
 carries the cases of a restart within reach, of faults 1 to 3, of the
 stale pointers and of the late relock, as its case 7 the relock while
-the other path is in signal fail, and as its case 8 the relock beside a
-path still on the old stream, and as its case 9 the jump to standby while
-working is current. The first lock onto a restarted stream is
+the other path is in signal fail, as its case 8 the relock beside a path
+still on the old stream, and as its case 9 the jump to standby while
+working is current. The bench of the ECO of release 1.3 adds the relock
+beside a path on probation as its case 10 (``+restart_case=10``), which
+the bench of release 1.2 does not have. The first lock onto a restarted stream is
 the run ``restart_first_lock``. The sign-off bench takes twelve runs at most, so the
 runs ``cases`` and ``clients`` share one (``+test=cases +then=clients``). The
 second test finds the block up and aligned with the line delays of the first,
