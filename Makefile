@@ -217,6 +217,22 @@ eco-checks:
 
 # The ECO's sign-off configuration runs the patched bench, mutants and
 # coverage on the copy.
+# The worst setup slack into each register that the ECO changed, at SS in
+# func, on release 1.2's routed netlist and on the ECO's (a report).
+CONE_LIBS = $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_SS_nldm_2*.lib*)) $(KIT_LIBS)/fakeram7_2048x39.lib
+
+.PHONY: eco-cone-paths
+eco-cone-paths:
+	mkdir -p build/eco/cone_paths
+	for layout in base $(ECO_VARIANT); do \
+	  CONE_NETLIST=$(FLOW_WORK)/results/asap7/ranchi_mta/$$layout/6_final.v \
+	  CONE_SPEF=$(FLOW_WORK)/results/asap7/ranchi_mta/$$layout/6_final.spef \
+	  CONE_LIBS="$(CONE_LIBS)" CONE_MODE=func CONE_OUT=build/eco/cone_paths/$$layout.txt \
+	    sta -no_init -no_splash -exit scripts/cone_paths.tcl || exit 1; \
+	done
+	sort -k2 -n build/eco/cone_paths/base.txt | head -n 5
+	sort -k2 -n build/eco/cone_paths/$(ECO_VARIANT).txt | head -n 5
+
 .PHONY: eco-bench eco-mutants eco-coverage
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
