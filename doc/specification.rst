@@ -1860,7 +1860,10 @@ the bench sends on both lines.
    of release 1.2 the case fails: standby takes working's bit by the
    shortcut and is read after a cut, and the end of working's probation
    starts a new stream and cuts again, so 10 frames end with TUSER bit 1,
-   two of each client.
+   two of each client. With the rule of release 1.3 standby goes on
+   probation as well, working's probation ends at its lap in the one
+   stream start, and 5 frames end with TUSER bit 1, one of each client
+   (run ``restarts`` of the ECO's bench).
 
 The rule changes are covered by the runs ``line_errors``,
 ``switch_aligned`` and ``line_stop``, which found them. The run ``restarts``

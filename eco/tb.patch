@@ -1,5 +1,5 @@
 diff --git a/tb/ranchi_mta_tb.sv b/tb/ranchi_mta_tb.sv
-index 9d93086..55ecb6d 100644
+index 9d93086..23cf618 100644
 --- a/tb/ranchi_mta_tb.sv
 +++ b/tb/ranchi_mta_tb.sv
 @@ -1017,6 +1017,40 @@ module ranchi_mta_tb;
@@ -95,17 +95,16 @@ index 9d93086..55ecb6d 100644
      finish_test();
    endtask
  
-@@ -2836,6 +2885,76 @@ module ranchi_mta_tb;
+@@ -2836,6 +2885,75 @@ module ranchi_mta_tb;
      expect_counter(SWITCH_COUNT, 2, "manual switches to standby and back to working");
    endtask
  
 +  // The protocol model's counterexample of the double cut, at the real size. Standby starts the stream, is read
 +  // across a POH and stops. Working's first word comes less than 8,191 cycles after that start with standby out
-+  // of lock, so working is on probation with its witness lost. Standby then relocks beside it at a word above
-+  // 4,096, because the far end numbers its sequences from 9,029, and the stream start leaves the recent window
-+  // 2.2 frames after standby's relock. Release 1.2 took working's bit for standby by the shortcut and jumped to
-+  // it with a cut, and the end of working's probation started a new stream and cut the frames of each client
-+  // once more. One stream start with one cut is allowed.
++  // of lock, so working is on probation with its witness lost. Standby relocks beside it about a frame later, at
++  // a word above 4,096 because the far end numbers its sequences from 9,029. Release 1.2 took working's bit for
++  // standby by the shortcut and jumped to it with a cut, and the end of working's probation started a new stream
++  // and cut the frame of each client once more. One stream start with one cut is allowed.
 +  task automatic relock_beside_probation();
 +    int  first_poh;
 +    real stream_start_ns;
