@@ -9,14 +9,37 @@ Ports and registers are specified in the interface document and the design
 in the specification.
 
 Every figure names the run that made it. The layout that is handed over is
-that of release 1.2, built by commit ce4ef40 in a fresh clone (run 17).
+that of release 1.3, a functional ECO on the routed database of release 1.2
+(run 18). The ECO changes the aligner's stream rule so that a line reset cuts
+each open frame once (specification, Faults of the cut rule, eighth fault).
+It was made on release 1.2's routed database, which ``make`` rebuilds from
+commit ce4ef40's layout inputs, and keeps its ports, pins, pin order,
+outline, clock trees, placement and the grid's M8 and M9: only the cells of
+the aligner's new next-state logic and their repair buffers were added, the
+old gates that nothing read were removed, and the touched nets were routed
+again. For the chip this means:
+
+- The GDS, the routed netlist, the SPEF and every view of ``make views`` now
+  come from the ECO's database (``build/flow/results/asap7/ranchi_mta/eco1``).
+  Pins and the abstract are those of release 1.2.
+- The protection behaves as before except where a path relocks beside a path
+  that is itself on probation, or shortly after a stream started. There it
+  now waits for a lap instead of joining at once, and a line reset ends one
+  frame a client with TUSER bit 1 instead of two.
+- The aligner takes a first word at or above word 4,096 as the stream of a
+  steady other path at once. That assumes that every far end starts each
+  stream at sequence 0, as this block does after a core reset. A far end
+  that restarts at another sequence while one line still carries the old
+  stream can join the two streams without a cut (design review E-1, open).
+
 Release 1.2 clocks the pass-through bus's west registers ahead of the mean
 arrival on branches of their own, orders the scan chains along the built
 clock tree and repairs hold with fewer cells, so the clock trees, the hold
 cells and the scan order differ from release 1.1 (run 16), while the
-netlist before layout and the outline are the same. Power, the hold at the
-inputs (Port budgets) and the view read-back give run 17, and Block and
-outline gives run 16, whose outline and pins run 17 keeps. The other
+netlist before layout and the outline are the same. Power and the hold at
+the inputs (Port budgets) give run 17, the view read-back gives run 18 on
+the ECO's database, and Block and
+outline gives run 16, whose outline and pins runs 17 and 18 keep. The other
 sections still give the figures of run 14, the layout of release 1.0.1
 (b891187), where they name it; they describe the same structure, but their
 values were not measured again.
@@ -98,7 +121,7 @@ Views and constraints
 The Liberty views model the functional mode only. For ``shift`` and
 ``capture`` the chip times the block from the netlist and SPEF with the
 mode's SDC. ``make views`` reads the views back, and the tables below are
-its result for the layout that is handed over, run 14. Slacks there on paths
+its result for the layout that is handed over, run 18. Slacks there on paths
 that touch an SRAM rest on its typical-only view and are estimates.
 
 The read-back holds every port group's worst setup and hold slack through
@@ -1186,6 +1209,14 @@ the wrong net, and a bench copy that raises ``scan_en`` together with
 
 Sign-off and open items
 -----------------------
+
+Release 1.3 is judged by its own configuration, ``ranchi_mta-eco1``, with
+the same locked limits as the block's. In run 18 it gave @ECOVERDICT@, with
+the ``frozen`` check holding the ECO's database to release 1.2's ports,
+pins, pin order, outline, clock trees, placement and M8 and M9. The items
+below still describe run 14's layout where they name it; the ECO changed
+none of them.
+
 
 Run 14 gives SIGNOFF PASS: 30 checks pass, and four (frozen, antenna,
 levels, record) do not apply to this block. The own checks of ``make

@@ -2996,3 +2996,8 @@ runs in CI from then on, and a later change of the RTL needs a reason from a
 report, a review or a failing test, written in its commit. The die outline
 of the freeze (287.388 by 239.490 um, 68,826.55 um2) is the one that the
 limits can take in. The outline of release 1.1 above is smaller.
+
+Release 1.3 leaves ``rtl/`` as release 1.2 has it. Its one change of the
+aligner, the stream rule of the eighth fault, is the patch
+``eco/rtl.patch``, which ``make eco-source`` applies to a copy, and it
+reaches the layout as a functional ECO on release 1.2's routed database.

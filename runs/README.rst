@@ -174,3 +174,12 @@ stage does not give.
      - 0 edges
      - 0
      - 8,520 cells + 27,096 SRAM
+   * - `18 release 1.3 <18-release-1.3.rst>`_
+     - fc41573, ECO at 163d3f2
+     - functional ECO on release 1.2's routed database; both sign-off runs SIGNOFF PASS; views read back; @RUNSREL@
+     - +98.7 (func SS, sign-off)
+     - 0
+     - +6.9 (shift FF)
+     - not run again (incremental route)
+     - 0
+     - 8,530 cells + 27,096 SRAM
