@@ -20,6 +20,7 @@ ranchi_mta,synth_cells,33869
 ranchi_mta,timed_endpoints,97878
 ranchi_mta,wire_length_um,584200
 ranchi_mta-eco1,bench_cycles,37775
+ranchi_mta-eco1,bench_double_cut_frames,5
 ranchi_mta-eco1,bench_fill_window_end_ns,35376
 ranchi_mta-eco1,bench_fill_window_start_ns,11376
 ranchi_mta-eco1,bench_reset_cut_frames,5
