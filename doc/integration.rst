@@ -1211,7 +1211,7 @@ Sign-off and open items
 -----------------------
 
 Release 1.3 is judged by its own configuration, ``ranchi_mta-eco1``, with
-the same locked limits as the block's. In run 18 it gave @ECOVERDICT@, with
+the same locked limits as the block's. In run 18 it gave SIGNOFF PASS in its record run (31 checks), with
 the ``frozen`` check holding the ECO's database to release 1.2's ports,
 pins, pin order, outline, clock trees, placement and M8 and M9. The items
 below still describe run 14's layout where they name it; the ECO changed

@@ -21,7 +21,13 @@ part of that run failed the ``rebuilt`` check (below), was mended in
 163d3f2, and was run again in the same clone at 163d3f2: ``make eco
 eco-generated``, the ECO's eight own checks (all passed) and ``signoff run
 signoff/ranchi_mta_eco1.toml --record`` (SIGNOFF PASS, 31 checks). ``make
-views`` on the ECO's database read every view back. @RELEASE@
+views`` on the ECO's database read every view back. The first ``signoff run signoff/ranchi_mta_eco1.toml --release``, at
+20f57b2, gave SIGNOFF FAIL: 31 checks passed, the seven planted faults
+among them, and ``record`` failed, because the figure
+``bench_double_cut_frames`` of the bench's case 10, added after the record
+run, was not in ``runs/signoff.csv``. The bench figures were recorded again
+(``signoff run ... --only lock,design,bench --record``, 77d818b), and the
+second release run, on 77d818b, had not ended when this was written, so release 1.3 is not called passed here.
 
 The fault and the rule
 ----------------------
@@ -377,7 +383,36 @@ near the block's worst setup path (+98.7 ps, sign-off ``slack``).
 Sign-off reports
 ----------------
 
-@EXCERPTS@
+Release 1.2's configuration in the record run (fc41573)::
+
+  PASS  equiv        6 of 6 items passed, 279 s
+  PASS  slack        60 of 60 items passed, 604 s
+  PASS  bench        18 of 18 items passed, 1864 s
+  PASS  mutants      2 of 2 items passed, 2600 s
+  PASS  faults       1 of 1 items passed, 10 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ranchi_mta: 30 passed; not applicable: frozen, antenna, levels, record
+
+The ECO's configuration in the record run (163d3f2)::
+
+  PASS  equiv        6 of 6 items passed, 224 s
+  PASS  frozen       11 of 11 items passed, 225 s
+  PASS  slack        60 of 60 items passed, 255 s
+  PASS  bench        18 of 18 items passed, 521 s
+  PASS  rtl          7 of 7 items passed, 629 s
+  PASS  drc          3 of 3 items passed, 1870 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ranchi_mta-eco1: 31 passed; not applicable: antenna, levels, record
+
+The ECO's first release run (20f57b2)::
+
+  PASS  faults       7 of 7 items passed, 634 s
+  FAIL  record       22 of 23 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_double_cut_frames
+  SIGNOFF FAIL ranchi_mta-eco1 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+The second release run had not ended when this record was written.
 
 Not checked or still open
 -------------------------
