@@ -27,7 +27,7 @@ among them, and ``record`` failed, because the figure
 ``bench_double_cut_frames`` of the bench's case 10, added after the record
 run, was not in ``runs/signoff.csv``. The bench figures were recorded again
 (``signoff run ... --only lock,design,bench --record``, 77d818b), and the
-second release run, on 77d818b, had not ended when this was written, so release 1.3 is not called passed here.
+second release run, on 77d818b, gave SIGNOFF PASS (32 checks, the seven planted faults and the record among them).
 
 The fault and the rule
 ----------------------
@@ -412,7 +412,18 @@ The ECO's first release run (20f57b2)::
           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_double_cut_frames
   SIGNOFF FAIL ranchi_mta-eco1 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
 
-The second release run had not ended when this record was written.
+The ECO's second release run (77d818b)::
+
+  PASS  frozen       11 of 11 items passed, 182 s
+  PASS  bench        18 of 18 items passed, 300 s
+  PASS  rtl          7 of 7 items passed, 484 s
+  PASS  mutants      2 of 2 items passed, 1483 s
+  PASS  gatesim      24 of 24 items passed, 1923 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 691 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ranchi_mta-eco1: 32 passed; not applicable: antenna, levels
+
 
 Not checked or still open
 -------------------------

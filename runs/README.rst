@@ -176,7 +176,7 @@ stage does not give.
      - 8,520 cells + 27,096 SRAM
    * - `18 release 1.3 <18-release-1.3.rst>`_
      - fc41573, ECO at 163d3f2
-     - functional ECO on release 1.2's routed database; both sign-off runs SIGNOFF PASS; views read back; release run SIGNOFF FAIL on record, then not ended when recorded
+     - functional ECO on release 1.2's routed database; both sign-off runs SIGNOFF PASS; views read back; release run SIGNOFF FAIL on record, then SIGNOFF PASS (32 checks, the seven planted faults and the record among them)
      - +98.7 (func SS, sign-off)
      - 0
      - +6.9 (shift FF)
