@@ -279,7 +279,8 @@ read-write register returns its value on a read.
      - 0
      - [0] working locked, [1] standby locked, [2] working signal fail,
        [3] standby signal fail, [4] aligned, [5] selected path (0 working,
-       1 standby), [6] forced switch waiting, [7] read pointer valid. An
+       1 standby), [6] forced switch waiting, [7] read pointer valid,
+       [8] working beyond the buffer, [9] standby beyond the buffer. An
        unlocked path is in signal fail, so the first refresh after a reset
        gives 0x000C.
    * - 0x11
@@ -350,6 +351,20 @@ change. The core loads them only on the rising edge of the synchronized
 commit bit, so it never sees an entry while its bits are changing. Calendar
 and group identifier are shared by both directions, and the far end must use
 the same values.
+
+A path is beyond the buffer when it is locked and more than a buffer
+(2,048 words, 4,096 blocks) behind the read pointer, so its line is later
+than the other path's by more than the 5.2 us that a buffer holds. Such a
+path is not used while the other path is, and is never jumped back to. When
+the other path fails, the output pauses until the later path's words reach
+the read pointer, and no frame is delivered twice.
+
+A far end that restarts its stream must start the new stream at sequence 0
+to 7, or more than eight frames from the sequence that its old stream had
+reached. A new stream that starts at sequence 8 or above within eight frames
+of the old one cannot be told from a change of the line delay, and can be
+joined to the old stream without a cut when the other path fails. This
+block's own transmitter starts at sequence 0 after every core reset.
 
 Resets
 ------

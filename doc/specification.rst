@@ -402,7 +402,8 @@ updated:
 When ``R`` is not valid, it is loaded from a path that is current, not in
 signal fail and has a known ``F``. When ``R`` is valid and no path is usable,
 it jumps to such a path if that path is not started, is full, or is beyond
-reach and fresh. The selected path is preferred. The target is ``F_p`` while
+reach, fresh and on another stream than the last word read. The selected
+path is preferred. The target is ``F_p`` while
 the path has written at most ``GUARD + 1`` words since ``F_p``, and
 ``W_p - GUARD - 1`` after that. The path jumped to counts as started and
 loses its margin. The other path, if it is current, restarts: its ``F``
@@ -422,10 +423,39 @@ below compares the first word of the next lock with them.
 
 A jump to a path beyond reach is the only case in which ``R`` moves
 backwards. It covers a far-end core reset, after which both paths relock at
-sequence 0 far behind ``R``. Only a fresh path is taken this way, so a path
-that is merely later than the tolerated delay is waited for, and no word is
+sequence 0 far behind ``R`` and start a new stream. Only a fresh path on
+another stream than the last word read is taken this way, so a path that is
+merely later than the tolerated delay is waited for, and no word is
 delivered twice. After a far-end reset that leaves the paths within reach,
 ``R`` simply waits for them.
+
+Paths beyond a buffer apart
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The requirements bound the differential delay at 5.2 us, within a buffer.
+When the paths are farther apart, the later path is never read while the
+earlier one is usable: the earlier path becomes full, the later one gets
+the margin, and ``R`` follows the earlier path until the later one is more
+than a buffer behind ``R``. The later path then stays fresh and on the
+stream of the last word read, because it copied that stream's bit when it
+relocked. Release 1.3 jumped back to it as soon as the earlier path failed,
+and the words between the later path's ``W`` and ``R`` left a second time
+(design review E-2).
+
+A path on the stream of the last word read that is beyond reach is
+therefore never jumped to. When the earlier path fails, ``R`` waits for the
+later one as it waits for any path behind it. The later path passes through
+the behind zone with its margin set, becomes usable when it is serving, and
+is read from word ``R`` on, so no word is delivered twice and none is lost
+while the later path's buffer still holds word ``R``. The output pauses for
+the excess of the delay over the time since ``R`` last advanced, up to the
+delay itself.
+
+``PATH_STATUS`` bits 8 (working) and 9 (standby) show a path beyond the
+buffer: it is current, its ``F`` is known, ``R`` is valid and ``d_p <= -2048``.
+The bit follows the state at each refresh, so software that polls it sees
+a path that stays beyond the buffer. A path that is beyond the buffer is
+also shown in signal fail (bits 2 and 3), because it has the margin.
 
 A read is a *cut* when it is the first after a jump, or when a path in its
 mask is on another stream than the last word read. The second case is the
@@ -500,7 +530,8 @@ probation. Steady counts the demapper's signal fail, not the buffer margin.
   path's bit if that path stayed steady throughout, and otherwise starts a
   new stream.
 - A first word at word 4,096 or above takes the bit of a steady other path
-  at once, if no stream has been started for 8,191 cycles (the shortcut
+  at once, if no stream has been started for 8,191 cycles and the word lies
+  less than a buffer (2,048 words) from that path's ``W`` (the shortcut
   below). Otherwise it is on probation as in the first case.
 - A first word without a steady other path starts a new stream at once,
   unless it comes less than 8,191 cycles (more than a lap of the line)
@@ -526,10 +557,10 @@ A core reset clears the probation and witness flags and the stream bits,
 and counts no stream as recent, so the first path to commit a word after it
 starts a stream at once.
 
-The shortcut rests on two bounds. Both assume that a far end starts every
-stream at sequence 0, as this block does after a core reset, and both
-use the tolerated delay (2,027 words) by which a restart reaches the second
-line after the first:
+The shortcut rests on three bounds. The first two assume that a far end
+starts every stream at sequence 0, as this block does after a core reset,
+and both use the tolerated delay (2,027 words) by which a restart reaches
+the second line after the first:
 
 - A path on the new stream that commits its first word while the other
   path is still steady on the old one does so less than 2,027 words plus a
@@ -543,12 +574,31 @@ line after the first:
   then go to that path once the new stream's path failed, and read the old
   stream after the new one.
 
-A first word at word 4,096 or above with no recent stream is therefore on
-the other path's stream, as long as the far end restarts at sequence 0. A
-far end that restarts elsewhere, for example where it started, can join a
-new stream to the old one without a cut through the shortcut. The
-requirement of sequence 0 is stated in the integration notes, and the case
-is listed as open. The shortcut also takes only a settled witness: in
+The third bound covers a far end that restarts at another sequence
+(design review E-1). On one stream the two lines differ by the differential
+delay, at most 2,031 words within the requirements, so a first word of the
+same stream lies less than 2,048 words from the steady path's ``W``. A first
+word of a new stream that starts at sequence ``s`` lies within 2,048 words
+of the old stream's ``W`` only if ``s`` is within eight frames of the
+sequence that the old stream had reached when the far end restarted, since
+the line delays can add up to 2,031 words more. Release 1.3 took the
+shortcut at any distance, so a far end that restarted where it had started
+joined the new stream to the old one without a cut when the other path
+failed. A first word a buffer or more from the steady path's ``W`` is now
+on probation, and a lap shows which stream it is on.
+
+A first word at word 4,096 or above with no recent stream, less than a
+buffer from a steady path's ``W``, is therefore on that path's stream, as
+long as the far end starts each new stream at sequence 0 to 7 or more than
+eight frames from the sequence that its old stream had reached. A far end
+that restarts within eight frames of that sequence, at sequence 8 or above,
+can still join the two streams without a cut, because nothing at the ports
+tells that restart from a change of the line delay within a buffer. That
+condition on the far end is stated in the interface document and the
+integration notes, and the case stays open. A probation for every first
+word beside a steady path would close it, but a relock would then take a
+lap (5.24 us), and the bench run ``secded`` wants the paths aligned again
+within 4 us of a relock. The shortcut also takes only a settled witness: in
 release 1.2 it copied the bit of a path that was itself on probation, which
 cut the stream twice (the eighth fault in `Faults of the cut rule`_).
 
