@@ -147,12 +147,14 @@ pin-table: generated
 	cp $(GENERATED_DIR)/pin_order.rst doc/pin_order.rst
 
 # FUNCTIONAL ECO
-# The RTL and bench of release 1.2 stay as they are. The ECO's changes are
-# patches, applied to a copy under build/, whose design file names the
-# patched files.
+# An ECO on the routed database of the release leaves rtl/ and tb/ as they
+# are. Its changes are patches, given as ECO_RTL_PATCH and ECO_TB_PATCH and
+# applied to a copy under build/, whose design file names the patched
+# files. Its sign-off configuration is ECO_CONFIG. The release has no ECO,
+# so each of these must be given on the command line.
 ECO_SRC       := build/eco/src
-ECO_RTL_PATCH ?= eco/rtl.patch
-ECO_TB_PATCH  ?= eco/tb.patch
+ECO_RTL_PATCH ?=
+ECO_TB_PATCH  ?=
 
 ECO_SOURCES   = $(ECO_RTL_PATCH) $(ECO_TB_PATCH) design.json scripts/eco_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv tb/*/*.svh tb/*/*.v)
 
@@ -167,11 +169,12 @@ $(ECO_SRC).sha256: $(ECO_SOURCES) FORCE
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
 
 $(ECO_SRC)/design.json: $(ECO_SRC).sha256
+	@[ -n "$(ECO_RTL_PATCH)" ] && [ -r "$(ECO_RTL_PATCH)" ] || { echo "ECO FAIL: no ECO_RTL_PATCH given, or it cannot be read"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH)
+	$(if $(ECO_TB_PATCH),patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH))
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.part
 	mv $@.part $@
 
@@ -182,7 +185,7 @@ $(ECO_SRC)/design.json: $(ECO_SRC).sha256
 # These targets build none of their inputs, and fail when one is missing.
 ECO_FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/ranchi_mta/eco1
 ECO_RECORD       ?= build/eco/synth/registers.tsv
-ECO_CONFIG       ?= signoff/ranchi_mta_eco1.toml
+ECO_CONFIG       ?=
 ECO_FINAL_DEF     = $(ECO_FLOW_RESULTS)/6_final.def
 ECO_FINAL_NETLIST = $(ECO_FLOW_RESULTS)/6_final.v
 ECO_FINAL_SPEF    = $(ECO_FLOW_RESULTS)/6_final.spef
@@ -218,7 +221,7 @@ eco-checks:
 # The ECO's sign-off configuration runs the patched bench, mutants and
 # coverage on the copy.
 # The worst setup slack into each register that the ECO changed, at SS in
-# func, on release 1.2's routed netlist and on the ECO's (a report).
+# func, on the release's routed netlist and on the ECO's (a report).
 CONE_LIBS = $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_SS_nldm_2*.lib*)) $(KIT_LIBS)/fakeram7_2048x39.lib
 
 .PHONY: eco-cone-paths
@@ -256,18 +259,18 @@ eco-check: eco
 	  --liberty $(call view_libs,SS) --out build/eco/check
 
 # FULL SIGN-OFF
-# Release 1.2 is built and judged first, then the ECO on its routed
-# database (release 1.3). The own checks of each run first and every one is
-# reported; the command then judges each routed layout. A failure of any
-# fails the target. make signoff-base judges release 1.2 alone.
+# The own checks run first and every one is reported; the command then
+# judges the routed layout. A failure of any fails the target. make
+# signoff-eco judges an ECO on the release's routed database, with its
+# patches and configuration given as above.
 OWN_CHECKS := latency latency-netlist scan-shift x-check capture-sim clock-report targets pin-order
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base eco-generated eco-picture
+.PHONY: signoff signoff-eco eco-generated eco-picture
 
-signoff-base: finish generated
+signoff: finish generated
 	status=0; \
 	bash scripts/ci_steps.sh $(OWN_CHECKS) || status=1; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
@@ -283,12 +286,11 @@ eco-picture: eco
 	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(CURDIR)/doc/layout_routed.png LAYOUT_VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
-signoff: finish generated eco eco-generated
+signoff-eco: eco eco-generated
+	@[ -n "$(ECO_CONFIG)" ] || { echo "ECO FAIL: no ECO_CONFIG given"; exit 1; }
 	status=0; \
-	bash scripts/ci_steps.sh $(OWN_CHECKS) || status=1; \
-	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	bash scripts/ci_steps.sh $(ECO_OWN_CHECKS) || status=1; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-record: finish generated
@@ -297,7 +299,7 @@ signoff-record: finish generated
 # CI
 # Each step is run even when an earlier one fails, so that the log shows every
 # result; the summary line counts them.
-CI_STEPS := test-model bench latency mutants coverage eco-bench eco-mutants eco-coverage synth place equivalence-placed early check-floorplan
+CI_STEPS := test-model bench latency mutants coverage synth place equivalence-placed early check-floorplan
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
