@@ -146,6 +146,15 @@ pin-order: finish
 pin-table: generated
 	cp $(GENERATED_DIR)/pin_order.rst doc/pin_order.rst
 
+# The abstract of make views against an earlier release's (ABSTRACT_OLD):
+# size, every pin's direction, use and shapes, and the obstructions.
+ABSTRACT_OLD ?=
+
+.PHONY: compare-abstract
+compare-abstract:
+	@[ -n "$(ABSTRACT_OLD)" ] || { echo "ABSTRACT FAIL: no ABSTRACT_OLD given"; exit 1; }
+	python3 scripts/compare_abstract.py $(ABSTRACT_OLD) build/views/ranchi_mta.lef
+
 # FUNCTIONAL ECO
 # An ECO on the routed database of the release leaves rtl/ and tb/ as they
 # are. Its changes are patches, given as ECO_RTL_PATCH and ECO_TB_PATCH and
