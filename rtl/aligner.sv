@@ -26,6 +26,7 @@ module aligner #(
   output logic [8:0]       tag_position,
   output logic [1:0]       usable,
   output logic [1:0]       margin,
+  output logic [1:0]       beyond,           // current and more than a buffer behind R
   output logic             full,
   output logic             read_valid
 );
@@ -136,14 +137,16 @@ module aligner #(
 
   // JUMPS AND RELOADS
   // With no usable path, R goes to a path that is not started, is at FULL,
-  // or has relocked beyond reach behind R (a far-end restart).
+  // or has relocked beyond reach behind R on a new stream (a far-end
+  // restart). A path beyond reach on the stream of the last read is only
+  // later than a buffer holds, and R waits for it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       if (!read_valid) begin
         candidate[p] = ok[p] && known[p];
       end else begin
         candidate[p] = ok[p] && known[p] && !(|use_now)
-                       && (!now_started[p] || at_full[p] || (far[p] && fresh[p]));
+                       && (!now_started[p] || at_full[p] || (far[p] && fresh[p] && (stream[p] != read_stream)));
       end
     end
   end
@@ -232,9 +235,11 @@ module aligner #(
   // starts a new stream instead. A first word at EARLY or above takes a
   // steady path's bit at once, but only while no stream is recent, since an
   // old stream's first word beside a new one comes less than WAIT cycles
-  // after the new one started. A first word without a steady other path
-  // less than WAIT cycles after a stream started can still be of the old
-  // stream, so it is held on probation as well. A path that holds a lock
+  // after the new one started, and only within a buffer of that path's W,
+  // since a far end that restarts at another sequence lands farther away.
+  // A first word without a steady other path less than WAIT cycles after a
+  // stream started can still be of the old stream, so it is held on
+  // probation as well. A path that holds a lock
   // when the other one starts a stream is restarted and held on probation.
   //
   // A path on probation has no stream of its own yet, so it vouches for
@@ -249,6 +254,7 @@ module aligner #(
   logic [1:0]  steady;         // the same, first word in an earlier cycle
   logic [1:0]  vouch;          // steady and not on probation
   logic [1:0]  early;
+  logic [1:0]  near;           // first word less than a buffer from the other path's W
   logic [1:0]  doubt;          // the other path was not steady during the probation
   logic [1:0]  doubt_now;
   logic [1:0]  alone;          // first word that may start a stream at once
@@ -275,9 +281,17 @@ module aligner #(
     end
 
     for (int p = 0; p < 2; p++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [24:0] gap;   // only bits 24 to 11 are used
+      /* verilator lint_on UNUSEDSIGNAL */
+      gap     = first_index[p] - commit_index[1 - p];
+      near[p] = (gap[24:11] == '0) || (gap[24:11] == '1);
+    end
+
+    for (int p = 0; p < 2; p++) begin
       doubt_now[p]  = doubt[p] || !witness[1 - p] || probation[1 - p];
       alone[p]      = first_word[p] && !vouch[1 - p] && !recent;
-      join_now[p]   = first_word[p] && vouch[1 - p] && !early[p] && !recent;
+      join_now[p]   = first_word[p] && vouch[1 - p] && !early[p] && near[p] && !recent;
       settle[p]     = !read_slot && probation[p] && !renew[p] && steady[p]
                       && (lap[p] || (doubt_now[p] && !recent));
       copy[p]       = join_now[p] || (settle[p] && !doubt_now[p]);
@@ -345,12 +359,14 @@ module aligner #(
     if (reset) begin
       tag_valid <= 1'b0;
       usable    <= '0;
+      beyond    <= '0;
       full      <= 1'b0;
     end else if (read_slot) begin
       tag_valid <= 1'b0;
     end else begin
       tag_valid <= do_read && !jump;
       usable    <= use_now;
+      beyond    <= {2{read_valid}} & path_locked & relocked & known & far;
       full      <= any_full;
     end
   end

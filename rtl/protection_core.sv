@@ -21,7 +21,7 @@ module protection_core #(
   output logic                   sel_discard,
   output logic [1:0]             corrected,
   output logic [1:0]             uncorrectable,
-  output logic [7:0]             status,
+  output logic [9:0]             status,
   output logic                   switch_event
 );
 
@@ -87,6 +87,7 @@ module protection_core #(
   logic [8:0] tag_position;
   logic [1:0] usable;
   logic [1:0] margin;
+  logic [1:0] beyond;
   logic       full;
   logic       read_valid;
 
@@ -119,6 +120,7 @@ module protection_core #(
     .tag_position    (tag_position),
     .usable          (usable),
     .margin          (margin),
+    .beyond          (beyond),
     .full            (full),
     .read_valid      (read_valid)
   );
@@ -211,7 +213,7 @@ module protection_core #(
     if (reset) begin
       status <= '0;
     end else begin
-      status <= {read_valid, waiting, selected, &usable, path_fail | margin, path_locked};
+      status <= {beyond, read_valid, waiting, selected, &usable, path_fail | margin, path_locked};
     end
   end
 

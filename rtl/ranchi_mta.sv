@@ -461,7 +461,7 @@ module ranchi_mta #(
   logic [NUM_CLIENTS-1:0] express_open;
   logic [1:0]  rx_corrected;
   logic [1:0]  rx_uncorrectable;
-  logic [7:0]  protection_status;
+  logic [9:0]  protection_status;
   logic        switch_event;
 
   protection_core #(

@@ -12,7 +12,7 @@ module status_bridge (
   input  logic [1:0]       corrected,
   input  logic [1:0]       uncorrectable,
   input  logic             switch_event,
-  input  logic [7:0]       protection_status,
+  input  logic [9:0]       protection_status,
   output logic [16*12-1:0] status_shadow
 );
 
@@ -58,7 +58,7 @@ module status_bridge (
   // holding register changes only when a request is answered.
   logic                      request_sync;
   logic                      acknowledge;
-  logic [7:0]                holding_status;
+  logic [9:0]                holding_status;
   logic [COUNTERS-1:0][15:0] holding_count;
   logic                      request;
   logic                      answer;
@@ -97,7 +97,7 @@ module status_bridge (
   logic                      acknowledge_sync;
   logic                      reply;
   logic                      first_round;
-  logic [7:0]                copy_status;
+  logic [9:0]                copy_status;
   logic [COUNTERS-1:0][15:0] copy_count;
 
   sync_cell #(
@@ -132,6 +132,6 @@ module status_bridge (
   end
 
   // SHADOW LAYOUT
-  assign status_shadow = {copy_count, 8'd0, copy_status};
+  assign status_shadow = {copy_count, 6'd0, copy_status};
 
 endmodule
