@@ -32,6 +32,10 @@ module aligner #(
 );
 
   localparam logic signed [24:0] REACH = -25'sd2048;
+  localparam logic signed [24:0] DEEP  = -25'sd4096;   // beyond the largest delay that is waited for
+  localparam logic signed [24:0] ALIGN = 25'sd2027;    // FULL - GUARD - 1
+  localparam int EARLY = 4096;   // words, the first words of sequences 0 to 7
+  localparam int WAIT  = 8191;   // cycles, more than a lap of the line
 
   logic [24:0] read_pointer;
 
@@ -45,6 +49,7 @@ module aligner #(
   logic [1:0]       reached;    // R - F >= 0
   logic [1:0][24:0] target;
   logic [1:0]       lap;        // W - F >= 2048
+  logic [1:0][24:0] spread;     // W of the other path - W
   logic [24:0]      next_pointer;
 
   always_ff @(posedge clk) begin
@@ -60,6 +65,7 @@ module aligner #(
         reached[p]  <= !lead[24];
         lap[p]      <= !span[24] && (span[23:11] != '0);
         target[p]   <= written_several[p] ? (commit_index[p] - 25'(GUARD + 1)) : first_index[p];
+        spread[p]   <= commit_index[1 - p] - commit_index[p];
       end
       next_pointer <= read_pointer + 25'd1;
     end
@@ -69,12 +75,18 @@ module aligner #(
   logic [1:0] far;        // d <= -2048
   logic [1:0] behind;     // -2048 < d <= GUARD
   logic [1:0] at_full;    // d >= FULL
+  logic [1:0] deep;       // d <= -4096
+  logic [1:0] later;      // the other path's W at least a buffer ahead
+  logic [1:0] close;      // the other path's W less than ALIGN ahead
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       far[p]     = ($signed(distance[p]) <= REACH);
       behind[p]  = ($signed(distance[p]) > REACH) && ($signed(distance[p]) <= $signed(25'(GUARD)));
       at_full[p] = ($signed(distance[p]) >= $signed(25'(FULL)));
+      deep[p]    = ($signed(distance[p]) <= DEEP);
+      later[p]   = ($signed(spread[p]) >= -REACH);
+      close[p]   = ($signed(spread[p]) < ALIGN);
     end
   end
 
@@ -118,6 +130,7 @@ module aligner #(
   logic [1:0] stream;
   logic       read_stream;
   logic       cut_next;
+  logic [1:0] early;       // first word below word 4,096
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -137,16 +150,21 @@ module aligner #(
 
   // JUMPS AND RELOADS
   // With no usable path, R goes to a path that is not started, is at FULL,
-  // or has relocked beyond reach behind R on a new stream (a far-end
-  // restart). A path beyond reach on the stream of the last read is only
-  // later than a buffer holds, and R waits for it.
+  // or has relocked beyond reach behind R on a new stream that a far-end
+  // restart gives: a first word below EARLY, or one more than DEEP behind.
+  // Any other path beyond reach is only later than a buffer holds, and R
+  // waits for it, so no word is read twice.
   always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      early[p] = (first_index[p] < 25'(EARLY));
+    end
+
     for (int p = 0; p < 2; p++) begin
       if (!read_valid) begin
         candidate[p] = ok[p] && known[p];
       end else begin
         candidate[p] = ok[p] && known[p] && !(|use_now)
-                       && (!now_started[p] || at_full[p] || (far[p] && fresh[p] && (stream[p] != read_stream)));
+                       && (!now_started[p] || at_full[p] || (far[p] && fresh[p] && (stream[p] != read_stream) && (early[p] || deep[p])));
       end
     end
   end
@@ -203,6 +221,8 @@ module aligner #(
               started[p] <= now_started[p];
               if (!far[p] && !behind[p] && !at_full[p]) begin
                 margin[p] <= 1'b0;
+              end else if (behind[p] && !path_fail[p] && use_now[1 - p] && close[p]) begin
+                margin[p] <= 1'b0;
               end else if (far[p] || (at_full[p] && !use_now[p]) || (behind[p] && use_now[p] && any_full)) begin
                 margin[p] <= 1'b1;
               end
@@ -245,16 +265,15 @@ module aligner #(
   // A path on probation has no stream of its own yet, so it vouches for
   // nothing, and when both paths would start a stream at once the selected
   // one goes first.
-  localparam int EARLY = 4096;   // words, the first words of sequences 0 to 7
-  localparam int WAIT  = 8191;   // cycles, more than a lap of the line
 
   logic [1:0]  known_before;
   logic [1:0]  first_word;
   logic [1:0]  witness;        // current, not in signal fail, first word in
   logic [1:0]  steady;         // the same, first word in an earlier cycle
   logic [1:0]  vouch;          // steady and not on probation
-  logic [1:0]  early;
-  logic [1:0]  near;           // first word less than a buffer from the other path's W
+  logic [1:0]  near;           // first word within a buffer of the other path's W
+  logic [1:0]  remote;         // first word two buffers or more from the other path's W
+  logic [1:0]  distant;        // the probation's first word was remote
   logic [1:0]  doubt;          // the other path was not steady during the probation
   logic [1:0]  doubt_now;
   logic [1:0]  alone;          // first word that may start a stream at once
@@ -277,7 +296,6 @@ module aligner #(
       witness[p]    = path_locked[p] && relocked[p] && !path_fail[p] && known[p];
       steady[p]     = witness[p] && known_before[p];
       vouch[p]      = steady[p] && !probation[p];
-      early[p]      = (first_index[p] < 25'(EARLY));
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -285,7 +303,8 @@ module aligner #(
       logic [24:0] gap;   // only bits 24 to 11 are used
       /* verilator lint_on UNUSEDSIGNAL */
       gap     = first_index[p] - commit_index[1 - p];
-      near[p] = (gap[24:11] == '0) || (gap[24:11] == '1);
+      near[p]   = (gap[24:11] == '0) || (gap[24:11] == '1);
+      remote[p] = (gap[24:12] != '0) && (gap[24:12] != '1);
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -294,8 +313,8 @@ module aligner #(
       join_now[p]   = first_word[p] && vouch[1 - p] && !early[p] && near[p] && !recent;
       settle[p]     = !read_slot && probation[p] && !renew[p] && steady[p]
                       && (lap[p] || (doubt_now[p] && !recent));
-      copy[p]       = join_now[p] || (settle[p] && !doubt_now[p]);
-      begin_now[p]  = alone[p] || (settle[p] && doubt_now[p]);
+      copy[p]       = join_now[p] || (settle[p] && !doubt_now[p] && !distant[p]);
+      begin_now[p]  = alone[p] || (settle[p] && (doubt_now[p] || distant[p]));
     end
 
     // Both would start a stream: the selected path starts it, and the other
@@ -315,6 +334,7 @@ module aligner #(
       probation    <= '0;
       renew        <= '0;
       doubt        <= '0;
+      distant      <= '0;
       age          <= 13'(WAIT);
     end else begin
       if (any_start) begin
@@ -341,9 +361,11 @@ module aligner #(
         end else if (trial[p]) begin
           probation[p] <= 1'b1;
           doubt[p]     <= !(vouch[1 - p] || start[1 - p]);
+          distant[p]   <= remote[p] && vouch[1 - p];
         end else if (any_start && !start[p] && relocked[p] && known[p]) begin
           probation[p] <= 1'b1;
           doubt[p]     <= 1'b0;
+          distant[p]   <= 1'b0;
           renew[p]     <= 1'b1;
         end else if (settle[p]) begin
           probation[p] <= 1'b0;
@@ -366,7 +388,10 @@ module aligner #(
     end else begin
       tag_valid <= do_read && !jump;
       usable    <= use_now;
-      beyond    <= {2{read_valid}} & path_locked & relocked & known & far;
+      for (int p = 0; p < 2; p++) begin
+        beyond[p] <= path_locked[p] && relocked[p] && known[p]
+                     && ((read_valid && far[p]) || (path_locked[1 - p] && relocked[1 - p] && known[1 - p] && later[p]));
+      end
       full      <= any_full;
     end
   end
