@@ -1,0 +1,634 @@
+`timescale 1ns/1ps
+
+module protection_tb;
+  import bench_pkg::*;
+
+  localparam logic [15:0] WORKING_BEYOND = 16'h0100;
+  localparam logic [15:0] STANDBY_BEYOND = 16'h0200;
+  localparam logic [15:0] SETTLED = WORKING_LOCKED | STANDBY_LOCKED | WORKING_FAIL | STANDBY_FAIL | ALIGNED |
+                                    READ_VALID;
+  localparam logic [15:0] HEALTHY = WORKING_LOCKED | STANDBY_LOCKED | ALIGNED | READ_VALID;
+  localparam real BLOCK_NS = 1.28;
+  localparam real FRAME_NS = 1024.0 * BLOCK_NS;
+  localparam real LAP_NS = 4096.0 * BLOCK_NS;
+
+  // CLOCKS
+  real  core_period = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_line = 1'b0;
+  logic clk_ring = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  always #0.640 clk_line = ~clk_line;
+  always #5.000 clk_ring = ~clk_ring;
+
+  // DESIGN
+  logic         core_rst_n = 1'b1;
+  logic         line_rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
+  logic [65:0]  line_rx_working_data;
+  logic         line_rx_working_valid;
+  logic [65:0]  line_rx_standby_data;
+  logic         line_rx_standby_valid;
+  logic [65:0]  line_tx_working_data;
+  logic         line_tx_working_valid;
+  logic [65:0]  line_tx_standby_data;
+  logic         line_tx_standby_valid;
+  logic [63:0]  s_axis_tdata = '0;
+  logic [7:0]   s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic [2:0]   s_axis_tid = '0;
+  logic [0:0]   s_axis_tuser = '0;
+  logic         s_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic [7:0]   m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic [2:0]   m_axis_tid;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tready = 1'b1;
+  logic [511:0] tm_out_data;
+  logic         tm_out_valid;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic [15:0]  scan_out;
+
+  initial begin
+    #0.2;
+    core_rst_n = 1'b0;
+    line_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
+  // Inputs change 100 ps after the bench's edges, so they never race the gated clocks inside
+  wire          core_rst_n_pin;
+  wire          line_rst_n_pin;
+  wire          ring_rst_n_pin;
+  wire [65:0]   line_rx_working_data_pin;
+  wire          line_rx_working_valid_pin;
+  wire [65:0]   line_rx_standby_data_pin;
+  wire          line_rx_standby_valid_pin;
+  wire [63:0]   s_axis_tdata_pin;
+  wire [7:0]    s_axis_tkeep_pin;
+  wire          s_axis_tlast_pin;
+  wire          s_axis_tvalid_pin;
+  wire [2:0]    s_axis_tid_pin;
+  wire [0:0]    s_axis_tuser_pin;
+  wire          m_axis_tready_pin;
+  wire [15:0]   ring_in_data_pin;
+  wire          ring_in_valid_pin;
+  assign #0.1 core_rst_n_pin = core_rst_n;
+  assign #0.1 line_rst_n_pin = line_rst_n;
+  assign #0.1 ring_rst_n_pin = ring_rst_n;
+  assign #0.1 line_rx_working_data_pin = line_rx_working_data;
+  assign #0.1 line_rx_working_valid_pin = line_rx_working_valid;
+  assign #0.1 line_rx_standby_data_pin = line_rx_standby_data;
+  assign #0.1 line_rx_standby_valid_pin = line_rx_standby_valid;
+  assign #0.1 s_axis_tdata_pin = s_axis_tdata;
+  assign #0.1 s_axis_tkeep_pin = s_axis_tkeep;
+  assign #0.1 s_axis_tlast_pin = s_axis_tlast;
+  assign #0.1 s_axis_tvalid_pin = s_axis_tvalid;
+  assign #0.1 s_axis_tid_pin = s_axis_tid;
+  assign #0.1 s_axis_tuser_pin = s_axis_tuser;
+  assign #0.1 m_axis_tready_pin = m_axis_tready;
+  assign #0.1 ring_in_data_pin = ring_in_data;
+  assign #0.1 ring_in_valid_pin = ring_in_valid;
+
+  ranchi_mta dut (
+    .clk_core              (clk_core),
+    .clk_line              (clk_line),
+    .clk_ring              (clk_ring),
+    .scan_clk              (1'b0),
+    .core_rst_n            (core_rst_n_pin),
+    .line_rst_n            (line_rst_n_pin),
+    .ring_rst_n            (ring_rst_n_pin),
+    .line_rx_working_data  (line_rx_working_data_pin),
+    .line_rx_working_valid (line_rx_working_valid_pin),
+    .line_rx_standby_data  (line_rx_standby_data_pin),
+    .line_rx_standby_valid (line_rx_standby_valid_pin),
+    .line_tx_working_data  (line_tx_working_data),
+    .line_tx_working_valid (line_tx_working_valid),
+    .line_tx_standby_data  (line_tx_standby_data),
+    .line_tx_standby_valid (line_tx_standby_valid),
+    .s_axis_tdata          (s_axis_tdata_pin),
+    .s_axis_tkeep          (s_axis_tkeep_pin),
+    .s_axis_tlast          (s_axis_tlast_pin),
+    .s_axis_tvalid         (s_axis_tvalid_pin),
+    .s_axis_tid            (s_axis_tid_pin),
+    .s_axis_tuser          (s_axis_tuser_pin),
+    .s_axis_tready         (s_axis_tready),
+    .m_axis_tdata          (m_axis_tdata),
+    .m_axis_tkeep          (m_axis_tkeep),
+    .m_axis_tlast          (m_axis_tlast),
+    .m_axis_tvalid         (m_axis_tvalid),
+    .m_axis_tid            (m_axis_tid),
+    .m_axis_tuser          (m_axis_tuser),
+    .m_axis_tready         (m_axis_tready_pin),
+    .tm_in_data            ('0),
+    .tm_in_valid           (1'b0),
+    .tm_out_data           (tm_out_data),
+    .tm_out_valid          (tm_out_valid),
+    .ring_in_data          (ring_in_data_pin),
+    .ring_in_valid         (ring_in_valid_pin),
+    .ring_out_data         (ring_out_data),
+    .ring_out_valid        (ring_out_valid),
+    .test_mode             (1'b0),
+    .scan_en               (1'b0),
+    .test_capture_core     (1'b0),
+    .test_capture_line     (1'b0),
+    .scan_in               ('0),
+    .scan_out              (scan_out)
+  );
+
+  line_loop u_loop_working (
+    .clk      (clk_line),
+    .tx_data  (line_tx_working_data),
+    .tx_valid (line_tx_working_valid),
+    .rx_data  (line_rx_working_data),
+    .rx_valid (line_rx_working_valid)
+  );
+
+  line_loop u_loop_standby (
+    .clk      (clk_line),
+    .tx_data  (line_tx_standby_data),
+    .tx_valid (line_tx_standby_valid),
+    .rx_data  (line_rx_standby_data),
+    .rx_valid (line_rx_standby_valid)
+  );
+
+  // RUN CONTROL
+  string test_name = "";
+  string verdicts [$];
+  bit    verbose = 0;                  // failed checks that let the case run on
+  real   watchdog_ns = 60000.0;
+
+  bit    failed = 0;
+
+  function automatic void stop_bench(string why);
+    failed = 1;
+    $display("BENCH FAIL %s: %s (at %0.0f ns)", test_name, why, $realtime);
+    $finish;
+  endfunction
+
+  // A failed status check is reported at once, and the case goes on so that its frames are judged too
+  function automatic void note_failure(string why);
+    $display("BENCH FAIL %s: %s (at %0.0f ns)", test_name, why, $realtime);
+    verdicts.push_back(why);
+  endfunction
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) stop_bench($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    end
+  end
+
+  // REGISTER RING
+  logic [15:0] ring_words [$];
+  logic [7:0]  ring_tag = '0;
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid) ring_words.push_back(ring_out_data);
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [15:0] data,
+                            output logic [15:0] value);
+    logic [15:0] head;
+    int waited = 0;
+    ring_tag = ring_tag + 8'd1;
+    head = {1'b0, write, 6'd0, ring_tag};
+    ring_words.delete();
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= head;
+    @(posedge clk_ring);
+    ring_in_data <= address;
+    @(posedge clk_ring);
+    ring_in_data <= data;
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    while (ring_words.size() < 3) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 40) stop_bench($sformatf("register ring: no answer to the access of %h", address));
+    end
+    if (ring_words[0] !== (head | 16'h8000) || ring_words[1] !== address) begin
+      stop_bench($sformatf("register ring: access of %h answered %h %h", address, ring_words[0], ring_words[1]));
+    end
+    value = ring_words[2];
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [15:0] data);
+    logic [15:0] value;
+    reg_access(1, address, data, value);
+  endtask
+
+  // STATUS POLLING
+  // One process owns the ring after the set-up and keeps the latest PATH_STATUS
+  logic [15:0] status_now = '0;
+  logic [15:0] status_seen = '0;        // every bit seen set since the last clear
+  bit          polling = 0;
+  event        status_read;
+
+  initial begin
+    logic [15:0] value;
+    wait (polling);
+    forever begin
+      reg_access(0, PATH_STATUS, 16'h0000, value);
+      if (verbose && value != status_now) $display("%0.0f ns: PATH_STATUS %h", $realtime, value);
+      status_now = value;
+      status_seen |= value;
+      -> status_read;
+    end
+  end
+
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input real timeout_ns,
+                             input string what, input bit stop_on_timeout = 1);
+    real start = $realtime;
+    while ((status_now & mask) != value) begin
+      @(status_read);
+      if ($realtime - start > timeout_ns) begin
+        if (stop_on_timeout) stop_bench($sformatf("%s: PATH_STATUS %h after %0.0f ns", what, status_now, timeout_ns));
+        note_failure($sformatf("%s: PATH_STATUS %h after %0.0f ns", what, status_now, timeout_ns));
+        return;
+      end
+    end
+    $display("%0.0f ns: %s (PATH_STATUS %h)", $realtime, what, status_now);
+  endtask
+
+  // CLIENT STREAM IN
+  // Beats go round the clients in calendar order, so that every client's rate adapter is refilled at its share
+  // of the slots. The length follows from the client and serial number, so a frame can be checked whole at m_axis.
+  bit          sending = 0;
+  bit          beat_valid = 0;
+  int          slot_turn = 0;
+  int          beat_client = 0;
+  int          frame_offset [NUM_CLIENTS];
+  int          frame_length [NUM_CLIENTS];
+  int unsigned sent_serial [NUM_CLIENTS];
+
+  function automatic int length_of(int client, int unsigned serial);
+    logic [31:0] mix = serial * 32'h9E3779B1 + client * 32'h85EBCA77;
+    mix = mix ^ (mix >> 13);
+    return 64 + int'(mix % 32'd1400);
+  endfunction
+
+  function automatic void choose_beat();
+    int c = SLOT_CLIENT[slot_turn];
+    slot_turn = (slot_turn + 1) % 10;
+    if (frame_offset[c] >= frame_length[c]) begin
+      sent_serial[c]++;
+      frame_length[c] = length_of(c, sent_serial[c]);
+      frame_offset[c] = 0;
+    end
+    beat_client = c;
+    beat_valid = 1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int c;
+    int left;
+    if (!core_rst_n) begin
+      beat_valid = 0;
+    end else begin
+      if (beat_valid && s_axis_tready) begin
+        frame_offset[beat_client] += 8;
+        beat_valid = 0;
+      end
+      if (!beat_valid && sending) choose_beat();
+    end
+    s_axis_tvalid <= beat_valid;
+    if (beat_valid) begin
+      c = beat_client;
+      left = frame_length[c] - frame_offset[c];
+      for (int i = 0; i < 8; i++) begin
+        s_axis_tkeep[i] <= i < left;
+        s_axis_tdata[8*i +: 8] <= i < left ? frame_byte(c, sent_serial[c], frame_length[c], frame_offset[c] + i) : 8'h00;
+      end
+      s_axis_tid <= 3'(c);
+      s_axis_tuser <= 1'b0;
+      s_axis_tlast <= left <= 8;
+    end
+  end
+
+  // CLIENT STREAM OUT
+  bit          rx_open [NUM_CLIENTS];
+  int          rx_length [NUM_CLIENTS];
+  int unsigned rx_hash [NUM_CLIENTS];
+  logic [7:0]  rx_head [NUM_CLIENTS][4];
+  int unsigned last_good [NUM_CLIENTS]; // serial of the last intact frame
+  bit          watched [NUM_CLIENTS];   // open when the reads stopped, must end with TUSER[1]
+  int          good_frames = 0;
+  int          cut_frames = 0;
+  int          lost_frames = 0;
+  int          watched_left = 0;
+  bit          counting_losses = 0;
+  real         last_beat_ns = 0.0;
+  real         longest_pause_ns = 0.0;
+  bit          timing_pause = 0;
+
+  initial begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      rx_open[c] = 0;
+      last_good[c] = 0;
+      watched[c] = 0;
+      sent_serial[c] = 0;
+      frame_offset[c] = 0;
+      frame_length[c] = 0;
+    end
+  end
+
+  function automatic void frame_ended(int client, bit cut);
+    int unsigned serial = {8'd0, rx_head[client][3], rx_head[client][1], rx_head[client][0]};
+    bit          named = rx_length[client] >= 4 && rx_head[client][2] == {5'h15, 3'(client)};
+    bit          intact = named && serial >= 1 && serial <= sent_serial[client] &&
+                          rx_length[client] == length_of(client, serial) &&
+                          rx_hash[client] == frame_hash(client, serial, rx_length[client]);
+    string       how = "whole";
+
+    if (verbose) begin
+      $display("%0.0f ns: m_axis client %0d frame %0d, %0d bytes, TUSER[1] %0d, intact %0d", $realtime, client, serial,
+               rx_length[client], cut, intact);
+    end
+    if (named && last_good[client] != 0 && serial <= last_good[client]) begin
+      if (cut) how = "with TUSER[1]";
+      stop_bench($sformatf("m_axis client %0d: frame %0d left again after frame %0d (%s)", client, serial,
+                           last_good[client], how));
+    end
+    if (watched[client]) begin
+      watched[client] = 0;
+      watched_left--;
+      if (!cut) begin
+        stop_bench($sformatf("m_axis client %0d: frame %0d, open when the reads stopped, ended without TUSER[1]",
+                             client, serial));
+        return;
+      end
+    end
+    if (cut) begin
+      cut_frames++;
+      return;
+    end
+    if (!intact) begin
+      stop_bench($sformatf("m_axis client %0d: frame of %0d bytes without TUSER[1] is not a frame that was sent (header serial %0d, %0d bytes expected)",
+                           client, rx_length[client], serial, named ? length_of(client, serial) : 0));
+    end
+    if (counting_losses && last_good[client] != 0) lost_frames += serial - last_good[client] - 1;
+    last_good[client] = serial;
+    good_frames++;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int c;
+    if (core_rst_n && m_axis_tvalid && m_axis_tready) begin
+      c = int'(m_axis_tid);
+      if (c >= NUM_CLIENTS) stop_bench($sformatf("m_axis: TID %0d out of range", c));
+      if (timing_pause && $realtime - last_beat_ns > longest_pause_ns) longest_pause_ns = $realtime - last_beat_ns;
+      last_beat_ns = $realtime;
+      if (!rx_open[c]) begin
+        rx_open[c] = 1;
+        rx_length[c] = 0;
+        rx_hash[c] = hash_start();
+        rx_head[c] = '{default: 8'h00};
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (m_axis_tkeep[i]) begin
+          rx_hash[c] = hash_step(rx_hash[c], m_axis_tdata[8*i +: 8]);
+          if (rx_length[c] < 4) rx_head[c][rx_length[c]] = m_axis_tdata[8*i +: 8];
+          rx_length[c]++;
+        end
+      end
+      if (m_axis_tlast) begin
+        rx_open[c] = 0;
+        frame_ended(c, m_axis_tuser[1]);
+      end
+    end
+  end
+
+  function automatic void watch_open_frames();
+    watched_left = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      watched[c] = rx_open[c];
+      if (rx_open[c]) watched_left++;
+    end
+  endfunction
+
+  // BRING-UP
+  task automatic bring_up(input int working_delay, input int standby_delay, input logic [15:0] far_first);
+    u_loop_working.delay = working_delay;
+    u_loop_standby.delay = standby_delay;
+    u_loop_working.sequence_offset = far_first;
+    u_loop_standby.sequence_offset = far_first;
+    #25;
+    @(posedge clk_ring);
+    ring_rst_n <= 1'b1;
+    @(posedge clk_line);
+    line_rst_n <= 1'b1;
+    @(posedge clk_core);
+    core_rst_n <= 1'b1;
+    repeat (4) @(posedge clk_ring);
+
+    reg_write(CALENDAR_0, calendar_register(0));
+    reg_write(CALENDAR_1, calendar_register(1));
+    reg_write(CALENDAR_2, calendar_register(2));
+    reg_write(GROUP_ID, 16'h005A);
+    reg_write(CALENDAR_COMMIT, 16'h0001);
+    reg_write(CALENDAR_COMMIT, 16'h0000);
+    reg_write(CLIENT_ENABLE, 16'(ALL_CLIENTS));
+    #100;
+    polling = 1;
+    sending = 1;
+    $display("%0.0f ns: configured, line delays %0d and %0d blocks, far end from sequence %0d", $realtime,
+             working_delay, standby_delay, far_first);
+  endtask
+
+  // FAR-END RESTART
+  // The loops carry this block's own stream. A restart is made on each line at the same point of that stream:
+  // the line is muted for a gap, and from the POH of original sequence old_sequence on it carries the
+  // sequence first_sequence and counts on. BIP-8 covers positions 1 to 1023 only, so the POH may change.
+  bit restart_begun [2] = '{0, 0};
+  bit restart_done [2] = '{0, 0};
+
+  task automatic restart_line(input int path, input logic [15:0] old_sequence, input logic [15:0] first_sequence,
+                              input int gap);
+    logic [15:0] offset = first_sequence - old_sequence;
+    logic [15:0] frame_now;
+    int          remaining;
+
+    // Blocks left before the POH of old_sequence, counted from the POH before it or the one before that
+    forever begin
+      @(negedge clk_line);
+      frame_now = path == 0 ? u_loop_working.last_sequence : u_loop_standby.last_sequence;
+      remaining = 1023 - (path == 0 ? u_loop_working.since_poh : u_loop_standby.since_poh);
+      if (frame_now == 16'(old_sequence - 2)) remaining += 1024;
+      else if (frame_now != 16'(old_sequence - 1)) continue;
+      if ((path == 0 ? u_loop_working.poh_passed : u_loop_standby.poh_passed) > 0 && remaining <= gap) break;
+    end
+    if (path == 0) begin
+      u_loop_working.stopped = 1;
+      u_loop_working.sequence_offset = offset;
+    end else begin
+      u_loop_standby.stopped = 1;
+      u_loop_standby.sequence_offset = offset;
+    end
+    restart_begun[path] = 1;
+    $display("%0.0f ns: far-end restart reaches the %s line, sequence %0d from original sequence %0d", $realtime,
+             path == 0 ? "working" : "standby", first_sequence, old_sequence);
+    forever begin
+      @(negedge clk_line);
+      if (path == 0 && u_loop_working.last_sequence == 16'(old_sequence - 1) && u_loop_working.since_poh >= 1023) break;
+      if (path == 1 && u_loop_standby.last_sequence == 16'(old_sequence - 1) && u_loop_standby.since_poh >= 1023) break;
+    end
+    if (path == 0) u_loop_working.stopped = 0;
+    else u_loop_standby.stopped = 0;
+    restart_done[path] = 1;
+  endtask
+
+  // CASES
+  // The later path stays beyond a buffer behind R, or within it, while working alone is read. Working's line
+  // then stops: no frame may leave twice, and none may be lost or cut.
+  task automatic run_failover(input int standby_delay, input bit beyond);
+    int  good_before;
+    real stop_ns;
+    real pause_bound;
+
+    watchdog_ns = 40000.0;
+    bring_up(20, 20 + standby_delay, 16'd0);
+    wait_status(WORKING_LOCKED | STANDBY_LOCKED | READ_VALID, WORKING_LOCKED | STANDBY_LOCKED | READ_VALID,
+                14000.0, "both paths locked, R loaded");
+
+    // Standby's first word came soon after working started the stream, so standby is on probation for a lap
+    // and takes working's stream only at its end. A failure of working before that would start a new stream.
+    #(LAP_NS + 1000.0);
+    if (beyond) begin
+      wait_status(STANDBY_BEYOND, STANDBY_BEYOND, 1000.0, "standby shown beyond the buffer", 0);
+    end else begin
+      wait_status(SETTLED, HEALTHY, 2.0 * BLOCK_NS * standby_delay + 2000.0, "both paths aligned, standby within a buffer");
+
+      // R waits for standby's words once standby is usable, so the output pauses for the difference of the delays
+      #(BLOCK_NS * standby_delay);
+    end
+    #1500;
+    if (status_seen & WORKING_BEYOND) note_failure("PATH_STATUS bit 8 set for working, the earlier path");
+    if (!beyond && (status_seen & STANDBY_BEYOND)) note_failure("PATH_STATUS bit 9 set for a standby within a buffer");
+    if (good_frames == 0) stop_bench("no frame left m_axis before the failure");
+
+    // Working fails
+    counting_losses = 1;
+    good_before = good_frames;
+    status_seen = '0;
+    stop_ns = $realtime;
+    timing_pause = 1;
+    longest_pause_ns = 0.0;
+    last_beat_ns = $realtime;
+    u_loop_working.stopped = 1;
+    $display("%0.0f ns: working's line stopped, %0d frames delivered so far", $realtime, good_frames);
+    wait_status(WORKING_LOCKED, 16'h0000, 2000.0, "working out of lock");
+
+    // The output pauses for at most the difference of the delays, then standby is read from R on
+    #(2.0 * BLOCK_NS * standby_delay + 6000.0);
+    if (good_frames < good_before + 20) begin
+      stop_bench($sformatf("%0d frames left m_axis from standby after working failed", good_frames - good_before));
+    end
+    $display("%0.0f ns: %0d frames from standby, longest pause at m_axis %0.0f ns, %0d cut, %0d lost", $realtime,
+             good_frames - good_before, longest_pause_ns, cut_frames, lost_frames);
+    pause_bound = beyond ? BLOCK_NS * standby_delay + 1000.0 : 1000.0;
+    if (longest_pause_ns > pause_bound) begin
+      note_failure($sformatf("m_axis paused %0.0f ns after working failed, bound %0.0f ns", longest_pause_ns,
+                             pause_bound));
+    end
+    if (lost_frames > 0) note_failure($sformatf("%0d frames lost after working failed", lost_frames));
+    if (cut_frames > 0) note_failure($sformatf("%0d frames ended with TUSER[1] after working failed", cut_frames));
+    if (!(status_now & STANDBY_CHOSEN)) note_failure($sformatf("standby not selected, PATH_STATUS %h", status_now));
+    if (status_now & (WORKING_BEYOND | STANDBY_BEYOND)) begin
+      note_failure($sformatf("PATH_STATUS %h still shows a path beyond the buffer with standby read", status_now));
+    end
+  endtask
+
+  // The far end numbers its stream from 9,020 and restarts at 9,029, nine frames below the sequence that it
+  // had reached, after a gap of 1,500 blocks. The restart reaches working's line first, and working relocks on
+  // the new stream while standby, 3,600 blocks later, is still steady on the old one. Working's first word then
+  // lies about 2,800 words below standby's W. m_axis is held from the gap to the relock, so that R falls about
+  // 1,300 words behind standby's W and working's first word lies within reach behind R. Standby then fails,
+  // and the frames open at R must end with TUSER[1].
+  task automatic run_far_sequence();
+    logic [15:0] now_sequence;
+    logic [15:0] old_sequence;
+    logic [15:0] first_sequence;
+    int          good_before;
+
+    watchdog_ns = 60000.0;
+    bring_up(20, 3620, 16'd9020);
+    wait_status(SETTLED, HEALTHY, 24000.0, "both paths aligned, standby 3,600 blocks later");
+    #1000;
+
+    // Original sequences, before the far end's numbering
+    now_sequence = u_loop_working.last_sequence;
+    old_sequence = now_sequence + 16'd3 > 16'd18 ? now_sequence + 16'd3 : 16'd18;
+    first_sequence = old_sequence + 16'd9020 - 16'd9;
+    fork
+      restart_line(0, old_sequence, first_sequence, 1500);
+      restart_line(1, old_sequence, first_sequence, 1500);
+    join_none
+
+    // R stands still while m_axis is held, and standby's words go on
+    wait (restart_begun[0]);
+    m_axis_tready = 1'b0;
+    wait (restart_done[0]);
+    wait_status(WORKING_LOCKED, WORKING_LOCKED, 2.0 * FRAME_NS + 500.0, "working relocked on the new stream");
+    if (restart_begun[1] || (status_now & (STANDBY_LOCKED | STANDBY_FAIL)) != STANDBY_LOCKED) begin
+      stop_bench($sformatf("standby was not steady on the old stream when working relocked (PATH_STATUS %h)",
+                           status_now));
+    end
+    #200;
+    m_axis_tready = 1'b1;
+    $display("%0.0f ns: m_axis released", $realtime);
+
+    // Frames open at m_axis once the read pipeline has emptied
+    wait (restart_begun[1]);
+    #300;
+    watch_open_frames();
+    if (watched_left == 0) stop_bench("no frame was open at m_axis when standby failed");
+    $display("%0.0f ns: standby failed, %0d frames open at m_axis", $realtime, watched_left);
+    good_before = good_frames;
+
+    fork
+      begin
+        wait (watched_left == 0);
+      end
+      begin
+        #(2.0 * LAP_NS);
+      end
+    join_any
+    if (watched_left > 0) stop_bench($sformatf("%0d frames open when standby failed never ended", watched_left));
+    $display("%0.0f ns: the frames open when standby failed ended with TUSER[1]", $realtime);
+    #3000;
+    if (good_frames < good_before + 10) stop_bench("too few frames of the new stream left m_axis");
+    $display("%0.0f ns: %0d frames of the new stream intact, %0d cut in all", $realtime, good_frames - good_before,
+             cut_frames);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    $display("RUN test=%s clk_core period %0.3f ns", test_name, core_period);
+    if (test_name == "beyond") run_failover(4400, 1);
+    else if (test_name == "inside") run_failover(4000, 0);
+    else if (test_name == "far_sequence") run_far_sequence();
+    else stop_bench($sformatf("unknown test '%s'", test_name));
+    if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
+    if (!failed) begin
+      $display("SUMMARY %0d intact frames, %0d cut, %0d lost after the fault", good_frames, cut_frames, lost_frames);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
