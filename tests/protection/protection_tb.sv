@@ -193,6 +193,7 @@ module protection_tb;
   // REGISTER RING
   logic [15:0] ring_words [$];
   logic [7:0]  ring_tag = '0;
+  bit          ring_busy = 0;
 
   always @(posedge clk_ring) begin
     if (ring_out_valid) ring_words.push_back(ring_out_data);
@@ -202,6 +203,8 @@ module protection_tb;
                             output logic [15:0] value);
     logic [15:0] head;
     int waited = 0;
+    while (ring_busy) @(posedge clk_ring);
+    ring_busy = 1;
     ring_tag = ring_tag + 8'd1;
     head = {1'b0, write, 6'd0, ring_tag};
     ring_words.delete();
@@ -224,11 +227,17 @@ module protection_tb;
       stop_bench($sformatf("register ring: access of %h answered %h %h", address, ring_words[0], ring_words[1]));
     end
     value = ring_words[2];
+    ring_busy = 0;
   endtask
+
+  // The status poller steps aside while a write waits
+  bit ring_wanted = 0;
 
   task automatic reg_write(input logic [15:0] address, input logic [15:0] data);
     logic [15:0] value;
+    ring_wanted = 1;
     reg_access(1, address, data, value);
+    ring_wanted = 0;
   endtask
 
   // STATUS POLLING
@@ -242,6 +251,7 @@ module protection_tb;
     logic [15:0] value;
     wait (polling);
     forever begin
+      while (ring_wanted) @(posedge clk_ring);
       reg_access(0, PATH_STATUS, 16'h0000, value);
       if (verbose && value != status_now) $display("%0.0f ns: PATH_STATUS %h", $realtime, value);
       status_now = value;
@@ -334,6 +344,9 @@ module protection_tb;
   real         last_beat_ns = 0.0;
   real         longest_pause_ns = 0.0;
   bit          timing_pause = 0;
+  bit          recovered = 0;           // every frame taken from here on must arrive
+  int unsigned recovered_serial [NUM_CLIENTS];
+  int          cuts_by_client [NUM_CLIENTS];
 
   initial begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
@@ -343,6 +356,7 @@ module protection_tb;
       sent_serial[c] = 0;
       frame_offset[c] = 0;
       frame_length[c] = 0;
+      cuts_by_client[c] = 0;
     end
   end
 
@@ -374,6 +388,7 @@ module protection_tb;
     end
     if (cut) begin
       cut_frames++;
+      cuts_by_client[client]++;
       return;
     end
     if (!intact) begin
@@ -381,6 +396,10 @@ module protection_tb;
                            client, rx_length[client], serial, named ? length_of(client, serial) : 0));
     end
     if (counting_losses && last_good[client] != 0) lost_frames += serial - last_good[client] - 1;
+    if (recovered && last_good[client] != 0 && serial > last_good[client] + 1 &&
+        serial - 1 > recovered_serial[client]) begin
+      stop_bench($sformatf("m_axis client %0d: frame %0d, taken after the recovery time, was lost", client, serial - 1));
+    end
     last_good[client] = serial;
     good_frames++;
   endfunction
@@ -615,6 +634,56 @@ module protection_tb;
              cut_frames);
   endtask
 
+  // Equal line delays and a forced switch to standby. A line reset drops both locks at once, and both paths
+  // relock on the same POH pair, long after the stream started, so both first words come in one decision and
+  // would each start a stream. The selected path, standby, must start it: the output then goes on from standby
+  // after one cut. Had working started it, standby would be restarted and held out for a lap under the forced
+  // switch, and a lap of frames (5.24 us) would be dropped.
+  task automatic run_forced_relock();
+    real release_ns;
+    int  cut_before [NUM_CLIENTS];
+    int  good_before;
+
+    watchdog_ns = 40000.0;
+    bring_up(20, 20, 16'd0);
+    wait_status(SETTLED, HEALTHY, LAP_NS + 8000.0, "both paths aligned, equal line delays");
+    reg_write(PROTECTION_COMMAND, 16'h0002);
+    wait_status(SETTLED | STANDBY_CHOSEN, HEALTHY | STANDBY_CHOSEN, 1000.0, "forced switch to standby");
+    #1000;
+
+    // Line reset
+    cut_before = cuts_by_client;
+    @(posedge clk_line);
+    #0.2;
+    line_rst_n = 1'b0;
+    repeat (16) @(posedge clk_line);
+    line_rst_n <= 1'b1;
+    release_ns = $realtime;
+    $display("%0.0f ns: line reset released", $realtime);
+    wait_status(WORKING_LOCKED | STANDBY_LOCKED, 16'h0000, 1000.0, "both paths out of lock");
+
+    // Two POHs to lock, one more for the calendar after the cut, and the read pipeline
+    wait_status(WORKING_LOCKED | STANDBY_LOCKED, WORKING_LOCKED | STANDBY_LOCKED, 3.0 * FRAME_NS,
+                "both paths relocked");
+    #(release_ns + 3.0 * FRAME_NS + 500.0 - $realtime);
+    recovered_serial = sent_serial;
+    recovered = 1;
+    good_before = good_frames;
+    $display("%0.0f ns: frames taken from here on must arrive", $realtime);
+
+    #(LAP_NS + 1500.0);
+    if (good_frames < good_before + 20) stop_bench($sformatf("%0d frames left m_axis after the relock",
+                                                            good_frames - good_before));
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (cuts_by_client[c] - cut_before[c] > 1) begin
+        stop_bench($sformatf("m_axis client %0d: %0d frames ended with TUSER[1] after the line reset, where one cut ends one",
+                             c, cuts_by_client[c] - cut_before[c]));
+      end
+    end
+    wait_status(SETTLED | STANDBY_CHOSEN, HEALTHY | STANDBY_CHOSEN, 2000.0, "working aligned again, standby selected");
+    $display("%0.0f ns: %0d frames after the relock, %0d cut in all", $realtime, good_frames - good_before, cut_frames);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -622,6 +691,7 @@ module protection_tb;
     if (test_name == "beyond") run_failover(4400, 1);
     else if (test_name == "inside") run_failover(4000, 0);
     else if (test_name == "far_sequence") run_far_sequence();
+    else if (test_name == "forced_relock") run_forced_relock();
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
