@@ -36,6 +36,46 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# PROTECTION BENCH
+# The second bench of the block, run once for each case as sign-off runs an
+# extra bench. PROTECTION_ROOT points the RTL at another checkout.
+PROTECTION_DIR     := build/protection_bench
+PROTECTION_RUNS    := beyond inside far_sequence forced_relock
+PROTECTION_JOBS    ?= 4
+PROTECTION_ROOT    ?= .
+PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \
+                      tb/bench_pkg.sv tb/line_loop.sv tests/protection/protection_tb.sv
+
+.PHONY: protection-bench
+protection-bench:
+	rm -rf $(PROTECTION_DIR)
+	mkdir -p $(PROTECTION_DIR)
+	@if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module protection_tb -j $(PROTECTION_JOBS) \
+	    --Mdir $(PROTECTION_DIR)/obj -o sim $(PROTECTION_SOURCES) > $(PROTECTION_DIR)/build.log 2>&1; then \
+	  echo "PROTECTION BENCH: the bench did not build, see $(PROTECTION_DIR)/build.log"; \
+	  echo "PROTECTION BENCH: 0 runs passed, $(words $(PROTECTION_RUNS)) failed"; \
+	  exit 1; \
+	fi
+	@passed=0; failed=0; \
+	for run in $(PROTECTION_RUNS); do \
+	  log=$(PROTECTION_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(PROTECTION_DIR)/obj/sim +test=$$run +period_ns=1.0 > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    passed=$$((passed + 1)); \
+	    printf 'PASS test=%s (%.1f s)\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL test=%s (%.1f s, exit status %s)\n' $$run $$seconds $$status; \
+	    grep 'BENCH FAIL\|%Error' $$log | head -n 3; \
+	  fi; \
+	done; \
+	echo "PROTECTION BENCH: $$passed runs passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # The surviving mutant of the tag-discard enable must be proved equal at the
 # outputs of protection_core, and two mutants that change an output must be
 # found different. Any other outcome fails.

@@ -599,6 +599,7 @@ module protection_tb;
 
     // R stands still while m_axis is held, and standby's words go on
     wait (restart_begun[0]);
+    counting_losses = 1;
     m_axis_tready = 1'b0;
     wait (restart_done[0]);
     wait_status(WORKING_LOCKED, WORKING_LOCKED, 2.0 * FRAME_NS + 500.0, "working relocked on the new stream");
@@ -656,6 +657,7 @@ module protection_tb;
     @(posedge clk_line);
     #0.2;
     line_rst_n = 1'b0;
+    counting_losses = 1;
     repeat (16) @(posedge clk_line);
     line_rst_n <= 1'b1;
     release_ns = $realtime;
