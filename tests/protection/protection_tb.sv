@@ -636,11 +636,12 @@ module protection_tb;
   endtask
 
   // Equal line delays and a forced switch to standby. A line reset drops both locks at once, and both paths
-  // relock on the same POH pair, long after the stream started, so both first words come in one decision and
-  // would each start a stream. The selected path, standby, must start it: the output then goes on from standby
-  // after one cut. Had working started it, standby would be restarted and held out for a lap under the forced
-  // switch, and a lap of frames (5.24 us) would be dropped.
-  task automatic run_forced_relock();
+  // relock on the same POH pair. Soon after the stream started, both first words go on probation without a
+  // witness and both probations end in one decision. Long after it (late), both first words would start a
+  // stream in one decision. Either way the selected path, standby, must start the stream, and the output goes
+  // on from standby after one cut. Had working started it, standby would be restarted and held out for a lap
+  // under the forced switch, and a lap of frames (5.24 us) would be dropped.
+  task automatic run_forced_relock(input bit late);
     real release_ns;
     int  cut_before [NUM_CLIENTS];
     int  good_before;
@@ -651,6 +652,9 @@ module protection_tb;
     reg_write(PROTECTION_COMMAND, 16'h0002);
     wait_status(SETTLED | STANDBY_CHOSEN, HEALTHY | STANDBY_CHOSEN, 1000.0, "forced switch to standby");
     #1000;
+
+    // The stream started with working's first word, about 1.5 us after the core reset
+    if (late) #(2000.0 + 8191.0 * core_period - $realtime);
 
     // Line reset
     cut_before = cuts_by_client;
@@ -693,7 +697,8 @@ module protection_tb;
     if (test_name == "beyond") run_failover(4400, 1);
     else if (test_name == "inside") run_failover(4000, 0);
     else if (test_name == "far_sequence") run_far_sequence();
-    else if (test_name == "forced_relock") run_forced_relock();
+    else if (test_name == "forced_relock") run_forced_relock(0);
+    else if (test_name == "forced_relock_late") run_forced_relock(1);
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
