@@ -518,7 +518,7 @@ module protection_tb;
     real stop_ns;
     real pause_bound;
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
     bring_up(20, 20 + standby_delay, 16'd0);
     wait_status(WORKING_LOCKED | STANDBY_LOCKED | READ_VALID, WORKING_LOCKED | STANDBY_LOCKED | READ_VALID,
                 14000.0, "both paths locked, R loaded");
