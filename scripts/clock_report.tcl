@@ -204,7 +204,8 @@ if {![info exists ::env(CLOCK_MODE)]} {
   puts ""
   puts "clock report: [dict get $counts PASS] PASS, [dict get $counts MISS] MISS, [dict get $counts FAIL] FAIL,\
     $broken sessions without a result, [expr {[clock seconds] - $started}] s, $out/clock_report.csv"
-  puts "clock report: limits $insertion_limit ps insertion and $skew_limit ps skew, on late rising arrivals with the SDC's derates"
+  puts "clock report: limits $insertion_limit ps insertion and $skew_limit ps skew, on the late arrival of each register's active edge\
+    from the same edge of its clock, with the SDC's derates; an arrival from the opposite clock edge fails"
   if {[llength [dict get $tables clock_shares]]} {
     puts "clock report: trunk from the clock edge to the controller's clock input, controller to its mux output, tree from there to the sink, in late ps;\
       a sink off the controller is split where its path leaves the way to the controller"
@@ -239,20 +240,49 @@ set started [clock seconds]
 file mkdir $out
 
 # {clock time}: the latest (max) or earliest (min) arrival of each clock at
-# the pin, in ps from the clock edge that launched it.
-proc arrivals {pin transition side} {
+# the pin, in ps from the clock edge that launched it. With an edge (^ or v)
+# only the paths of that edge of the clock are taken.
+proc arrivals {pin transition side {source_edge ""}} {
   set found {}
   set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} continue
     if {![dict exists $::edge_times $clock]} continue
+    if {$source_edge ne "" && $edge ne $source_edge} continue
     set time [expr {([$path arrival] - [dict get $::edge_times $clock $edge]) * 1e12}]
     if {[dict exists $found $clock]} { set time [tcl::mathfunc::$side $time [dict get $found $clock]] }
     dict set found $clock $time
   }
   $paths finish
   return $found
+}
+
+# {transition edge}: the transition that triggers the register at its clock
+# pin, from the clock-to-output arcs of its Liberty cell, and the edge of the
+# clock source that the register is meant to take (rise ^ or fall v).
+proc active_edge {pin} {
+  set cell [[$pin instance] liberty_cell]
+  set key "[get_name $cell]/[get_property $pin lib_pin_name]"
+  if {![dict exists $::active_edges $key]} {
+    set transitions {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] ne "Reg Clk to Q" || [[$arc_set from] name] ne [get_property $pin lib_pin_name]} continue
+      foreach arc [$arc_set timing_arcs] { lappend transitions [$arc from_edge_name] }
+    }
+    set transitions [lsort -unique $transitions]
+    if {[llength $transitions] != 1} { error "$key has clock-to-output arcs on [llength $transitions] edges" }
+    dict set ::active_edges $key [list $transitions [expr {$transitions eq "rise" ? "^" : "v"}]]
+  }
+  return [dict get $::active_edges $key]
+}
+set ::active_edges {}
+
+# {clock time}: the register's arrivals on its own active edge, from the same
+# edge of each clock.
+proc register_arrivals {pin side} {
+  lassign [active_edge $pin] transition edge
+  return [arrivals $pin $transition $side $edge]
 }
 
 # {loads nets objects}: every load behind the buffers and inverters that the
@@ -464,7 +494,7 @@ proc scan_window_rows {corner} {
   set elsewhere {}
   foreach synchronizer $synchronizers {
     set clock_pin [get_pins -of_objects [$synchronizer instance] -filter "name == CLK"]
-    set domains [dict keys [arrivals $clock_pin rise max]]
+    set domains [dict keys [register_arrivals $clock_pin max]]
     if {[llength $domains] != 1} { error "[get_full_name $synchronizer] is clocked by [llength $domains] clocks" }
     set domain [lindex $domains 0]
     set period [expr {[[lindex [get_clocks $domain] 0] period] * 1e12}]
@@ -477,8 +507,8 @@ proc scan_window_rows {corner} {
     if {$late eq "" || $early eq "" || ![dict get $late checked] || ![dict get $early checked]} {
       error "no timed path from scan_en to [get_full_name $synchronizer]"
     }
-    set latency_late [dict get [arrivals $clock_pin rise max] $domain]
-    set latency_early [dict get [arrivals $clock_pin rise min] $domain]
+    set latency_late [dict get [register_arrivals $clock_pin max] $domain]
+    set latency_early [dict get [register_arrivals $clock_pin min] $domain]
     set early_shift [expr {$latency_late + [dict get $early margin] - [dict get $early arrival]}]
     set late_shift [expr {[dict get $late arrival] - $latency_early + [dict get $late margin]}]
     puts [format "%s: the earliest E1 leaves the port %.1f ps after the fall of scan_en, the latest capture edge %.1f ps after it" \
@@ -749,16 +779,17 @@ proc reset_bypass_rows {corner} {
 }
 
 # CLOCK PATH SHARES
-# {pin ...}: the pins of the latest path of the clock's rising edge to the
-# sink, from the clock's source on.
+# {pin ...}: the pins of the latest path of the clock to the sink on the
+# sink's active edge, from the clock's source on.
 proc clock_path {pin clock} {
+  lassign [active_edge $pin] transition source_edge
   set pins {}
   set latest {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name edge]} continue
-    if {$name ne $clock || $edge ne "^"} continue
+    if {$name ne $clock || $edge ne $source_edge} continue
     if {$latest eq "" || [$path arrival] > $latest} {
       set latest [$path arrival]
       set pins [lreverse [$path pins]]
@@ -809,15 +840,16 @@ proc cell_runs {kinds} {
 proc share_row {mode corner clock rank pin inputs} {
   set row [dict create check clock_shares mode $mode corner $corner clock $clock rank $rank sink [get_full_name $pin]]
   set pins [clock_path $pin $clock]
-  if {![llength $pins]} { error "no path of the rising edge of $clock reaches [get_full_name $pin]" }
+  lassign [active_edge $pin] transition edge
+  if {![llength $pins]} { error "no path of the active edge of $clock reaches [get_full_name $pin]" }
   set source [lindex $pins 0]
   if {![$source is_top_level_port]} { error "the path of $clock to [get_full_name $pin] starts at [get_full_name $source], not at a port" }
   if {[llength $pins] % 2} { error "the path of $clock to [get_full_name $pin] is not a chain of cells" }
 
   set times {}
   foreach point $pins {
-    set arrival [arrivals $point rise max]
-    if {![dict exists $arrival $clock]} { error "no rising arrival of $clock at [get_full_name $point]" }
+    set arrival [arrivals $point $transition max $edge]
+    if {![dict exists $arrival $clock]} { error "no arrival of the active edge of $clock at [get_full_name $point]" }
     lappend times [dict get $arrival $clock]
   }
   set kinds {}
@@ -1109,16 +1141,28 @@ if {$clock_session && [catch {
   set late {}
   set early {}
   set unclocked {}
+  set inverted {}
   set sink_pins {}
   set detail [open $out/${mode}_${corner}_sinks.csv w]
   puts $detail "sink,clock,early_ps,late_ps"
   foreach pin $sinks {
     set name [get_full_name $pin]
     set sram [expr {[get_property [$pin instance] ref_name] in $sram_masters}]
-    set latest [arrivals $pin rise max]
-    set earliest [arrivals $pin rise min]
+    lassign [active_edge $pin] transition edge
+    set latest [arrivals $pin $transition max $edge]
+    set earliest [arrivals $pin $transition min $edge]
+
+    # A register that its clock reaches through an odd number of inversions
+    # takes the opposite edge of the source. It fails, with or without an
+    # arrival of its own edge beside it.
+    set opposite [expr {$edge eq "^" ? "v" : "^"}]
+    set wrong [arrivals $pin $transition max $opposite]
+    foreach clock [dict keys $wrong] {
+      dict lappend inverted [list $clock $transition] $pin
+      puts $detail [csv_line [list $name "$clock $opposite" "" ""]]
+    }
     if {![dict size $latest]} {
-      lappend unclocked $pin
+      if {![dict size $wrong]} { lappend unclocked $pin }
       puts $detail [csv_line [list $name none "" ""]]
     }
     dict for {clock time} $latest {
@@ -1136,7 +1180,7 @@ if {$clock_session && [catch {
   foreach clock $clocks {
     set row [dict create mode $mode corner $corner clock $clock parasitics $parasitics]
     if {![dict exists $late $clock]} {
-      puts "FAIL: $clock reaches no register or SRAM clock pin with a rising edge in $mode"
+      puts "FAIL: $clock reaches no register or SRAM clock pin on its active edge in $mode"
       foreach column {sinks srams} { dict set row $column 0 }
       foreach column {early_min_ps early_max_ps late_min_ps late_max_ps skew_ps latest_sink earliest_sink} { dict set row $column - }
       dict set row result FAIL
@@ -1161,22 +1205,59 @@ if {$clock_session && [catch {
     lappend rows $row
   }
 
+  # INVERTED SINKS
+  # Each register on the wrong edge is named in the log, with the inverter
+  # nearest to it on its clock path where one is found.
+  dict for {key pins} $inverted {
+    lassign $key clock transition
+    set wanted [expr {$transition eq "rise" ? "rising" : "falling"}]
+    set taken [expr {$transition eq "rise" ? "falling" : "rising"}]
+    set names {}
+    foreach pin $pins {
+      set inverter ""
+      set point $pin
+      for {set step 0} {$step < 64} {incr step} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $point] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [[$driver instance] liberty_cell]
+        if {[$cell is_inverter] && $inverter eq ""} { set inverter "[get_full_name [$driver instance]] ([get_property [$driver instance] ref_name])" }
+        set point [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]
+        if {[llength $point] != 1} break
+      }
+      set through [expr {$inverter ne "" ? ", through the inverter $inverter" : ""}]
+      puts "FAIL: [get_full_name $pin] ([get_property [$pin instance] ref_name]) is triggered on the $wanted edge\
+        and takes the $taken edge of $clock$through"
+      lappend names [get_full_name $pin]
+    }
+    set names [lsort $names]
+    set listed [expr {[llength $names] > 3 ? "[join [lrange $names 0 2] {, }] and [expr {[llength $names] - 3}] more" : [join $names {, }]}]
+    lappend rows [dict create mode $mode corner $corner clock $clock sinks [llength $pins] srams - \
+      early_min_ps - early_max_ps - late_min_ps - late_max_ps - skew_ps - \
+      latest_sink "$wanted-edge clock pins on the $taken edge of $clock" \
+      earliest_sink $listed parasitics $parasitics result FAIL]
+  }
+
   # UNCLOCKED SINKS
-  # A register that no rising clock edge reaches can't be judged, so it fails
-  # the mode. Such registers are grouped by the clock that reaches them
-  # falling only, and the cell where the rising edge is lost is named.
+  # A register that no clock reaches on its active edge can't be judged, so it
+  # fails the mode. Such registers are grouped by the clock that reaches them
+  # on the other transition only, and the cell where the edge is lost is
+  # named.
   set groups {}
   foreach pin $unclocked {
-    set falling [lsort [dict keys [arrivals $pin fall max]]]
-    dict lappend groups [expr {[llength $falling] ? "[join $falling { and }] falling only" : "no clock"}] $pin
+    lassign [active_edge $pin] transition
+    set other [expr {$transition eq "rise" ? "fall" : "rise"}]
+    set others [lsort [dict keys [arrivals $pin $other max]]]
+    set key [list $transition [expr {[llength $others] ? "[join $others { and }] [expr {$other eq "fall" ? "falling" : "rising"}] only" : "no clock"}]]
+    dict lappend groups $key $pin
   }
-  dict for {note pins} $groups {
+  dict for {key pins} $groups {
+    lassign $key transition note
     set example [get_full_name [lindex $pins 0]]
     set pin [lindex $pins 0]
     set lost ""
     for {set step 0} {$step < 64} {incr step} {
       set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-      if {[llength $driver] != 1 || [dict size [arrivals $driver rise max]]} break
+      if {[llength $driver] != 1 || [dict size [arrivals $driver $transition max]]} break
       set lost "[get_full_name $driver] ([get_property [$driver instance] ref_name])"
       set pin ""
       foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
@@ -1184,8 +1265,8 @@ if {$clock_session && [catch {
       }
       if {$pin eq ""} break
     }
-    if {$lost ne ""} { append note ", rising edge lost at $lost" }
-    puts "FAIL: [llength $pins] register clock pins get no rising clock edge in $mode ($note), for example $example"
+    if {$lost ne ""} { append note ", [expr {$transition eq "rise" ? "rising" : "falling"}] edge lost at $lost" }
+    puts "FAIL: [llength $pins] register clock pins get no clock on their active edge in $mode ($note), for example $example"
     lappend rows [dict create mode $mode corner $corner clock (none) sinks [llength $pins] srams - \
       early_min_ps - early_max_ps - late_min_ps - late_max_ps - skew_ps - latest_sink $note \
       earliest_sink $example parasitics $parasitics result FAIL]
