@@ -193,6 +193,14 @@ says = "MISS   SPEF"
 needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/6_final.spef"]
 release = true
 
+[[fault]]
+name = "inverted_clock_leaf"
+build = "python3 tests/faults/netlist_fault.py invert-leaf build/flow/results/asap7/ranchi_mta/base/6_final.v u_passthrough_bus.out_valid"
+command = "make -o finish clock-report"
+says = "rising-edge clock pins on the falling edge of clk_core / u_passthrough_bus.out_valid"
+needs = ["build/flow/results/asap7/ranchi_mta/base/6_final.v", "build/flow/results/asap7/ranchi_mta/base/6_final.spef"]
+release = true
+
 # The hold cell count misses its own limit on this layout, so the check of
 # the SLVT fault lifts that limit, and the SLVT share alone decides.
 [[fault]]

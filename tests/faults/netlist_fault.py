@@ -12,6 +12,7 @@ from netlist_reader import Netlist, NetlistError, escaped, trace_clock  # noqa: 
 PASS_CELLS = ("BUF", "HB")
 TIE_VALUE = {"AND": "1'b1", "NAND": "1'b1", "OR": "1'b0", "NOR": "1'b0"}
 DELAY_CELL = "HB4xp67_ASAP7_75t_L"
+INVERTER_SIZES = (1, 2, 3, 4, 5, 6, 8, 11, 13)
 CONTROLLERS = {"u_clock_controller_a.": "core", "u_clock_controller_b.": "line", "u_ring_clock_mux.": "ring"}
 
 
@@ -125,8 +126,8 @@ def hold_window(netlist, text, controller):
     return rewire(text, upper, "D", net), f"{upper}/D now on {net}, the D net of {lower}"
 
 
-def slow_leaf(netlist, text, prefix):
-    """Swaps the clock buffer in front of a register for a delay cell of the same pins."""
+def leaf_buffer(netlist, text, prefix):
+    """The register, the clock buffer in front of it, its master and where the master is named in the text."""
     flop = register(netlist, prefix)
     clock = netlist.pin_net(flop, "CLK")
     root, _, _ = trace_clock(netlist, clock, CONTROLLERS)
@@ -139,8 +140,26 @@ def slow_leaf(netlist, text, prefix):
     head = re.search(r"\b" + re.escape(master) + r"(\s+" + re.escape(escaped(buffer).rstrip()) + r"\s*\()", text)
     if not head:
         raise FaultError(f"instance {buffer} not found in the text")
+    return flop, buffer, master, head
+
+
+def slow_leaf(netlist, text, prefix):
+    """Swaps the clock buffer in front of a register for a delay cell of the same pins."""
+    flop, buffer, master, head = leaf_buffer(netlist, text, prefix)
     text = text[:head.start()] + DELAY_CELL + head.group(1) + text[head.end():]
     return text, f"{buffer}, the {master} in front of {flop}, is now a {DELAY_CELL}"
+
+
+def invert_leaf(netlist, text, prefix):
+    """Swaps the clock buffer in front of a register for an inverter of the same drive and flavour."""
+    flop, buffer, master, head = leaf_buffer(netlist, text, prefix)
+    drive, flavour = re.match(r"BUFx(\d+)\w*?(_ASAP7_75t_\w+)$", master).groups()
+    size = max(size for size in INVERTER_SIZES if size <= int(drive))
+    inverter = f"INVx{size}{flavour}"
+    text = text[:head.start()] + inverter + head.group(1) + text[head.end():]
+    fanout = [name for name, (_, pins) in netlist.instances.items()
+              if name != buffer and netlist.pin_net(buffer, "Y") in pins.values()]
+    return text, f"{buffer}, the {master} in front of {flop}, is now the inverter {inverter}, with {len(fanout)} clock pins behind it"
 
 
 def open_gate(netlist, text, controller):
@@ -167,7 +186,7 @@ def scan_enable_high(netlist, text, prefix):
 
 
 FAULTS = {"drop-reset": drop_reset, "drop-clear": drop_clear, "hold-window": hold_window, "slow-leaf": slow_leaf,
-          "open-gate": open_gate, "hold-clock": hold_clock, "scan-enable-high": scan_enable_high}
+          "invert-leaf": invert_leaf, "open-gate": open_gate, "hold-clock": hold_clock, "scan-enable-high": scan_enable_high}
 
 
 def main():
