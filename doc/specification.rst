@@ -2939,7 +2939,8 @@ Besides the sign-off command, own checks run on the routed layout:
        unload shows it, and neither controller moves its outputs
    * - ``make clock-report``
      - every domain meets 350 ps of insertion and 80 ps of skew in every mode
-       at SS and FF; the trunk, controller and tree shares of each domain's
+       at SS and FF, each register timed on its own active edge, and no
+       register takes the opposite edge of its clock; the trunk, controller and tree shares of each domain's
        latest and earliest sink are found, and every crossing bound has a
        timed path, non-negative slack and a covering crossing entry
    * - ``make targets``
