@@ -7,10 +7,17 @@ const
   BUDGET: 4;       -- failures, relocks, commands and far-end resets in one run
   STALL_LIMIT: 12; -- line words that R may stand still while a path is good
   WAIT_LIMIT: 6;   -- reads that a forced switch may wait
+  FORCED_START: 0; -- forced command before the start, 2 for standby
   ONE_DOWN: false; -- start with one path out of lock instead of both locked
   SILENT_RESTART: false; -- a far-end restart leaves previous as the RTL keeps it
   STAGGER: false;  -- the restart reaches one line first, the other up to DMAX words later
-  COMMANDS: true;  -- forced and manual commands among the events
+  COMMANDS: false; -- forced and manual commands among the events
+  RESTARTS: true;  -- a far-end restart among the events
+  BEYOND: false;   -- standby may lag up to FAR_LAG words, beyond the buffer
+  FAR_LAG: 5;
+  ALONE_BEYOND: false; -- then also a stream that a path starts beyond reach
+  FAR_SEQUENCE: false; -- the far end restarts at sequence 8 or above
+  NEAR_RESTART: false; -- then also within a buffer of the old stream's words
   EARLY: 2 * N;    -- first words below this index wait a lap beside a steady other path
   LATE: EARLY + DMAX; -- the far end's index saturates here
   COUNTED: false;  -- the far end's index is counted, else a first word may lie either side of EARLY
@@ -35,6 +42,8 @@ const
   FIX_SETTLED: true;    -- a path on probation is no witness
   FIX_SHORTCUT_RECENT: true; -- a first word at or above EARLY waits a lap while a stream is recent
   FIX_SELECTED_FIRST: true;  -- the selected path starts a stream when both would
+  FIX_BEYOND: true;     -- a jump goes beyond reach only to another stream than the last read
+  FIX_DISTANCE: true;   -- the shortcut only for a first word less than a buffer from the other W
 
 type
   path_t: 0..1;
@@ -108,6 +117,9 @@ var
   after_cut: boolean;    -- the last cut delivered came after it, and none of these since
 
   budget: 0..BUDGET;
+  turn_lost: array [path_t] of boolean;  -- restarted where it would have started the stream itself
+  excluded: boolean;    -- the run left the copy's environment
+  racing: array [path_t] of boolean;     -- first word in this tick that would start a stream
 
 function sdiff(a: index_t; b: index_t): signed_t;
 begin
@@ -137,6 +149,17 @@ end;
 function failing(p: path_t): boolean;
 begin
   return fail[p] | bad_poh[p];
+end;
+
+function lag_limit(p: path_t): 0..FAR_LAG;
+begin
+  if BEYOND & p = 1 then return FAR_LAG; endif;
+  return DMAX;
+end;
+
+function apart(a: index_t; b: index_t): boolean;
+begin
+  return sdiff(a, b) >= N | sdiff(a, b) <= -N;
 end;
 
 function zone(p: path_t): zone_t;
@@ -196,13 +219,31 @@ begin
   return steady(p);
 end;
 
+-- A probation ends only while its own path is steady, after a whole lap,
+-- or once its witness is lost and no stream is recent. A path that lost its
+-- witness then starts a stream.
+function probation_ends(p: path_t): boolean;
+begin
+  if isundefined(vouch[p]) then return false; endif;
+  if !steady(p) then return false; endif;
+  if vouch[p] = N then return true; endif;
+  return (doubt[p] | !witness(1 - p)) & (!FIX_RECENT | age = N);
+end;
+
 -- Nothing shows whether the far end restarted, so the path starts a new
 -- stream. Its stream and the other path's are then guesses, and their old
 -- words count only once they have been read. With FIX_LAP the other path,
 -- if it holds a lock with words, may still be on the old stream, so it is
 -- restarted and put on probation with this path as its witness.
 procedure start_stream(p: path_t);
+var turn: boolean;
 begin
+  -- A stream started beyond reach of R looks like a far-end restart.
+  if BEYOND & !ALONE_BEYOND & read_valid & sdiff(write_ptr[p], read_ptr) <= -N then
+    excluded := true;
+  endif;
+  turn := (probation_ends(1 - p)
+           | (!isundefined(racing[1 - p]) & racing[1 - p])) & 1 - p = selected;
   cut_quiet := true;
   stream[p] := !read_stream;
   unproven := true;
@@ -221,6 +262,7 @@ begin
     vouch[1 - p] := 0;
     doubt[1 - p] := false;
   endif;
+  if turn then turn_lost[1 - p] := true; endif;
 end;
 
 -- CLIENT SIDE OF ONE WORD READ
@@ -326,7 +368,8 @@ begin
     elsif !any_usable then
       candidate[p] := locked[p] & !failing(p) & known[p] & isundefined(vouch[p])
                       & (!st[p] | z[p] = AHEAD
-                         | (FIX_RELOAD & z[p] = FAR & fresh[p]));
+                         | (FIX_RELOAD & z[p] = FAR & fresh[p]
+                            & (!FIX_BEYOND | stream[p] != read_stream)));
     else
       candidate[p] := false;
     endif;
@@ -398,6 +441,7 @@ begin
       cut_pending := false;
       last_aligned := read_mask[0] & read_mask[1] & !discard;
     else
+      assert !turn_lost[selected] "forced hold on a path restarted at its turn";
       cut_pending := true;
       last_aligned := false;
       last_old := true;
@@ -474,6 +518,7 @@ end;
 procedure relock_pulse(p: path_t);
 begin
   known[p] := false;
+  turn_lost[p] := false;
   write_ptr[p] := relock_at[p];
   first[p] := write_ptr[p];
   origin[p] := write_ptr[p];
@@ -500,17 +545,6 @@ begin
   undefine relock_at[p];
 end;
 
--- A probation ends only while its own path is steady, after a whole lap,
--- or once its witness is lost and no stream is recent. A path that lost its
--- witness then starts a stream.
-function probation_ends(p: path_t): boolean;
-begin
-  if isundefined(vouch[p]) then return false; endif;
-  if !steady(p) then return false; endif;
-  if vouch[p] = N then return true; endif;
-  return (doubt[p] | !witness(1 - p)) & (!FIX_RECENT | age = N);
-end;
-
 procedure end_probation(p: path_t);
 begin
   if !isundefined(vouch[p]) then
@@ -518,6 +552,7 @@ begin
       doubt[p] := true;
     endif;
     if probation_ends(p) then
+      turn_lost[p] := false;
       if doubt[p] then
         undefine vouch[p];
         undefine doubt[p];
@@ -545,6 +580,13 @@ end;
 procedure first_word(p: path_t);
 var alone: boolean;
 begin
+  -- A restart far from the old stream's words puts no first word of one
+  -- stream within a buffer of the other stream's words.
+  if FAR_SEQUENCE & !NEAR_RESTART & locked[1 - p] & known[1 - p] & !stale[1 - p]
+     & session[1 - p] != line_epoch(p) & !apart(write_ptr[p], write_ptr[1 - p]) then
+    excluded := true;
+  endif;
+
   if joining[p] then
     joining[p] := false;
 
@@ -558,7 +600,8 @@ begin
     if !FIX_FIRST_LOCK then
       stream[p] := stream[1 - p];
       history[p] := true;
-    elsif FIX_LAP & witness(1 - p) & late[p] & (!FIX_SHORTCUT_RECENT | age = N) then
+    elsif FIX_LAP & witness(1 - p) & late[p] & (!FIX_SHORTCUT_RECENT | age = N)
+          & (!FIX_DISTANCE | !apart(write_ptr[p], write_ptr[1 - p])) then
       stream[p] := stream[1 - p];
       history[p] := history[1 - p];
     elsif FIX_LAP & (witness(1 - p) | (FIX_RECENT & age < N)) then
@@ -599,6 +642,7 @@ begin
   endif;
   locked[p] := false;
   lock_lost := true;
+  turn_lost[p] := false;
   disturb();
   if known[p] then
     previous[p] := write_ptr[p];
@@ -688,8 +732,8 @@ begin
   -- so they are held there.
   for p: path_t do
     if !isundefined(previous[p]) then
-      if sdiff(line_tx(p), previous[p]) > DMAX then
-        previous[p] := (line_tx(p) + M - DMAX) % M;
+      if sdiff(line_tx(p), previous[p]) > lag_limit(p) then
+        previous[p] := (line_tx(p) + M - lag_limit(p)) % M;
         prior_stream[p] := false;
       endif;
     endif;
@@ -784,8 +828,8 @@ end;
 ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
   rule "tick"
     (!write0 | can_write(0, send)) & (!write1 | can_write(1, send))
-    & (!locked[0] | bad_poh[0] | lag_after(0, send, write0) <= DMAX)
-    & (!locked[1] | bad_poh[1] | lag_after(1, send, write1) <= DMAX)
+    & (!locked[0] | bad_poh[0] | lag_after(0, send, write0) <= lag_limit(0))
+    & (!locked[1] | bad_poh[1] | lag_after(1, send, write1) <= lag_limit(1))
     & (!send | forall p: path_t do reached[p] | sent < DMAX endforall)
     & (!send | !read_valid | sdiff(tx, read_ptr) < M / 2 - 1)
   ==>
@@ -798,6 +842,10 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
       endif;
       if age < N then age := age + 1; endif;
     endif;
+    for p: path_t do
+      racing[p] := (p = 0 & write0 | p = 1 & write1) & !known[p] & joining[p]
+                   & !witness(1 - p) & (!FIX_RECENT | age = N);
+    endfor;
     -- Of two first words in one tick the selected path's decides first.
     if FIX_SELECTED_FIRST & selected = 1 then
       if write1 then write_word(1); endif;
@@ -806,7 +854,11 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
       if write0 then write_word(0); endif;
       if write1 then write_word(1); endif;
     endif;
+    undefine racing;
     settle();
+    -- A run that leaves the copy's environment stops before any check, and
+    -- the assumption at the end drops its state.
+    if excluded then return; endif;
     decide(room);
     select();
 
@@ -817,7 +869,8 @@ ruleset send: boolean; write0: boolean; write1: boolean; room: boolean do
     -- wait for one when no path is usable.
     if !progress & read_valid & !usable(0) & !usable(1) then
       for p: path_t do
-        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p]) then
+        if locked[p] & !failing(p) & known[p] & fresh[p] & isundefined(vouch[p])
+           & (!FIX_BEYOND | stream[p] != read_stream) then
           assert zone(p) != FAR & zone(p) != AHEAD
             "R waits for a path beyond its reach";
         endif;
@@ -860,13 +913,13 @@ ruleset p: path_t do
     quiet();
   end;
 
-  ruleset k: 0..DMAX; above: boolean do
+  ruleset k: 0..FAR_LAG; above: boolean do
     -- Within one stream a path relocks at or ahead of its old words,
     -- because locking takes two frames. After a far-end restart it may
     -- relock anywhere in the new stream, also once that has passed them.
     rule "path relocks"
-      !locked[p] & budget > 0
-      & ((reached[p] & k <= sent) | (!reached[p] & k + sent <= DMAX))
+      !locked[p] & budget > 0 & k <= lag_limit(p)
+      & ((reached[p] & (k <= sent | tx_epoch = 0)) | (!reached[p] & k + sent <= DMAX))
       & (isundefined(previous[p]) | prior_stream[p]
          | sdiff((line_tx(p) + M - k) % M, previous[p]) >= 0)
       & (!COUNTED | above = (line_count(p) >= EARLY + k))
@@ -902,6 +955,7 @@ ruleset p: path_t do
   ==>
   begin
     fail[p] := !fail[p];
+    turn_lost[p] := false;
     disturb();
     budget := budget - 1;
     settle();
@@ -937,10 +991,12 @@ endruleset;
 -- With STAGGER the lines go on carrying the old stream until the restart
 -- reaches each of them, and the new stream may start anywhere near R,
 -- also above the old words as it does just before the index wraps.
+-- With FAR_SEQUENCE the new stream starts at sequence 8 or above, so every
+-- first word of it is late, anywhere near R.
 ruleset v: index_t do
   rule "far end resets"
-    tx_epoch = 0 & budget > 0 & (STAGGER | below_old_words(v))
-    & (!STAGGER | fits_count(v))
+    RESTARTS & tx_epoch = 0 & budget > 0 & (STAGGER | below_old_words(v))
+    & (!STAGGER | FAR_SEQUENCE | fits_count(v))
     & (!read_valid
        | (sdiff(v, read_ptr) >= DMAX - M / 2 & sdiff(v, read_ptr) < M / 2 - 1))
     & (!STAGGER | read_valid
@@ -968,7 +1024,9 @@ ruleset v: index_t do
     tx_epoch := 1;
     tx := v;
     sent := 0;
-    if COUNTED then
+    if FAR_SEQUENCE then
+      count := LATE;
+    elsif COUNTED then
       count := 0;
     endif;
     disturb();
@@ -1015,7 +1073,7 @@ endruleset;
 -- Both paths lock at the start, each at its own lag, and on one stream. With
 -- ONE_DOWN one path is out of lock instead and locks later for the first
 -- time, and the stream bit of the other comes with its first word.
-procedure start(k0: 0..DMAX; k1: 0..DMAX; down: 0..2; index: DMAX..LATE;
+procedure start(k0: 0..DMAX; k1: 0..FAR_LAG; down: 0..2; index: DMAX..LATE;
                 above0: boolean; above1: boolean);
 begin
   tx := DMAX;
@@ -1051,7 +1109,7 @@ begin
     undefine late[p];
   endfor;
   write_ptr[0] := DMAX - k0;
-  write_ptr[1] := DMAX - k1;
+  write_ptr[1] := (DMAX + M - k1) % M;
   if COUNTED then
     late[0] := index >= EARLY + k0;
     late[1] := index >= EARLY + k1;
@@ -1078,7 +1136,7 @@ begin
   read_stream := false;
   cut_next := false;
   selected := 0;
-  forced := 0;
+  forced := FORCED_START;
   manual := 0;
   waiting := false;
   express_open := false;
@@ -1090,6 +1148,10 @@ begin
   undefine cut_quiet;
   after_cut := false;
   budget := BUDGET;
+  for p: path_t do
+    turn_lost[p] := false;
+  endfor;
+  excluded := false;
   age := N;
   stall := 0;
   wait_time := 0;
@@ -1098,14 +1160,18 @@ end;
 -- A start repeats for the values that its run does not use, which only
 -- gives the same state again. The old stream may have started, or the
 -- index wrapped, at any time before.
-ruleset down: path_t; k0: 0..DMAX; k1: 0..DMAX; index: DMAX..LATE;
+ruleset down: path_t; k0: 0..DMAX; k1: 0..FAR_LAG; index: DMAX..LATE;
         above0: boolean; above1: boolean do
   startstate
   begin
     if ONE_DOWN then
       start(k0, k0, down, index, above0, above1);
+    elsif k1 > lag_limit(1) then
+      start(k0, lag_limit(1), 2, index, above0, above1);
     else
       start(k0, k1, 2, index, above0, above1);
     endif;
   end;
 endruleset;
+
+assume "environment of the copy" !excluded;
