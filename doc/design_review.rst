@@ -227,7 +227,9 @@ design.json), the own check or the flow run that covers the finding.
        starting at sequence 0, as this block's own does after a core reset.
        The condition is stated in the specification (Aligner) and the
        integration notes, and the case is listed open.
-     - none; no model copy restarts the far end at a sequence other than 0
+     - protocol model copy ``protection_far_sequence`` (fails without the
+       distance bound of release 2.0); the restart within eight frames of
+       the old sequence stays open (``make -C model open``)
    * - E-2
      - Standby is 4,400 blocks later than working, beyond the 4,096 blocks
        of a buffer. Standby is never read and stays fresh, so when working
@@ -238,7 +240,9 @@ design.json), the own check or the flow run that covers the finding.
        delay at 5.2 us (4,096 blocks), and the fix (a jump back only beyond
        the measured differential delay, and a probation as long as that
        delay) changes the jump rule, not the cut rule. Listed open.
-     - none
+     - protocol model copy ``protection_beyond`` (fails with the jump rule
+       of release 1.3); a later path that relocks beyond reach while the
+       earlier one is out of lock stays open (``make -C model open``)
    * - E-3
      - The far end restarts while standby is out of lock, and working
        relocks on the new stream, starts it, and ``R`` jumps back with a
@@ -262,10 +266,8 @@ design.json), the own check or the flow run that covers the finding.
      - When both paths would start a stream, the selected path starts it.
        A probation ends only while its path is current and out of signal
        fail, as the RTL already had it, and the specification now says so.
-     - none; the protocol model ends probations in the order of the
-       selection, but its copy with that order turned off gives no error,
-       since the words that a forced hold drops are exempt from its
-       delivery check
+     - protocol model copy ``protection_forced``, whose check on a forced
+       hold fails without the order
    * - E-5
      - The text left open two first words in one decision, the witness of a
        path restarted when the other starts a stream, the aligner's state

@@ -451,6 +451,14 @@ while the later path's buffer still holds word ``R``. The output pauses for
 the excess of the delay over the time since ``R`` last advanced, up to the
 delay itself.
 
+The rule does not cover a later path that starts a stream itself while
+it is beyond reach, which it does when it relocks while the earlier path
+is out of lock. Its first word then has no witness, it is taken as a new
+stream, and ``R`` jumps back to it, so words are delivered a second time
+after a cut. At the ports this cannot be told from a far-end restart
+beyond reach. It needs two failures and a differential delay beyond the
+requirements, and it stays open (`Faults of the cut rule`_, tenth fault).
+
 ``PATH_STATUS`` bits 8 (working) and 9 (standby) show a path beyond the
 buffer: it is current, its ``F`` is known, ``R`` is valid and ``d_p <= -2048``.
 The bit follows the state at each refresh, so software that polls it sees
@@ -793,80 +801,111 @@ The protection protocol and the buffer's pipeline were model-checked in
 Murphi before their RTL was written, and the models follow every later
 change of the rules. ``make -C model`` generates each verifier with rumur,
 compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of
-15 minutes, and fails when a model reports an error or runs out of time. Both
-models use the smallest sizes at which requests collide: a buffer of 3 words,
-an index modulus of 12, ``GUARD`` 0 and ``FULL`` 2. Their rules are the ones
-above at these sizes, and each rule has a switch among the model's
-constants (``FIX_START``, ``FIX_RESTART_CUT`` and the others) by which a copy
-turns it off. Idle fields are undefined, and all indices move down by
+five minutes, and fails when a model reports an error or runs out of time.
+Both models use the smallest sizes at which requests collide: a buffer of 3
+words, an index modulus of 12, ``GUARD`` 0 and ``FULL`` 2. Their rules are
+the ones above at these sizes, and each rule has a switch among the model's
+constants (``FIX_START``, ``FIX_RESTART_CUT`` and the others) by which a
+copy turns it off. Idle fields are undefined, and all indices move down by
 whole buffer laps so that ``R`` stays in the first lap, which only merges
-states.
+states. Each copy of the protocol model sets some of its constants, as
+listed in the model's make file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 18 18
+   :widths: 22 42 18 18
 
-   * - Model
+   * - Copy
      - Environment
      - States
      - Time
    * - ``protection``
      - both paths locked on one stream at the start with a lag of 0 to 2
        words, then any four of: lock loss, relock, signal fail on or off,
-       forced or manual command, one far-end restart. Every first word may
-       lie on either side of ``EARLY``
-     - 12,534,190
-     - 485 s
-   * - ``protection`` with ``ONE_DOWN``
+       one far-end restart. Every first word may lie on either side of
+       ``EARLY``
+     - 3,266,502
+     - 110 s
+   * - ``protection_commands`` (``COMMANDS``)
+     - as above, with forced and manual commands among the events and any
+       three events
+     - 2,457,929
+     - 92 s
+   * - ``protection_forced`` (``FORCED_START``)
+     - as ``protection``, with a forced switch to standby given before
+       the start
+     - 4,222,570
+     - 148 s
+   * - ``protection_one_down`` (``ONE_DOWN``)
      - one path locked at the start with a lag of 0 to 2 words and the
-       other out of lock, then any four of the same events, the first lock
-       of the other path among them
-     - 14,593,046
-     - 592 s
+       other out of lock, then any four of the events of ``protection``,
+       the first lock of the other path among them
+     - 4,021,740
+     - 145 s
    * - ``buffer_pipeline``
      - fixed line delays of 0 to 3 blocks, a block in at least every second
        cycle while a path is locked, then any two of: lock loss, relock,
        forced or manual switch between usable paths, forced-switch pause, one
        far-end restart
      - 14,165,086
-     - 189 s
-   * - ``protection`` with ``SILENT_RESTART``
-     - as the first row, with the old words kept over the restart
-     - 19,419,658
-     - 622 s
-   * - ``protection`` with ``STAGGER``
+     - 140 s
+   * - ``protection_restart`` (``SILENT_RESTART``)
+     - as ``protection``, with the old words kept over the restart
+     - 5,929,938
+     - 175 s
+   * - ``protection_stagger`` (``STAGGER``)
      - as the row above, but the restart reaches one line up to 2 words
-       before the other, any three of the events without the commands, and
-       the far end's index counted from any of 2 to 8 words at the start
-     - 12,682,768
-     - 315 s
+       before the other, any three events, and the far end's index counted
+       from any of 2 to 8 words at the start
+     - 12,668,826
+     - 262 s
+   * - ``protection_beyond`` (``BEYOND``)
+     - standby up to 5 words behind the far end, beyond the buffer, on
+       the stream of working, an index modulus of 16, any three events
+       without the far-end restart
+     - 1,681,822
+     - 68 s
+   * - ``protection_far_sequence`` (``FAR_SEQUENCE``)
+     - as ``protection_stagger``, but the new stream starts at sequence 8
+       or above, a buffer or more from the old stream's words, and any two
+       events
+     - 5,349,994
+     - 104 s
 
-The figures come from ``make model`` on four threads at commit 49b1b78, one
-copy at a time, with the stream rule of release 1.3: the shortcut at word
-4,096 only beside a settled witness and while no stream is recent, and the
-selected path first when both paths would start a stream. Every copy
-reports no error. The machine was shared with other jobs at a load average
-of 15 to 35 on 15 cores. At commit 96a4035 the shortcut took any settled
-witness, and the copy with ``STAGGER`` failed with an old stream after a
-new stream after 4,322,099 states (the ninth fault in `Faults of the cut
-rule`_). The first four rows had 13,519,043, 18,363,542, 14,165,086 and
-20,427,753 states there. The copy with ``SILENT_RESTART`` took 805 s, and
-the copy with ``ONE_DOWN`` reached the limit of 900 s at a load average of
-up to 40 and took 650 s in an earlier run. At commit 7b345c4, before the
-shortcut was in the model, the same machine gave 9,108,112 states in 290 s,
-10,088,713 in 302 s, 14,165,086 in 129 s, 13,292,265 in 351 s and 8,807,045
-in 137 s for the five rows, the states of run 14 at commit b891187. Without
-the probation rule (``FIX_LAP`` and ``FIX_RECENT``) the copy with ``STAGGER``
-fails with a gap without a cut after 759,991 states (run 13), and the first
-four rows had 6,954,746, 4,624,363, 14,165,086 and 9,948,510 states, as in
-the release run at commit 4b2a0d3. Before the rule of ``FIX_WITNESS`` the
-copy with ``SILENT_RESTART`` failed with a gap without a cut after 214,692
-states (see `Faults of the cut rule`_). The times grow with the machine's
-load. The protocol model's two starts run separately (``make`` writes the
-copy with ``ONE_DOWN`` set), because an earlier version of the model with
-both starts in one run took 388 s.
+The figures come from ``make model`` at commit 9ef82b5, one copy at a
+time, with the rules of release 2.0 (`Aligner`_). Every copy reports no
+error. The machine was shared with other jobs and with one other model run for most of the time, at a load average of about 2 to 12 on 15 cores, and the whole run took 21 minutes. At commit 81924e6, with the rules of release 1.3 and the
+commands among the events of every copy but the staggered one, the same
+machine gave 12,534,190 states in 438 s for ``protection``, 14,593,046 in
+487 s with ``ONE_DOWN``, 14,165,086 in 143 s for ``buffer_pipeline``,
+19,419,658 in 594 s with ``SILENT_RESTART`` and 12,682,768 in 283 s with
+``STAGGER``, at a load average of 3 to 18 on 15 cores. The times grow
+with the machine's load, and earlier runs took up to 805 s at a load of
+15 to 40.
 
-Both models have been cut down. A run of the protocol model with five
+Three copies ran past five minutes and were cut down:
+
+- ``protection``, ``protection_one_down`` and ``protection_restart`` no
+  longer have the forced and manual commands among their events. With one
+  command at most per run, ``protection`` still explored 8,485,804 states
+  in 311 s. The commands are checked in ``protection_commands`` with three
+  events, which keeps the counterexample of ``FIX_WAIT_END``, and a forced
+  switch held over a whole run is checked in ``protection_forced``. A
+  command together with four other events, such as a forced switch
+  followed by two losses and two relocks, is therefore left out.
+- ``protection_far_sequence`` has two events. With three it explored
+  27,243,013 states in 492 s. The restart's own signal fail and loss of
+  lock cost no event, so two events still give the restart and a relock
+  on the new stream beside a path on the old one, which is the fault it
+  shows. A further failure or relock after them is left out.
+- ``protection_beyond`` has three events and no far-end restart, which
+  the other copies check within the buffer.
+
+The copy ``protection_stagger`` takes about four of the five minutes.
+A smaller stall limit (8 words) gives the same states, so that counter is
+not where its states come from. The pipeline model is unchanged.
+
+Both models were cut down before. A run of the protocol model with five
 events had explored 12.4 million states when it reached five minutes, so it
 has four. When the far-end restart was added to the pipeline model as a
 third event, the model explored 32,025,050 states in 299 s before it
@@ -877,10 +916,17 @@ of the three faults of the cut rule needs such a sequence, so copies of the
 pipeline model without a part of the stream rule still pass (see
 `Results`_).
 
-Only the copy with ``STAGGER`` counts the far end's index. A copy with
+Only the copies with ``STAGGER`` count the far end's index. A copy with
 ``ONE_DOWN`` that counted it explored 35,519,836 states in 1,117 s, beyond
 the limit, and in the copies without ``STAGGER`` the free choice of a first
 word's side of ``EARLY`` covers every position that the count gives.
+
+``make -C model open`` runs two copies that fail by design, the cases
+that release 2.0 leaves open (`Faults of the cut rule`_). Each passes only
+when its verifier finds its own error: ``protection_near_restart``
+(``FAR_SEQUENCE`` with ``NEAR_RESTART``) with a gap without a cut, and
+``protection_alone_beyond`` (``BEYOND`` with ``ALONE_BEYOND``) with ``R``
+moving backward in one stream.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -988,6 +1034,19 @@ words after the new stream was started, so with ``FIX_SHORTCUT_RECENT`` it
 goes on probation, and no jump goes to it. Without that guard the copy with
 ``STAGGER`` fails there (`Faults of the cut rule`_, ninth fault).
 
+The copy with ``BEYOND`` lets standby lag the far end by up to 5 words, so
+that it can fall more than a buffer behind ``R``, and uses an index modulus
+of 16 so that no compared pair of indices wraps. The copy with
+``FAR_SEQUENCE`` starts the new stream at a saturated count, so every
+first word of it is late. Both copies drop the runs that leave their
+environment through a Murphi assumption: a step that leaves it stops
+before any check, and its state is discarded. In ``protection_beyond``
+that is a stream started beyond reach of ``R``, and in
+``protection_far_sequence`` a first word of one stream less than a buffer
+from the ``W`` of a locked path on the other. The copy with
+``FORCED_START`` holds a forced switch to standby from the start, so that
+the selector follows it in the first step and no command costs an event.
+
 The model has two starts, each run on its own. In the first, both paths are
 locked and on one stream, as after a normal start-up. In the second
 (``ONE_DOWN``), one path is locked and the other is out of lock without old
@@ -1023,9 +1082,14 @@ The model checks that:
   in between (no second cut);
 - ``R`` never moves backwards within one stream;
 - ``R`` stands still for at most 11 line words while a path is locked and not
-  in signal fail, and never waits for a fresh path beyond reach;
+  in signal fail, and never waits for a fresh path beyond reach on another
+  stream bit than the last read (a path on the same bit is waited for, and
+  the stall bound covers that wait);
 - a forced switch waits at most 5 reads, counting only reads and cycles in
-  which the selected path is not usable.
+  which the selected path is not usable;
+- a forced hold drops no word while its path was restarted, or put on
+  probation, by a stream that the other path started in a decision in
+  which the held path would have started it itself.
 
 The check for a second cut is armed by a stream start only. A jump does
 not arm it, because one signal fail can both give a path the margin, so
@@ -1297,7 +1361,23 @@ models no longer hold.
    * - the shortcut only when no stream is recent (``FIX_SHORTCUT_RECENT``)
      - protection, ``STAGGER``
      - old stream after new stream (ninth fault)
-     - 4,957,842
+     - 4,957,842 (commit 49b1b78); none with the distance bound, 12,956,390 explored
+   * - the same and the distance bound (``FIX_DISTANCE``)
+     - protection, ``STAGGER``
+     - old stream after new stream
+     - 6,435,231
+   * - a jump beyond reach only to another stream (``FIX_BEYOND``)
+     - protection, ``BEYOND``
+     - ``R`` moves backward in one stream (tenth fault)
+     - 7,607
+   * - the shortcut only less than a buffer from the other ``W`` (``FIX_DISTANCE``)
+     - protection, ``FAR_SEQUENCE``
+     - gap without a cut (eleventh fault)
+     - 5,111,496
+   * - the selected path starts a stream when both would (``FIX_SELECTED_FIRST``)
+     - protection, ``FORCED_START``
+     - forced hold on a path restarted at its turn
+     - 28,049
 
 The protocol model gives no error with a forced hold on a usable path
 (6,991,647 states) or with no hold at all (5,313,601 states), because no
@@ -1319,11 +1399,36 @@ size the new stream reaches word 4,096 only more than 8,191 cycles after
 the restart, when that stream is no longer recent. The copy with
 ``STAGGER`` passes with ``FIX_SETTLED`` off, with the same states as with
 it, because its three events without commands cannot make a second cut.
-The copy ``protection`` with ``FIX_SELECTED_FIRST`` off gives no error
-either (12,167,891 states at commit 49b1b78). The words lost there when a
-forced request holds the selection on the path that was restarted are
-exempt from the check that every word read is delivered, so no check
-covers that fault of the design review (E-4).
+The copy ``protection`` with ``FIX_SELECTED_FIRST`` off gave no error
+at commit 49b1b78 (12,167,891 states), because the words that a forced
+hold drops are exempt from the check that every word read is delivered.
+The model now also checks that a forced hold drops no word while its
+path was restarted, or put on probation, by a stream that the other
+path started in a decision in which the held path would have started it
+itself. The case needs a forced switch to standby and three more events
+(a far-end restart and two relocks), so the copy ``protection_forced``
+gives the switch before the start, and it fails without the order
+(design review E-4).
+
+The rows from ``FIX_START`` to ``FIX_OTHER_PATH``, ``FIX_WAIT_END``,
+``FIX_FIRST_LOCK``, ``FIX_WITNESS``, ``FIX_SETTLED`` (in ``protection``
+and with ``SILENT_RESTART``), ``FIX_LAP`` with ``FIX_RECENT`` (gap without
+a cut, 1,548,479 states) and the four new rows were run again on the
+cut-down copies at commit db9b1a5, and each still fails with its error.
+Their states now are: ``FIX_START`` 191, ``FIX_RELOAD`` 15,448,
+``FIX_REJOIN`` 44,382, ``FIX_READ_MASK`` 223, ``FIX_STALE`` 963,465,
+``FIX_OTHER_PATH`` 1,364, ``FIX_SETTLED`` 2,491,777 (second cut),
+``FIX_WAIT_END`` 2,073,915 in ``protection_commands``, ``FIX_FIRST_LOCK``
+16,022, ``FIX_WITNESS`` 143,540 and ``FIX_SETTLED`` with
+``SILENT_RESTART`` 4,283,241 (second cut). Two rows no longer act:
+``FIX_FORGET`` gives no error with ``ONE_DOWN`` (4,361,227 states without
+commands, and 15,505,347 with them at commit 81924e6, before the cut), and
+nor does ``FIX_SETTLED`` with ``ONE_DOWN`` (4,211,023 states). Both rows
+predate the probation rule. ``FIX_SHORTCUT_RECENT`` alone no longer fails
+in the copy with ``STAGGER``, because at the model's size the ninth
+fault's old first word also lies a buffer or more from the new path's
+``W``, so the distance bound puts it on probation as well. At the real
+size it can lie closer, so both rules stay.
 
 Faults of the cut rule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1744,6 +1849,60 @@ an old stream after a new stream as above (4,957,842 states). The model had
 earlier closed the fault with another rule, under which a path that took
 the other path's bit by the shortcut was no jump target for a lap. The RTL
 does not have that rule, and it was taken out of the model.
+
+A tenth fault is the jump of release 1.3 to a later path beyond the
+buffer (design review E-2). The copy with ``BEYOND`` and ``FIX_BEYOND``
+off fails with ``R`` moving backward in one stream:
+
+#. One stream on both lines. Working lags the far end by 0 words and
+   standby by 3, a whole buffer, and standby is on working's stream.
+#. Working writes its first word, word 2, which loads ``R``, and word 2 is
+   delivered from working.
+#. Working loses lock. Standby writes its next word, more than a buffer
+   behind ``R``, fresh and never read.
+#. No path is usable, so ``R`` jumps back to standby, and word 2 is read
+   and delivered again.
+
+With the rule of release 2.0 ``R`` waits for standby, which is then read
+from word ``R`` on. A later path that itself starts a stream beyond reach
+is still jumped to, because at the ports it looks like a far-end restart.
+The copy leaves that case out, and ``protection_alone_beyond`` shows it
+(``make -C model open``): standby, 4 words behind, loses lock and relocks
+at the same lag while working is out of lock, its first word has no
+witness, so it starts a stream, and ``R`` jumps back over the word already
+delivered. It needs a differential delay beyond the requirements and two
+failures, and it stays open.
+
+An eleventh fault is the shortcut of release 1.3 after a far end restarts
+at another sequence than 0 (design review E-1). The copy with
+``FAR_SEQUENCE`` and ``FIX_DISTANCE`` off fails with a gap without a cut:
+
+#. Both lines carry the old stream. Working lags 1 word and standby 0.
+   Working's first word, word 1, loads ``R``.
+#. The far end restarts 3 words, a buffer, below its last old word, at a
+   sequence of 8 or more, and the restart reaches standby's line first.
+   Standby is in signal fail, loses lock at its third bad POH and relocks
+   on the new stream at new word 0.
+#. Working, steady and settled on the old stream, writes old word 2, and
+   standby commits new word 0, a late first word a buffer below working's
+   ``W``. No stream is recent, so the shortcut copies working's bit. Old
+   word 1 is delivered from working.
+#. The restart reaches working's line, standby becomes serving, and new
+   word 2 follows old word 1 without a cut.
+
+With the distance bound standby's first word is on probation, working
+fails within the lap, and standby starts a new stream with a cut. The copy
+keeps only runs in which no first word of one stream is committed less
+than a buffer from the ``W`` of a locked path on the other stream, which
+is what a restart more than eight frames from the old sequence gives at
+the real size (`Aligner`_). The model cannot check that relation between
+sequences and distances at its size. Without that assumption
+(``protection_near_restart``, ``make -C model open``) the copy fails with
+a gap without a cut even with the bound: the far end restarts 1 word
+below its last old word, standby relocks on the new stream at ``R``, its
+first word lies less than a buffer from working's ``W``, the shortcut
+copies working's bit, and the new word follows the old one without a cut.
+This is the residual case that the far end's condition excludes.
 
 What the writer of the rules had to decide:
 
