@@ -90,7 +90,10 @@ export RECOVERY_HOLD_SLACK  = 8
 # south of the centre column, where the global route stayed one track over
 # on two or three gcell edges, so the target leaves more room between cells.
 export PLACE_DENSITY          = 0.50
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Scan chains are stitched and spare cells placed once the cells have their
+# global places.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 
 # CLOCK TREE
 # Timing repair waits until the constraints are read again with the tree.
