@@ -28,7 +28,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage.
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/,floorplan.tcl pins.tcl bus_registers.tcl pdn.tcl tapcell.tcl scan_insert.tcl layer_rc.tcl) \
                     flow/route_layers.tcl $(wildcard constraints/*.sdc)
-PLACE_INPUTS     := flow/scan_stitch.tcl
+PLACE_INPUTS     := flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_tree_post.tcl flow/scan_reorder.tcl flow/pin_buffers.tcl flow/port_registers.tcl \
                     tools/clock_tree_options.tcl tools/trunk_layers.tcl
 ROUTE_INPUTS     := tools/route_eco.tcl
