@@ -11,7 +11,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 
 .PHONY: all model test-model cases bench mutants mutant-proof coverage early-synth early \
         check-floorplan picture picture-routed layout power-sources clock-report \
-        targets clock-gates hold-buffers hold-ends pin-order pin-table power-table generated ci signoff signoff-record clean
+        targets spare-check spare-table clock-gates hold-buffers hold-ends pin-order pin-table power-table generated ci signoff signoff-record clean
 
 all: place
 
@@ -119,6 +119,19 @@ TARGETS_FLAGS ?=
 
 targets: finish
 	python3 scripts/check_targets.py $(FINAL_DEF) flow/config.mk $(TARGETS_FLAGS)
+
+# SPARE CELLS
+# The spare stage writes its cells as it placed them beside the placement's
+# results. The check holds the final layout to that list, and the table is
+# generated from both.
+SPARE_RECORD := $(FLOW_RESULTS)/spare_cells.tsv
+
+spare-check: finish
+	python3 scripts/spare_check.py $(SPARE_RECORD) $(FINAL_DEF)
+
+spare-table: finish
+	python3 scripts/spare_table.py $(SPARE_RECORD) $(FINAL_DEF) --output doc/spare_cells.rst \
+	  --source "the routed layout of commit $$(git rev-parse --short HEAD)"
 
 # The hold buffers of the routed layout by binding mode and endpoint class.
 hold-buffers: finish
