@@ -2879,6 +2879,99 @@ M5, and an M8 and M9 mesh fed from bumps modelled as one feed point a rail
 every 50 um on M9. The static IR drop from those points to the cells is
 limited to 3% of the supply on each rail, with 4 mW taken for each SRAM.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in metal alone. We size them from the
+last functional ECO (release 1.3), whose new fan-in cones held 213 cells, all
+in the aligner's next-state logic. The ECO added 262 cells in all, the other
+49 coming from the routed repair. No register was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cone cells of release 1.3
+     - Spares a group
+   * - Inverter
+     - 73
+     - 4
+   * - NAND2, NOR2
+     - 4 and 4
+     - 2 and 2
+   * - AND, OR (2 to 5 inputs)
+     - 47 and 28
+     - AND2, OR2, AND3, OR3, one each
+   * - AND-OR, OR-AND (AO21 to AO332, OA21 to OA331)
+     - 55
+     - AO21, OA21, AO22, one each
+   * - AOI, OAI
+     - 1 (OAI21)
+     - AOI21, OAI21, one each
+   * - XOR
+     - 1
+     - 1 (XOR2x2)
+   * - Multiplexer
+     - 0
+     - none in the library; the AO22 and an inverter serve
+   * - Buffer
+     - 0
+     - 1 (BUFx2)
+   * - Flop
+     - 0
+     - 1 (DFFHQNx1)
+
+A metal-only fix is expected to be far smaller than that ECO, a few gates
+near one register. Each group therefore holds the cone's mix at a small
+scale, NAND2 and NOR2 for any function, and one flop: 20 cells and a
+TIELOx1 that ties every input of the group, 2.0 um2. Outputs stay open.
+Every spare is LVT, the flow's base flavour, because a metal-only change
+cannot alter a cell's flavour later. The library has no multiplexer, so the
+AO22 stands in for one.
+
+Groups are placed by ``flow/spare_cells.tcl`` after global placement, in
+three rows around each point:
+
+- a grid of about 30 um over every row region (the north and south bands,
+  both margins, the four channels and the centre column), at least one
+  group a side, 60 groups;
+- one group at the centroid of each 15 um square that holds 8 or more
+  registers of the aligner, the selector or the configuration registers,
+  where a fix is likeliest, unless a group already stands within 8 um, 9
+  groups (4, 4 and 1).
+
+A point inside a fence or a placement blockage moves just beyond its nearest
+edge. The 69 groups hold 1,449 cells and 137.8 um2, 1.6% of the 8,723 um2 of
+standard cells. Spares are placed FIRM, and every spare but the flops and
+every tie net is dont_touch, so that repair, the leakage recovery, the hold
+ECO, detailed placement and fill leave them as they are. On the placed
+layout without these marks, the resizer's buffer removal took all 69 spare
+buffers and detailed placement moved 1,309 of the 1,449 spares.
+``make spare-check`` holds the final DEF to the list that the stage wrote
+(names, masters, places, orientations and ties), and ``doc/spare_cells.rst``
+lists every group with the distance from the farthest register of the three
+blocks to the nearest spare of each kind.
+
+Spare flops have their clock and data tied low, and they are on no scan
+chain:
+
+- Clock. The latest register of ``clk_core`` stands 5.7 ps under the 350 ps
+  insertion limit (run 18). Sixty-nine more sinks would have to be balanced
+  into the tree and could add a level. A flop that a fix takes gets its
+  clock pin cut from the tie and joined by metal to the nearest leaf net of
+  its domain, which adds one pin to one leaf net. The flops also carry no
+  dont_touch, because the tree builder stops on a dont_touch flop, and FIRM
+  alone holds them.
+- Scan. A flop with a tied clock cannot shift, and a flop added by a
+  metal-only fix is outside the chains, so its register is not covered by
+  scan. The spare flop is a DFFHQNx1, not an SDFH, so that the chain
+  stitching and the chain checks, which take every SDFH, leave it out and
+  the sixteen chains keep their counts.
+
+Spares count as cells in every target. ``make targets`` counts them in the
+SLVT share and the utilization, and sign-off counts their leakage in the
+block's own power, since they are in the routed netlist.
+
 Verification
 ------------
 
