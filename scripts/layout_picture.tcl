@@ -32,9 +32,10 @@ proc draw_placement {image} {
 }
 
 # Routed view: the SRAMs and the placement, with only the clock trunks and
-# every fourth bit of the pass-through bus drawn of the routing. The trunks
-# carry the trunk rule, and a bus bit is every net from its second-stage
-# register back through the repeaters to the first stage.
+# every fourth bit of the pass-through bus drawn of the routing, and the
+# spare cells highlighted. The trunks carry the trunk rule, and a bus bit is
+# every net from its second-stage register back through the repeaters to the
+# first stage.
 proc trunk_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -71,11 +72,22 @@ proc bus_nets {} {
   return $nets
 }
 
+proc spare_cells {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
 proc draw_routing {image} {
   set trunks [trunk_nets]
   set bus [bus_nets]
-  if {![llength $trunks] || ![llength $bus]} {
-    utl::error FLW 981 "Found [llength $trunks] trunk nets and [llength $bus] bus nets to draw."
+  set spares [spare_cells]
+  if {![llength $trunks] || ![llength $bus] || ![llength $spares]} {
+    utl::error FLW 981 "Found [llength $trunks] trunk nets, [llength $bus] bus nets and [llength $spares] spare cells to draw."
   }
   gui::fit
   gui::set_display_controls "*" visible false
@@ -88,6 +100,7 @@ proc draw_routing {image} {
   gui::set_display_controls "Misc/Detailed view" visible true
   foreach net $bus { gui::highlight_net [$net getName] 1 }
   foreach net $trunks { gui::highlight_net [$net getName] 0 }
+  foreach inst $spares { gui::highlight_inst [$inst getName] 4 }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   save_image -resolution [expr {$width / 760.0}] $image
 }
