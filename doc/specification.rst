@@ -2969,8 +2969,10 @@ chain:
   the sixteen chains keep their counts.
 
 Spares count as cells in every target. ``make targets`` counts them in the
-SLVT share and the utilization, and sign-off counts their leakage in the
-block's own power, since they are in the routed netlist.
+SLVT share and the routed utilization, and sign-off counts their leakage in
+the block's own power, since they are in the routed netlist. They come after
+the floorplan, so the starting utilization (52.92%) leaves them out, and they
+add 0.21 points to the placed and routed figures.
 
 Verification
 ------------
