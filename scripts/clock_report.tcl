@@ -1165,8 +1165,24 @@ if {$clock_session && [catch {
   # A register that no rising clock edge reaches can't be judged, so it fails
   # the mode. Such registers are grouped by the clock that reaches them
   # falling only, and the cell where the rising edge is lost is named.
-  set groups {}
+  # Spare flops have their clock tied low until a fix takes one, so they are
+  # counted apart. Any other register without a clock still fails.
+  set spare_flops 0
+  set judged {}
   foreach pin $unclocked {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[string match spare_* [get_full_name [$pin instance]]] && [llength $driver] == 1
+        && [string match TIELO* [get_property [$driver instance] ref_name]]} {
+      incr spare_flops
+    } else {
+      lappend judged $pin
+    }
+  }
+  if {$spare_flops} {
+    puts "clock report: $mode $corner: $spare_flops spare flops with the clock tied low, not judged"
+  }
+  set groups {}
+  foreach pin $judged {
     set falling [lsort [dict keys [arrivals $pin fall max]]]
     dict lappend groups [expr {[llength $falling] ? "[join $falling { and }] falling only" : "no clock"}] $pin
   }
