@@ -1241,9 +1241,24 @@ if {$clock_session && [catch {
   # A register that no clock reaches on its active edge can't be judged, so it
   # fails the mode. Such registers are grouped by the clock that reaches them
   # on the other transition only, and the cell where the edge is lost is
-  # named.
-  set groups {}
+  # named. Spare flops have their clock tied low until a fix takes one, so
+  # they are counted apart. Any other register without a clock still fails.
+  set spare_flops 0
+  set judged {}
   foreach pin $unclocked {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[string match spare_* [get_full_name [$pin instance]]] && [llength $driver] == 1
+        && [string match TIELO* [get_property [$driver instance] ref_name]]} {
+      incr spare_flops
+    } else {
+      lappend judged $pin
+    }
+  }
+  if {$spare_flops} {
+    puts "clock report: $mode $corner: $spare_flops spare flops with the clock tied low, not judged"
+  }
+  set groups {}
+  foreach pin $judged {
     lassign [active_edge $pin] transition
     set other [expr {$transition eq "rise" ? "fall" : "rise"}]
     set others [lsort [dict keys [arrivals $pin $other max]]]
