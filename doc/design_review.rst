@@ -10,7 +10,10 @@ checking) and in ``runs/02-bench-faults.rst``. B-1 came from a bench run
 after RTL freeze, and M-1 and M-2 from copies of the protocol model after it.
 E-1 to E-5 come from a review of the stream rule of release 1.3 (the eighth
 fault in the specification's Faults of the cut rule), made before its RTL
-patch was written, by working concrete cases through the rule as written. The last column names the bench run (``+test=NAME`` in
+patch was written, by working concrete cases through the rule as written.
+J-1 to J-5 come from a review of the jump rule beyond the buffer and of the
+shortcut's distance bound of release 2.0, made in the same way before the
+RTL was changed; the RTL then took the fixes in the table. The last column names the bench run (``+test=NAME`` in
 design.json), the own check or the flow run that covers the finding.
 
 .. list-table::
@@ -276,3 +279,60 @@ design.json), the own check or the flow run that covers the finding.
      - low
      - Each is stated in the specification (Aligner).
      - specification text only
+   * - J-1
+     - Standby is 2,200 words later than working and beyond reach. It
+       relocks, goes on probation because its first word is 2,200 words
+       from working's ``W``, and working fails in the last 147 words of the
+       lap. Standby starts a new stream while still beyond reach, and the
+       first form of the rule (another stream is enough) jumps ``R`` back
+       2,102 words, so 5.4 us of traffic leaves twice after one cut. A line
+       reset at 6,000 blocks does the same in 85% of frame phases.
+     - high, beyond the required differential delay
+     - A jump back needs a first word below word 4,096 or a path two
+       buffers behind ``R``. Any other path beyond reach is waited for and
+       read with a cut. A later path that starts a stream at start-up with a
+       first word below 4,096 is still jumped to (specification, Paths
+       beyond a buffer apart, open).
+     - protection bench run ``beyond`` (waits for standby, nothing twice);
+       the relock case has no run
+   * - J-2
+     - A far-end restart with standby 4,200 words later. Working relocks
+       on the new stream at word 1,536 and is on probation with standby,
+       still steady on the old stream, as its witness. Standby stays steady
+       past the end of the lap, so working copies the old stream's bit, is
+       beyond reach on the last read's stream and is waited for until its
+       ``W`` reaches ``R`` (25.6 ms), and the streams join without a cut.
+     - high, beyond the tolerated delay
+     - A probation whose first word lay 4,096 words or more from its
+       witness's ``W`` ends in a new stream, even with a steady witness.
+     - none at the real size; the model's sizes cannot tell two buffers
+       from one
+   * - J-3
+     - After working relocks beyond the buffer, ``R`` follows standby and
+       working stays full with the margin for good, with neither bit 8 nor
+       bit 9 set. When standby then fails, ``R`` jumps to working's
+       ``W - 5`` and 2,200 words are lost behind a cut.
+     - high, beyond the required differential delay
+     - Bits 8 and 9 also flag the later path when the two write pointers
+       are a buffer apart. The loss is not closed and is stated in the
+       specification (Paths beyond a buffer apart).
+     - protection bench run ``beyond`` reads bit 9; the loss has no run
+   * - J-4
+     - The delay grows from 4,000 to 4,400 blocks and returns to 4,000.
+       Standby keeps its margin at ``d = -1,995``, is never serving again,
+       and the paths never align: a manual switch to standby is held for
+       good and a forced one drops every word.
+     - medium
+     - A behind path out of signal fail loses the margin when the other
+       usable path's ``W`` is less than 2,027 words ahead of its own, so
+       ``R`` waits for it once.
+     - none; the delay change has no bench run
+   * - J-5
+     - A signal fail of working of exactly four frames, with standby 2,200
+       words later, ends just after working became full. ``R`` jumps to
+       working's ``W - 5`` and a buffer of words is lost, which standby
+       would have delivered 0.38 us later.
+     - low, beyond the required differential delay
+     - Not closed; stated in the specification (Paths beyond a buffer
+       apart).
+     - none

@@ -401,9 +401,15 @@ updated:
 
 When ``R`` is not valid, it is loaded from a path that is current, not in
 signal fail and has a known ``F``. When ``R`` is valid and no path is usable,
-it jumps to such a path if that path is not started, is full, or is beyond
-reach, fresh and on another stream than the last word read. The selected
-path is preferred. The target is ``F_p`` while
+it jumps to such a path if that path
+
+- is not started,
+- is full, or
+- is beyond reach, fresh and on another stream than the last word read,
+  with its first word below word 4,096 or ``d_p <= -4096`` (see `Paths
+  beyond a buffer apart`_).
+
+The selected path is preferred. The target is ``F_p`` while
 the path has written at most ``GUARD + 1`` words since ``F_p``, and
 ``W_p - GUARD - 1`` after that. The path jumped to counts as started and
 loses its margin. The other path, if it is current, restarts: its ``F``
@@ -442,28 +448,58 @@ relocked. Release 1.3 jumped back to it as soon as the earlier path failed,
 and the words between the later path's ``W`` and ``R`` left a second time
 (design review E-2).
 
-A path on the stream of the last word read that is beyond reach is
-therefore never jumped to. When the earlier path fails, ``R`` waits for the
-later one as it waits for any path behind it. The later path passes through
-the behind zone with its margin set, becomes usable when it is serving, and
-is read from word ``R`` on, so no word is delivered twice and none is lost
-while the later path's buffer still holds word ``R``. The output pauses for
-the excess of the delay over the time since ``R`` last advanced, up to the
-delay itself.
+A path beyond reach is therefore jumped back to only when it is on another
+stream than the last word read and that stream has the look of a far-end
+restart: its first word lies below word 4,096 (a restart at sequence 0 to
+7), or the path is two buffers or more behind ``R`` (``d_p <= -4096``). Any
+other path beyond reach is waited for. When the earlier path fails, ``R``
+waits for the later one as it waits for any path behind it. The later path
+passes through the behind zone with its margin set, becomes usable when it
+is serving, and is read from word ``R`` on, so no word is delivered twice
+and none is lost while the later path's buffer still holds word ``R``. The
+output pauses for the excess of the delay over the time since ``R`` last
+advanced, up to the delay itself. A later path that was given a new stream
+while it was beyond reach (after a relock without a witness) is read in the
+same way, and its first read is a cut. We support this for differential
+delays up to two buffers (4,096 words, 8,192 blocks, 10.5 us); a path
+farther behind is taken as a restart.
 
-The rule does not cover a later path that starts a stream itself while
-it is beyond reach, which it does when it relocks while the earlier path
-is out of lock. Its first word then has no witness, it is taken as a new
-stream, and ``R`` jumps back to it, so words are delivered a second time
-after a cut. At the ports this cannot be told from a far-end restart
-beyond reach. It needs two failures and a differential delay beyond the
-requirements, and it stays open (`Faults of the cut rule`_, tenth fault).
+Three more rules keep the paths apart without joining streams:
+
+- A probation whose first word lay two buffers or more (4,096 words) from
+  its witness's ``W`` ends in a new stream, even when the witness stayed
+  steady. Beyond the tolerated delay a witness on the old stream can stay
+  steady for the whole lap, and release 1.3 would then have given a
+  restarted path the old stream's bit, with ``R`` waiting for it until its
+  ``W`` reached ``R`` (tens of milliseconds) and no cut at the join.
+- A path that is behind, out of signal fail and has the margin loses the
+  margin when the other usable path's ``W`` is less than 2,027 words
+  (``FULL - GUARD - 1``) ahead of its own. ``R`` then waits for it once and
+  the paths align again after a delay that grew beyond the buffer and came
+  back.
+- A relock clears the margin, as before.
+
+What stays open beyond the buffer, each needing a delay beyond the
+requirements:
+
+- A later path that starts a stream while it is beyond reach with a first
+  word below word 4,096 (at start-up, when the earlier path fails during
+  the later one's first probation) is jumped back to, and words are
+  delivered a second time after a cut (`Faults of the cut rule`_, tenth
+  fault).
+- When ``R`` follows the later path (after the earlier one relocked) and
+  the later path fails, the jump to the full earlier path goes to
+  ``W - GUARD - 1``, and up to the delay's excess over a buffer plus a
+  buffer of words is lost behind a cut. A signal fail of the earlier path
+  that ends just after it became full loses a buffer in the same way.
 
 ``PATH_STATUS`` bits 8 (working) and 9 (standby) show a path beyond the
-buffer: it is current, its ``F`` is known, ``R`` is valid and ``d_p <= -2048``.
-The bit follows the state at each refresh, so software that polls it sees
-a path that stays beyond the buffer. A path that is beyond the buffer is
-also shown in signal fail (bits 2 and 3), because it has the margin.
+buffer. The bit is set for a path that is current with a known ``F`` and
+either is more than a buffer behind a valid ``R`` (``d_p <= -2048``) or has
+the other current path's ``W`` a buffer or more ahead of its own, so that
+both orientations are shown. The bit follows the state at each refresh. A
+path that is beyond the buffer is also shown in signal fail (bits 2 and 3),
+because it has the margin.
 
 A read is a *cut* when it is the first after a jump, or when a path in its
 mask is on another stream than the last word read. The second case is the
@@ -1864,8 +1900,17 @@ off fails with ``R`` moving backward in one stream:
    and delivered again.
 
 With the rule of release 2.0 ``R`` waits for standby, which is then read
-from word ``R`` on. A later path that itself starts a stream beyond reach
-is still jumped to, because at the ports it looks like a far-end restart.
+from word ``R`` on. The model has the first form of that rule, in which a
+jump back needs only another stream than the last word read. The RTL adds
+three parts after the review of the rule (design review J-1 to J-5): the
+jump back also needs a first word below word 4,096 or a path two buffers
+behind ``R``, a probation whose first word lay two buffers from its witness
+ends in a new stream, and a behind path loses the margin once the other
+path is back within the tolerated delay. The model's sizes (a buffer of
+three words) cannot tell two buffers from one, so these parts are checked
+by the protection bench at the real size only, and not by a model copy. A
+later path that itself starts a stream beyond reach is still jumped to in
+the model, because at the ports it looks like a far-end restart.
 The copy leaves that case out, and ``protection_alone_beyond`` shows it
 (``make -C model open``): standby, 4 words behind, loses lock and relocks
 at the same lag while working is out of lock, its first word has no
