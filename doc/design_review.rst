@@ -230,7 +230,8 @@ design.json), the own check or the flow run that covers the finding.
        starting at sequence 0, as this block's own does after a core reset.
        The condition is stated in the specification (Aligner) and the
        integration notes, and the case is listed open.
-     - protocol model copy ``protection_far_sequence`` (fails without the
+     - protection bench run ``far_sequence`` (fails on release 1.3's RTL);
+       protocol model copy ``protection_far_sequence`` (fails without the
        distance bound of release 2.0); the restart within eight frames of
        the old sequence stays open (``make -C model open``)
    * - E-2
@@ -243,7 +244,8 @@ design.json), the own check or the flow run that covers the finding.
        delay at 5.2 us (4,096 blocks), and the fix (a jump back only beyond
        the measured differential delay, and a probation as long as that
        delay) changes the jump rule, not the cut rule. Listed open.
-     - protocol model copy ``protection_beyond`` (fails with the jump rule
+     - protection bench run ``beyond`` (fails on release 1.3's RTL);
+       protocol model copy ``protection_beyond`` (fails with the jump rule
        of release 1.3); a later path that relocks beyond reach while the
        earlier one is out of lock stays open (``make -C model open``)
    * - E-3
@@ -270,7 +272,10 @@ design.json), the own check or the flow run that covers the finding.
        A probation ends only while its path is current and out of signal
        fail, as the RTL already had it, and the specification now says so.
      - protocol model copy ``protection_forced``, whose check on a forced
-       hold fails without the order
+       hold fails without the order; protection bench runs
+       ``forced_relock`` and ``forced_relock_late`` (pass on release 1.3's
+       RTL too, which had the order; their loss check fails on a copy of
+       the aligner in which working starts the stream)
    * - E-5
      - The text left open two first words in one decision, the witness of a
        path restarted when the other starts a stream, the aligner's state
