@@ -134,10 +134,6 @@ built = "build/generated/cases/*.hex"
 committed = "doc/pin_order.rst"
 built = "build/generated/pin_order.rst"
 
-# OWN CHECKS AGAINST PLANTED FAULTS
-# Each fault damages a built file in the copy, as a slip in the layout scripts
-# or the RTL would. The layout targets are named old (make -o), so that make
-# judges the copied files and does not lay the block out again.
 # The protection cases beyond the locked bench: paths beyond a buffer apart,
 # a far end that restarts at another sequence, and forced switches while
 # both paths relock (design review E-1, E-2, E-4).
@@ -147,6 +143,10 @@ files = ["tb/bench_pkg.sv", "tb/line_loop.sv", "tests/protection/protection_tb.s
 plusargs = ["+test=beyond", "+test=inside", "+test=far_sequence", "+test=forced_relock", "+test=forced_relock_late"]
 timescale = "1ns/1ps"
 
+# OWN CHECKS AGAINST PLANTED FAULTS
+# Each fault damages a built file in the copy, as a slip in the layout scripts
+# or the RTL would. The layout targets are named old (make -o), so that make
+# judges the copied files and does not lay the block out again.
 [[fault]]
 name = "pin_on_wrong_edge"
 build = "python3 tests/faults/move_pin.py build/flow/results/asap7/ranchi_mta/base/3_place.odb.def clk_line"
