@@ -8,6 +8,23 @@ blocks, one per protected 50G MTN group pair, chained on one register ring.
 Ports and registers are specified in the interface document and the design
 in the specification.
 
+The next base, release 2.0, is not yet released, and its first build (run
+19) changes three things that the chip will see:
+
+- ``PATH_STATUS`` has two new bits, 8 and 9, for a working or standby
+  path beyond the buffer (interface document, Register map). Software that
+  compares the whole register must mask them.
+- A far end that restarts must start its new stream at sequence 0 to 7 or
+  more than eight frames from where its old stream was (interface
+  document), which replaces release 1.3's condition of sequence 0.
+- The block carries 69 spare cell groups for metal-only ECOs
+  (``doc/spare_cells.rst``), with inputs tied low and outputs open; their
+  flops have the clock tied low and sit on no scan chain.
+
+The abstract is to stay release 1.3's. Run 19's layout kept the outline
+and every pin's edge, but 328 pins moved along their edges, so that layout
+is not one to hand over.
+
 Every figure names the run that made it. The layout that is handed over is
 that of release 1.3, a functional ECO on the routed database of release 1.2
 (run 18). The ECO changes the aligner's stream rule so that a line reset cuts

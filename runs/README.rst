@@ -183,3 +183,12 @@ stage does not give.
      - not run again (incremental route)
      - 0
      - 8,530 cells + 27,096 SRAM
+   * - `19 first build of 2.0 <19-release-2.0-first-build.rst>`_
+     - 610c191
+     - full sign-off SIGNOFF FAIL (rebuilt: 328 pins moved); clock report misses insertion (363.2 ps); no views, no release run
+     - +89.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 2 tracks on 2 edges
+     - 0
+     - 8,763 cells + 27,096 SRAM
