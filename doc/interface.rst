@@ -150,7 +150,8 @@ Line blocks
 -----------
 
 A line block is 66 bits wide, with the sync header in bits 1:0. Bit 0 is
-sent first. ``line_rx_*_valid`` marks a block; a cycle with valid low carries
+sent first, so a data block has bits 1:0 at 2'b10 and a control block at
+2'b01 (IEEE 802.3, 49.2.4.3). ``line_rx_*_valid`` marks a block; a cycle with valid low carries
 nothing and does not count as a position. ``line_tx_*_valid`` is high in every
 ``clk_line`` cycle in which the block is running normally, and low while
 either the core or the line is in reset. The block format is in the

@@ -86,8 +86,10 @@ Line format
 Blocks
 ~~~~~~
 
-A block is 66 bits. Bits 1:0 are the sync header, 2'b01 for data and 2'b10
-for control. Any other header is invalid. In a data block, byte ``i`` of the
+A block is 66 bits. Bits 1:0 are the sync header. Bit 0 is sent first, so
+the headers of IEEE 802.3 (49.2.4.3), 01 for data and 10 for control in the
+order sent, are 2'b10 for data and 2'b01 for control here. Any other header
+is invalid. In a data block, byte ``i`` of the
 payload (``i`` from 0, the first byte on the wire) is in bits
 ``[9+8i:2+8i]``. In a control block, bits 9:2 are the block type and byte
 ``j`` of the rest (``j`` from 1) is in bits ``[9+8j:2+8j]``.

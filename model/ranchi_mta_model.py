@@ -2,8 +2,8 @@ from collections import deque
 from dataclasses import dataclass
 
 # LINE FORMAT
-SYNC_DATA = 0b01
-SYNC_CONTROL = 0b10
+SYNC_DATA = 0b10
+SYNC_CONTROL = 0b01
 TYPE_IDLE = 0x1E
 TYPE_START = 0x78
 TYPE_POH = 0x4B

@@ -25,16 +25,16 @@ def kinds(blocks):
 
 # BLOCK ENCODINGS
 def test_block_encodings():
-    assert model.idle_block() == 0x7A
-    assert model.error_block() == int("0011110" * 8, 2) << 10 | 0x1E << 2 | 0b10
-    assert model.start_block(0xD5) == 0xD5_55_55_55_55_55_55 << 10 | 0x78 << 2 | 0b10
-    assert model.data_block(bytes(range(1, 9))) == 0x08_07_06_05_04_03_02_01 << 2 | 0b01
-    assert model.terminate_block(b"") == 0x87 << 2 | 0b10
-    assert model.terminate_block(b"\xAB\xCD") == 0xCDAB << 10 | 0xAA << 2 | 0b10
-    assert model.terminate_block(bytes(7)) == 0xFF << 2 | 0b10
+    assert model.idle_block() == 0x79
+    assert model.error_block() == int("0011110" * 8, 2) << 10 | 0x1E << 2 | 0b01
+    assert model.start_block(0xD5) == 0xD5_55_55_55_55_55_55 << 10 | 0x78 << 2 | 0b01
+    assert model.data_block(bytes(range(1, 9))) == 0x08_07_06_05_04_03_02_01 << 2 | 0b10
+    assert model.terminate_block(b"") == 0x87 << 2 | 0b01
+    assert model.terminate_block(b"\xAB\xCD") == 0xCDAB << 10 | 0xAA << 2 | 0b01
+    assert model.terminate_block(bytes(7)) == 0xFF << 2 | 0b01
 
     poh = model.poh_block(sequence=0x1234, phase=7, bip=0xC3, group_id=0x5A)
-    assert poh & 0b11 == 0b10
+    assert poh & 0b11 == 0b01
     assert (poh >> 2) & 0xFF == 0x4B
     assert (poh >> 10) & 0xFFFF == 0x1234
     assert (poh >> 26) & 0xF == 7

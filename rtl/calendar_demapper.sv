@@ -26,7 +26,7 @@ module calendar_demapper #(
   logic       overhead;
   logic [3:0] phase;
 
-  assign control  = (sel_block[1:0] == 2'b10);
+  assign control  = (sel_block[1:0] == 2'b01);
   assign poh      = control && (sel_block[9:2] == 8'h4B);
   assign idle     = control && (sel_block[9:2] == 8'h1E) && (sel_block[65:10] == '0);
   assign overhead = (sel_position == 10'd0);

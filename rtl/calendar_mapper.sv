@@ -20,7 +20,7 @@ module calendar_mapper #(
   output logic [65:0]            tx_block
 );
 
-  localparam logic [1:0]  CONTROL_HEADER = 2'b10;
+  localparam logic [1:0]  CONTROL_HEADER = 2'b01;
   localparam logic [7:0]  IDLE_TYPE      = 8'h1E;
   localparam logic [7:0]  START_TYPE     = 8'h78;
   localparam logic [7:0]  POH_TYPE       = 8'h4B;

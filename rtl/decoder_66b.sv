@@ -25,8 +25,8 @@ module decoder_66b #(
   logic       terminate_block;
   logic [2:0] terminate_count;
 
-  assign data_block    = (cb_block[1:0] == 2'b01);
-  assign control_block = (cb_block[1:0] == 2'b10);
+  assign data_block    = (cb_block[1:0] == 2'b10);
+  assign control_block = (cb_block[1:0] == 2'b01);
   assign start_block   = control_block && (cb_block[9:2] == 8'h78);
 
   always_comb begin

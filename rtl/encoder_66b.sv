@@ -26,8 +26,8 @@ module encoder_66b #(
   output logic [65:0]            enc_block1
 );
 
-  localparam logic [1:0] DATA_HEADER    = 2'b01;
-  localparam logic [1:0] CONTROL_HEADER = 2'b10;
+  localparam logic [1:0] DATA_HEADER    = 2'b10;
+  localparam logic [1:0] CONTROL_HEADER = 2'b01;
   localparam logic [7:0] START_TYPE     = 8'h78;
   localparam logic [7:0] PREAMBLE       = 8'h55;
   localparam logic [7:0] SMD_EXPRESS    = 8'hD5;

@@ -26,7 +26,7 @@ module path_demapper #(
   output logic [140:0] wr_word
 );
 
-  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
   localparam logic [7:0]  POH_TYPE    = 8'h4B;
   localparam int          IDLE_LIMIT  = 24;
   localparam int          POH_LIMIT   = 1400;
@@ -75,7 +75,7 @@ module path_demapper #(
   // flag is cleared for it here rather than in the block select.
   always_ff @(posedge clk) begin
     in_header_valid <= (rx_block[0] ^ rx_block[1]) && !abort_now;
-    candidate       <= (rx_block[1:0] == 2'b10) && (rx_block[9:2] == POH_TYPE) && (rx_block[45:38] == group_id);
+    candidate       <= (rx_block[1:0] == 2'b01) && (rx_block[9:2] == POH_TYPE) && (rx_block[45:38] == group_id);
     sequence_match  <= (rx_block[25:10] == next_sequence);
   end
 

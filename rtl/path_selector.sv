@@ -26,8 +26,8 @@ module path_selector #(
   output logic                   sel_discard
 );
 
-  localparam logic [65:0] IDLE_BLOCK  = {56'd0, 8'h1E, 2'b10};
-  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
+  localparam logic [65:0] IDLE_BLOCK  = {56'd0, 8'h1E, 2'b01};
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 
   // REQUESTS
   logic forced;

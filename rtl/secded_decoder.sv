@@ -9,7 +9,7 @@ module secded_decoder (
   output logic         out_uncorrectable
 );
 
-  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 
   // CODE MASKS
   // Data bit j sits at the (j+1)-th Hamming position from 3 upward that is
