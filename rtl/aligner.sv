@@ -1,7 +1,7 @@
 // Common read pointer of both delay buffers, with one read decision every two cycles.
 module aligner #(
   parameter int GUARD = 4,
-  parameter int FULL  = 2032
+  parameter int FULL  = 2037
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -33,8 +33,8 @@ module aligner #(
 
   localparam logic signed [24:0] REACH = -25'sd2048;
   localparam logic signed [24:0] DEEP  = -25'sd4096;   // beyond the largest delay that is waited for
-  localparam logic signed [24:0] ALIGN = 25'sd2027;    // FULL - GUARD - 1
-  localparam int EARLY = 4096;   // words, the first words of sequences 0 to 7
+  localparam logic signed [24:0] ALIGN = 25'(FULL - GUARD - 1);
+  localparam int EARLY = 6144;   // words, above every first word of a restart at sequence 0 to 7
   localparam int WAIT  = 8191;   // cycles, more than a lap of the line
 
   logic [24:0] read_pointer;
@@ -130,7 +130,7 @@ module aligner #(
   logic [1:0] stream;
   logic       read_stream;
   logic       cut_next;
-  logic [1:0] early;       // first word below word 4,096
+  logic [1:0] early;       // first word below word 6,144
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin

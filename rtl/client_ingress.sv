@@ -65,7 +65,10 @@ module client_ingress #(
     input_select[s_axis_tid] = 1'b1;
   end
 
-  assign s_axis_tready = input_ready;
+  // TREADY falls with the reset itself, which is asserted at once, so no beat
+  // transfers at the first edge of a reset. The beat taken inside at that
+  // edge is cleared with the entries.
+  assign s_axis_tready = input_ready & ~reset;
   assign accept        = s_axis_tvalid & input_ready;
   assign main_valid    = (count != 2'd0);
   assign main_beat     = entry_beat[read_index];

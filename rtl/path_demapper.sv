@@ -46,7 +46,9 @@ module path_demapper #(
   logic        abort_word;
   logic        candidate;
   logic        sequence_match;
+  logic        sequence_known;   // the frame's own sequence or the next
   logic [15:0] next_sequence;
+  logic [15:0] frame_sequence;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -77,6 +79,7 @@ module path_demapper #(
     in_header_valid <= (rx_block[0] ^ rx_block[1]) && !abort_now;
     candidate       <= (rx_block[1:0] == 2'b01) && (rx_block[9:2] == POH_TYPE) && (rx_block[45:38] == group_id);
     sequence_match  <= (rx_block[25:10] == next_sequence);
+    sequence_known  <= (rx_block[25:10] == next_sequence) || (rx_block[25:10] == frame_sequence);
   end
 
   // BLOCK DECODE
@@ -110,7 +113,6 @@ module path_demapper #(
   // LOCK STATE
   logic        verify;
   logic [9:0]  position;
-  logic [15:0] frame_sequence;
   logic [1:0]  bad_count;
   logic        poh_bad;
   logic [7:0]  bip_parity;
@@ -119,6 +121,7 @@ module path_demapper #(
   logic        first_pending;
 
   logic        lose;
+  logic        foreign;
   logic        position_zero;
   logic        bip_match;
   logic        lock_now;
@@ -135,11 +138,17 @@ module path_demapper #(
   assign lose           = fifo_flush | fifo_overflow | idle_timeout | poh_timeout;
   assign abort_now      = lose && first_pending && !in_valid;
   assign position_zero  = (position == 10'd0);
+
+  // A POH away from position 0 with a sequence that the frame does not
+  // expect is a far-end restart, so the lock ends at once and the hunt
+  // starts from it. An early or late POH of the expected sequence (a block
+  // lost or added on the line) is left to the position 0 checks.
+  assign foreign = in_valid && locked && !position_zero && candidate && !sequence_known;
   assign bip_match      = (block_bip == bip_parity);
 
   // Hunt takes any candidate as position 0. A failed check at the next
-  // position 0, the third bad POH or a timeout starts over from the block in
-  // hand when it is a candidate itself. After a flush or an overflow the
+  // position 0, the third bad POH, a foreign POH or a timeout starts over
+  // from the block in hand when it is a candidate itself. After a flush or an overflow the
   // block in hand is not used, because the blocks behind it are lost.
   always_comb begin
     lock_now     = 1'b0;
@@ -154,7 +163,10 @@ module path_demapper #(
       verify_next  = 1'b0;
       start_verify = in_valid && candidate && !(fifo_flush || fifo_overflow);
     end else if (in_valid) begin
-      if (locked) begin
+      if (foreign) begin
+        locked_next  = 1'b0;
+        start_verify = 1'b1;
+      end else if (locked) begin
         if (position_zero) begin
           if (candidate && sequence_match) begin
             good_poh = 1'b1;
@@ -330,9 +342,10 @@ module path_demapper #(
   logic [8:0]  code_flip;
 
   // Words are written only while locked, and the block in the register is
-  // still written in the cycle in which lock is lost.
+  // still written in the cycle in which lock is lost, unless it is a foreign
+  // POH, which belongs to the new stream.
   assign even_load = in_valid && (locked || lock_now) && !position[0];
-  assign odd_load  = (in_valid && locked && position[0]) || abort_word;
+  assign odd_load  = (in_valid && locked && position[0] && !foreign) || abort_word;
 
   assign first_offset  = inject_bits[7:0] - (position[0] ? 8'd66 : 8'd0);
   assign second_offset = inject_bits[15:8] - (position[0] ? 8'd66 : 8'd0);

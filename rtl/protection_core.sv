@@ -26,7 +26,7 @@ module protection_core #(
 );
 
   localparam int GUARD = 4;
-  localparam int FULL  = 2032;
+  localparam int FULL  = 2037;
   localparam int DRAIN = 12;
 
   // SLOT PHASE

@@ -125,19 +125,41 @@ module ranchi_mta #(
     .reset     (ring_reset)
   );
 
+  // The other domain's reset is asserted at once in its synchronizer, so it
+  // is registered by the local clock before it reaches logic that it does
+  // not clear (FIFO valid and ready, the transmitter, the demappers). A
+  // flop that goes metastable at the assertion has a whole cycle to settle,
+  // and the reset is then held for at least two more edges.
+  logic line_reset_core_raw;
+  logic core_reset_line_raw;
+  logic line_reset_core_flop;
+  logic core_reset_line_flop;
+
   reset_sync u_line_reset_core_sync (
     .clk       (core_clk),
     .rst_n     (line_rst_n),
     .test_mode (test_mode),
-    .reset     (line_reset_in_core)
+    .reset     (line_reset_core_raw)
   );
 
   reset_sync u_core_reset_line_sync (
     .clk       (line_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset_in_line)
+    .reset     (core_reset_line_raw)
   );
+
+  always_ff @(posedge core_clk) begin
+    line_reset_core_flop <= line_reset_core_raw;
+  end
+
+  always_ff @(posedge line_clk) begin
+    core_reset_line_flop <= core_reset_line_raw;
+  end
+
+  // The tester drives every reset directly in test modes
+  assign line_reset_in_core = test_mode ? line_reset_core_raw : line_reset_core_flop;
+  assign core_reset_in_line = test_mode ? core_reset_line_raw : core_reset_line_flop;
 
   logic fifo_core_reset;
   logic fifo_line_reset;
@@ -374,7 +396,8 @@ module ranchi_mta #(
 
   line_transmitter u_line_transmitter (
     .clk           (line_clk),
-    .reset         (line_reset),
+    .reset         (fifo_line_reset),
+    .core_reset    (core_reset_in_line),
     .fifo_valid    (tx_line_valid),
     .fifo_ready    (tx_line_ready),
     .fifo_block    (tx_line_block),
