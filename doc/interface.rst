@@ -352,12 +352,22 @@ commit bit, so it never sees an entry while its bits are changing. Calendar
 and group identifier are shared by both directions, and the far end must use
 the same values.
 
-A path is beyond the buffer when it is locked and more than a buffer
-(2,048 words, 4,096 blocks) behind the read pointer, so its line is later
-than the other path's by more than the 5.2 us that a buffer holds. Such a
-path is not used while the other path is, and is never jumped back to. When
-the other path fails, the output pauses until the later path's words reach
-the read pointer, and no frame is delivered twice.
+A path is shown beyond the buffer (``PATH_STATUS`` bits 8 and 9) while it is
+locked, has written a word since it locked, and either
+
+- is more than a buffer (2,048 words, 4,096 blocks) behind the read pointer,
+  so its line is later than the other path's by more than the 5.2 us that a
+  buffer holds, or
+- has its write pointer a buffer or more behind that of the other path,
+  which is also locked and has written a word since it locked.
+
+A path more than a buffer behind the read pointer is also shown in signal
+fail. Such a path is not used while the other path is, and is never jumped
+back to. When the other path fails, the output pauses until the later path's
+words reach the read pointer, and no frame is delivered twice. A path of the
+second case alone is not in signal fail for it, and can be the path that the
+read pointer follows (0x018B, with the standby line the earlier one and the
+read pointer following working).
 
 A far end that restarts its stream must start the new stream at sequence 0
 to 7, or more than eight frames from the sequence that its old stream had
@@ -390,7 +400,11 @@ reset pulse acts in the same cycle.
        frame in progress at ``m_axis`` ends without TLAST. The next beat is
        the first beat of a new frame. ``s_axis_tready`` stays low until the
        client enables have been synchronized again, four core cycles after
-       reset ends. The transmitter restarts with a POH of sequence 0 at
+       reset ends. A frame in progress at ``s_axis`` ends with the reset, and
+       the next beat of each TID is taken as the first beat of a frame. The
+       upstream must therefore be reset together with the core and start
+       each TID with the first beat of a frame.
+       The transmitter restarts with a POH of sequence 0 at
        position 0. ``tm_out_valid`` is low from the first clock edge of the
        reset. ``tm_out_data`` may still take the word of the first stage at
        that edge, and holds it through the reset. The ring keeps its
@@ -445,7 +459,8 @@ Where requests meet
        effect at once: the rest of the frame is accepted and discarded, the
        client's rate adapter is emptied, and if a frame of that client has
        started on the line and not ended, an error block is sent in the
-       client's next slot.
+       client's next slot. The cut frame is counted once in
+       ``INGRESS_DROPPED``.
    * - TID out of range
      - The frame is accepted, discarded whole and counted.
    * - Egress full

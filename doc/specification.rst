@@ -498,8 +498,8 @@ buffer. The bit is set for a path that is current with a known ``F`` and
 either is more than a buffer behind a valid ``R`` (``d_p <= -2048``) or has
 the other current path's ``W`` a buffer or more ahead of its own, so that
 both orientations are shown. The bit follows the state at each refresh. A
-path that is beyond the buffer is also shown in signal fail (bits 2 and 3),
-because it has the margin.
+path more than a buffer behind ``R`` is also shown in signal fail (bits 2
+and 3), because it has the margin.
 
 A read is a *cut* when it is the first after a jump, or when a path in its
 mask is on another stream than the last word read. The second case is the
@@ -747,7 +747,9 @@ frame that is open at ``R`` and is still being delivered therefore ends
 before the switch, and the wait is at most one maximum-length frame. Any frame
 that the switch cuts (a preemptable one, or an express frame that started
 during the wait) leaves with TUSER bit 1. ``PATH_STATUS`` bit 6 is set from
-the request to the switch.
+the request to the switch. A forced request withdrawn during the wait ends it
+without the forced switch, and bit 6 clears. The other requests are then
+resolved as usual.
 
 The selector register and its neighbours:
 
@@ -791,18 +793,22 @@ or a reset until the next POH, so every calendar block is dropped until then
 and the loss is passed on as a cut.
 
 ``decoder_66b`` keeps for each client whether a frame is open, its class and
-one held beat. A start block opens a frame, with
-TUSER bit 0 from its SMD. A data block gives one beat, which is held until
+one held beat. A start block opens a frame, with TUSER bit 0 from its SMD.
+Any SMD other than SMD-E marks a preemptable frame, and bytes 1 to 6 of a
+start block are not checked. A data block gives one beat, which is held until
 the client's next block shows whether it is the last. A terminate block
 T\ :sub:`k` gives a last beat of ``k`` bytes, or marks the held beat last for
-``k`` equal to 0. An error block closes the open frame at once: the held beat,
-or an abort beat when none is held, leaves as the last beat with TUSER bit 1,
-and the client's blocks up to its next start block are discarded. A start
-block while a frame is open aborts the open frame in the same way, and so does
-any control block other than start, terminate and idle (an unknown type, or a
-POH in a calendar slot). When a client is disabled, its open frame is closed
-in the same way at once, because the calendar demapper drops the client's
-later blocks, including the error block that the far end sends.
+``k`` equal to 0. A start block followed at once by the client's
+T\ :sub:`0` ends with an abort beat. An error block closes the open frame at
+once: the held beat, or an abort beat when none is held, leaves as the last
+beat with TUSER bit 1, and the client's blocks up to its next start block are
+discarded and count one dropped frame if any data or terminate block is among
+them. A start block while a frame is open aborts the open frame in the same
+way, and so does any control block other than start, terminate and idle (an
+unknown type, or a POH in a calendar slot). When a client is disabled, its
+open frame is closed in the same way at once, because the calendar demapper
+drops the client's later blocks, including the error block that the far end
+sends.
 Blocks of a client with no open frame are discarded and their frame counted as
 dropped. In drop mode a discarded block gives no beat of its own and closes an
 open frame like an error block. A discarded start counts one dropped frame,
