@@ -681,8 +681,8 @@ Each domain has its own active-low reset pin. A reset is asserted at once,
 asynchronously, and released through two flops of its domain, so the domain
 leaves reset on the second rising edge of its clock after the pin rises.
 ``core_rst_n`` and ``line_rst_n`` each also reach the other side of the FIFOs
-through a synchronizer of that side's clock, so either one flushes all three
-FIFOs on both sides. While ``test_mode`` is 1 the synchronizers are bypassed
+through a synchronizer and one more register of that side's clock, so either
+one flushes all three FIFOs on both sides, one edge later on the other side. While ``test_mode`` is 1 the synchronizers are bypassed
 and each pin drives its domain's reset directly.
 
 .. list-table::
@@ -695,16 +695,22 @@ and each pin drives its domain's reset directly.
    * - ``core_rst_n``
      - ``clk_core``, and ``clk_line`` at the FIFOs
      - Empties the core buffers, clears the counters and the read pointer,
-       and both paths lose lock. ``m_axis_tvalid`` and ``tm_out_valid`` fall
-       at once and ``s_axis_tready`` rises four core cycles after the reset
-       ends. The transmitter restarts with sequence 0, so the far end
-       relocks. The ring registers are kept, and the core loads the
+       and both paths lose lock. ``s_axis_tready`` falls at once and rises
+       four core cycles after the reset ends. ``m_axis_tvalid`` and
+       ``tm_out_valid`` are low from the second ``clk_core`` edge of the
+       reset, so a beat can still transfer at the first. ``line_tx_*_valid``
+       is low from the second ``clk_line`` edge (the third when the port
+       falls within a register's setup time of the first edge). After the
+       release the line stays idle for 24 ``clk_line`` cycles and the
+       transmitter restarts with sequence 0, so the far end relocks. The ring registers are kept, and the core loads the
        calendar and group identifier from them again.
    * - ``line_rst_n``
      - ``clk_line``, and ``clk_core`` at the FIFOs
-     - Flushes the FIFOs and drives both ``line_tx_*_valid`` low. Both paths
-       lose lock, the core keeps its state, and the far end sees a gap and
-       relocks.
+     - Flushes the FIFOs and drives both ``line_tx_*_valid`` low from the
+       second ``clk_line`` edge of the reset. Both paths lose lock and the
+       core keeps its state. After the release the line stays idle for 24
+       ``clk_line`` cycles, longer than a far end's no-valid timeout, so the
+       far end relocks.
    * - ``ring_rst_n``
      - ``clk_ring``
      - Returns every register to its default, which disables every client

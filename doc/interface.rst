@@ -151,11 +151,12 @@ Line blocks
 
 A line block is 66 bits wide, with the sync header in bits 1:0. Bit 0 is
 sent first, so a data block has bits 1:0 at 2'b10 and a control block at
-2'b01 (IEEE 802.3, 49.2.4.3). ``line_rx_*_valid`` marks a block; a cycle with valid low carries
-nothing and does not count as a position. ``line_tx_*_valid`` is high in every
-``clk_line`` cycle in which the block is running normally, and low while
-either the core or the line is in reset. The block format is in the
-specification.
+2'b01 (IEEE 802.3, 49.2.4.3). ``line_rx_*_valid`` marks a block; a cycle
+with valid low carries nothing and does not count as a position.
+``line_tx_*_valid`` is high in every ``clk_line`` cycle in which the block is
+running normally. It is low while either the core or the line is in reset,
+from the edges given in `Resets`_, and for 24 ``clk_line`` cycles after
+either reset is released. The block format is in the specification.
 
 Register ring
 -------------
@@ -382,8 +383,39 @@ Resets
 
 Each domain has its own reset port. A reset is asserted at once and released
 through a two-stage synchronizer, so the domain leaves reset on the second
-rising edge of its clock after the port goes high. No port accepts a transfer
-while the logic behind it is in reset. While ``test_mode`` is high the
+rising edge of its clock after the port goes high. The core and line resets
+also reach the other domain, through a synchronizer and one more register of
+that domain's clock, so there they act one edge later. No port accepts a
+transfer while the logic behind it is in reset.
+
+The outputs fall at these edges, counted from the first rising edge of the
+output's clock after the reset port falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Output
+     - Reset
+     - Low from
+   * - ``s_axis_tready``
+     - ``core_rst_n``
+     - at once, so no beat transfers at the first ``clk_core`` edge
+   * - ``m_axis_tvalid``
+     - ``core_rst_n``
+     - the second ``clk_core`` edge. A beat offered before the reset can
+       still transfer at the first edge
+   * - ``tm_out_valid``
+     - ``core_rst_n``
+     - the second ``clk_core`` edge
+   * - ``line_tx_*_valid``
+     - ``line_rst_n``
+     - the second ``clk_line`` edge
+   * - ``line_tx_*_valid``
+     - ``core_rst_n``
+     - the second ``clk_line`` edge, or the third when the port falls within
+       a register's setup time of the first edge. The block sent at the
+       first edge is a whole block from before the reset While ``test_mode`` is high the
 synchronizers are bypassed: each reset port drives its domain's reset
 directly, so the tester asserts and releases it with its other pins, and a
 reset pulse acts in the same cycle.
@@ -397,7 +429,7 @@ reset pulse acts in the same cycle.
    * - ``core_rst_n``
      - Empties every core buffer and clears every core counter. The three
        line FIFOs are flushed on both sides. Both demappers lose lock, the
-       read pointer is cleared, and ``m_axis_tvalid`` falls at once, so a
+       read pointer is cleared, and ``m_axis_tvalid`` falls, so a
        frame in progress at ``m_axis`` ends without TLAST. The next beat is
        the first beat of a new frame. ``s_axis_tready`` stays low until the
        client enables have been synchronized again, four core cycles after
@@ -406,7 +438,7 @@ reset pulse acts in the same cycle.
        upstream must therefore be reset together with the core and start
        each TID with the first beat of a frame.
        The transmitter restarts with a POH of sequence 0 at
-       position 0. ``tm_out_valid`` is low from the first clock edge of the
+       position 0. ``tm_out_valid`` is cleared at the first clock edge of the
        reset. ``tm_out_data`` may still take the word of the first stage at
        that edge, and holds it through the reset. The ring keeps its
        registers. After the reset the core loads the calendar and group
@@ -416,8 +448,9 @@ reset pulse acts in the same cycle.
      - Flushes the three line FIFOs on both sides and drives both
        ``line_tx_*_valid`` low. Both demappers lose lock at once. The core
        side keeps its state, and the transmitter resumes at the block that
-       follows the last one accepted into the FIFO, so the far end sees a
-       gap and relocks.
+       follows the last one accepted into the FIFO. The line stays idle for
+       24 ``clk_line`` cycles after the release, longer than a far end's
+       no-valid timeout, so the far end loses lock and relocks.
    * - ``ring_rst_n``
      - Returns every register to its reset value, which disables every
        client and clears every protection command, and drops any packet in
@@ -484,7 +517,7 @@ Where requests meet
        apart (specification, Aligner). A path that locks while the other
        path is steady continues its stream without a cut.
    * - A path's lock that may be on an old stream
-     - A path whose first word lies in the first 4,096 words of the stream
+     - A path whose first word lies in the first 6,144 words of the stream
        while the other path is steady, or comes less than 8,191 core cycles
        after a stream started, is not read for a lap of its buffer (2,048
        words, 5.24 us). It then continues the other path's stream if that

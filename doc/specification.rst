@@ -33,7 +33,7 @@ Sizes and rates
      - 2048 words, 4096 blocks, 5.243 us
      - 11-bit word address, two blocks a word
    * - Tolerated differential delay
-     - 4,054 blocks, 5.189 us
+     - 4,064 blocks, 5.202 us
      - see `Margins and timeouts`_
    * - Clients
      - 5 (``NUM_CLIENTS``; 3 to 5 supported)
@@ -367,7 +367,7 @@ locked path is in one of four zones:
      - ``d_p >= FULL``
      - word ``R`` must be read soon or it is overwritten
 
-``GUARD`` is 4 words and ``FULL`` 2,032 words. We use these terms for a path:
+``GUARD`` is 4 words and ``FULL`` 2,037 words. We use these terms for a path:
 
 - *Current*: it is locked, and its ``relock`` pulse has come since it last
   lost lock.
@@ -408,7 +408,7 @@ it jumps to such a path if that path
 - is not started,
 - is full, or
 - is beyond reach, fresh and on another stream than the last word read,
-  with its first word below word 4,096 or ``d_p <= -4096`` (see `Paths
+  with its first word below word 6,144 or ``d_p <= -4096`` (see `Paths
   beyond a buffer apart`_).
 
 The selected path is preferred. The target is ``F_p`` while
@@ -452,7 +452,7 @@ and the words between the later path's ``W`` and ``R`` left a second time
 
 A path beyond reach is therefore jumped back to only when it is on another
 stream than the last word read and that stream has the look of a far-end
-restart: its first word lies below word 4,096 (a restart at sequence 0 to
+restart: its first word lies below word 6,144 (a restart at sequence 0 to
 7), or the path is two buffers or more behind ``R`` (``d_p <= -4096``). Any
 other path beyond reach is waited for. When the earlier path fails, ``R``
 waits for the later one as it waits for any path behind it. The later path
@@ -475,7 +475,7 @@ Three more rules keep the paths apart without joining streams:
   restarted path the old stream's bit, with ``R`` waiting for it until its
   ``W`` reached ``R`` (tens of milliseconds) and no cut at the join.
 - A path that is behind, out of signal fail and has the margin loses the
-  margin when the other usable path's ``W`` is less than 2,027 words
+  margin when the other usable path's ``W`` is less than 2,032 words
   (``FULL - GUARD - 1``) ahead of its own. ``R`` then waits for it once and
   the paths align again after a delay that grew beyond the buffer and came
   back.
@@ -485,7 +485,7 @@ What stays open beyond the buffer, each needing a delay beyond the
 requirements:
 
 - A later path that starts a stream while it is beyond reach with a first
-  word below word 4,096 (at start-up, when the earlier path fails during
+  word below word 6,144 (at start-up, when the earlier path fails during
   the later one's first probation) is jumped back to, and words are
   delivered a second time after a cut (`Faults of the cut rule`_, tenth
   fault).
@@ -570,12 +570,13 @@ in the rules below, *steady* for the other path means steady and not on
 probation. Steady counts the demapper's signal fail, not the buffer margin.
 
 - A first word that comes while the other path is steady, and lies below
-  word 4,096 (the first words of sequences 0 to 7), puts its path on
+  word 6,144 (``EARLY``, above the first word of any restart at sequence 0
+  to 7), puts its path on
   probation. The path is not usable and no jump goes to it until it has
   written a whole lap of 2,048 words since ``F``. It then takes the other
   path's bit if that path stayed steady throughout, and otherwise starts a
   new stream.
-- A first word at word 4,096 or above takes the bit of a steady other path
+- A first word at word 6,144 or above takes the bit of a steady other path
   at once, if no stream has been started for 8,191 cycles and the word lies
   less than a buffer (2,048 words) from that path's ``W`` (the shortcut
   below). Otherwise it is on probation as in the first case.
@@ -605,20 +606,28 @@ starts a stream at once.
 
 The shortcut rests on three bounds. The first two assume that a far end
 starts every stream at sequence 0, as this block does after a core reset,
-and both use the tolerated delay (2,027 words) by which a restart reaches
+and both use the tolerated delay (2,032 words) by which a restart reaches
 the second line after the first:
 
 - A path on the new stream that commits its first word while the other
-  path is still steady on the old one does so less than 2,027 words plus a
+  path is still steady on the old one does so less than 2,032 words plus a
   frame after the new stream started at word 0, so its first word lies
   below word 2,560 (sequence 5).
 - A path still on the old stream whose first word comes while the other
-  path is steady on the new one does so less than 2,027 words after the
+  path is steady on the new one does so less than 2,032 words after the
   restart reached the first line. The new stream was started after that,
   by the other path, so the first word comes less than 8,191 cycles after
   a stream start. Release 1.2 took the shortcut there too. A jump could
   then go to that path once the new stream's path failed, and read the old
   stream after the new one.
+
+The first bound also sets ``EARLY``. A far end that restarts at sequence
+``s`` commits its first word of the new stream less than 2,032 words plus a
+frame after word ``s x 512``, so below word ``s x 512 + 2,544``. For the
+restarts at sequence 0 to 7 that the interface document allows, that is
+below word 6,128, and ``EARLY`` is 6,144 words (twelve frames). Each such
+restart therefore goes on probation and ends in a cut, whatever sequence the
+old stream had reached.
 
 The third bound covers a far end that restarts at another sequence
 (design review E-1). On one stream the two lines differ by the differential
@@ -633,7 +642,7 @@ joined the new stream to the old one without a cut when the other path
 failed. A first word a buffer or more from the steady path's ``W`` is now
 on probation, and a lap shows which stream it is on.
 
-A first word at word 4,096 or above with no recent stream, less than a
+A first word at word 6,144 or above with no recent stream, less than a
 buffer from a steady path's ``W``, is therefore on that path's stream, as
 long as the far end starts each new stream at sequence 0 to 7 or more than
 eight frames from the sequence that its old stream had reached. A far end
@@ -648,13 +657,13 @@ within 4 us of a relock. The shortcut also takes only a settled witness: in
 release 1.2 it copied the bit of a path that was itself on probation, which
 cut the stream twice (the eighth fault in `Faults of the cut rule`_).
 
-The restart reaches every line within the tolerated delay (2,027 words) of
+The restart reaches every line within the tolerated delay (2,032 words) of
 the first one, a path's first word comes at least a frame after the restart
 reached its line, and the other path is in signal fail at most a frame
 after the restart reaches it, so a lap is enough for a steady other path on
 the old stream to fail. The margin is small: the lap ends no earlier than
 2,560 words after the restart reached the first line, and the other path is
-in signal fail by 2,539 words, 21 words (54 ns) earlier. It holds because
+in signal fail by 2,544 words, 16 words (41 ns) earlier. It holds because
 the demapper locks only on two POHs whose sequences follow each other, so
 no lock pairs a POH of the old stream with one of the new, and the first bad
 POH sets signal fail within a few cycles. Nothing at the ports tells a start from a restart
@@ -678,8 +687,9 @@ Margins and timeouts
 The later path holds ``R`` between ``GUARD`` and ``GUARD + 1`` words behind
 its ``W``, and the earlier path is ahead of that by the differential delay. It
 stays below ``FULL`` while the differential delay is less than
-``2 x (FULL - GUARD - 1)`` blocks, which is 4,054 blocks or 5.189 us at
-1.28 ns a block. Beyond that, or when the later path stops, the earlier path
+``2 x (FULL - GUARD - 1)`` blocks, which is 4,064 blocks or 5.202 us at
+1.28 ns a block. The requirements ask for 5.2 us (4,062.5 blocks), and
+``FULL`` is the smallest value that reaches it. Beyond that, or when the later path stops, the earlier path
 becomes full while the later one is behind. The later path then gets the
 margin and ``R`` follows the earlier one. A stopped path is therefore dropped
 at the margin or at its no-valid timeout of 24 cycles, whichever comes first,
@@ -687,10 +697,10 @@ and no word is overwritten before it is read. The margin clears when the path
 is serving again. The status shows the demapper's signal fail or the margin
 as the path's signal fail.
 
-``FULL`` leaves 16 words of the 2,048. A usable path that becomes full is read
+``FULL`` leaves 11 words of the 2,048. A usable path that becomes full is read
 at the next decision, and its ``W`` moves by at most one word in between, so a
 path is at most ``FULL + 1`` words ahead at a read. Word ``R`` is overwritten
-only at 2,048. The rest of the 16 words is margin, and covers among other
+only at 2,048. The rest of the 11 words is margin, and covers among other
 things the 12-cycle pause of a forced switch, which ends anyway when a path
 becomes full.
 
@@ -830,7 +840,7 @@ decoder needs.
 
 When ``m_axis_tready`` is low, ``R`` holds and the buffers absorb the stall.
 The longest stall absorbed without loss, at zero differential delay, is
-``2 x (FULL - GUARD - 1)`` blocks (4,054 blocks, 5.19 us) at the line rate,
+``2 x (FULL - GUARD - 1)`` blocks (4,064 blocks, 5.20 us) at the line rate,
 counted from when the egress FIFO stops taking beats. At differential delay
 ``D`` it is shorter by ``D``. Once a path becomes full during a stall, ``R``
 advances in drop mode. The blocks read are passed on with ``sel_discard`` set
@@ -1713,7 +1723,7 @@ Nothing at the ports tells working's first word from one of the old stream
 on a line that is 2,048 words later, so no rule on indices closes the case
 for first words near the far end's start. The rule that closes it in the
 model waits for the restart to show. The far end's restart reaches every
-line within the tolerated delay (2,027 words) of the first one, a path's
+line within the tolerated delay (2,032 words) of the first one, a path's
 first word comes at least a frame after the restart reached its line, and
 the other path is in signal fail at most a frame after the restart reaches
 it. A whole lap of 2,048 words after the first word is therefore enough for
@@ -1911,7 +1921,7 @@ With the rule of release 2.0 ``R`` waits for standby, which is then read
 from word ``R`` on. The model has the first form of that rule, in which a
 jump back needs only another stream than the last word read. The RTL adds
 three parts after the review of the rule (design review J-1 to J-5): the
-jump back also needs a first word below word 4,096 or a path two buffers
+jump back also needs a first word below word 6,144 or a path two buffers
 behind ``R``, a probation whose first word lay two buffers from its witness
 ends in a new stream, and a behind path loses the margin once the other
 path is back within the tolerated delay. The model's sizes (a buffer of
