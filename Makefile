@@ -76,6 +76,48 @@ protection-bench:
 	echo "PROTECTION BENCH: $$passed runs passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# BOUNDARY BENCH
+# Runs at the line, reset and client boundaries, built and run as the
+# protection bench is. BOUNDARY_ROOT points the RTL at another checkout, whose
+# own design file gives the list of RTL files.
+BOUNDARY_DIR     := build/boundary_bench
+BOUNDARY_RUNS    := header line_reset_short tready_reset_edge reset_crossing
+BOUNDARY_JOBS    ?= 4
+BOUNDARY_ROOT    ?= .
+BOUNDARY_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BOUNDARY_ROOT)/design.json'))['files']))")
+BOUNDARY_SOURCES  = $(addprefix $(BOUNDARY_ROOT)/,$(BOUNDARY_RTL)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \
+                    tb/bench_pkg.sv tb/line_loop.sv tests/boundary/boundary_tb.sv
+
+.PHONY: boundary-bench
+boundary-bench:
+	rm -rf $(BOUNDARY_DIR)
+	mkdir -p $(BOUNDARY_DIR)
+	@if [ -z "$(BOUNDARY_RTL)" ] || ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module boundary_tb \
+	    -j $(BOUNDARY_JOBS) --Mdir $(BOUNDARY_DIR)/obj -o sim $(BOUNDARY_SOURCES) > $(BOUNDARY_DIR)/build.log 2>&1; then \
+	  echo "BOUNDARY BENCH: the bench did not build, see $(BOUNDARY_DIR)/build.log"; \
+	  echo "BOUNDARY BENCH: 0 runs passed, $(words $(BOUNDARY_RUNS)) failed"; \
+	  exit 1; \
+	fi
+	@passed=0; failed=0; \
+	for run in $(BOUNDARY_RUNS); do \
+	  log=$(BOUNDARY_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BOUNDARY_DIR)/obj/sim +test=$$run +period_ns=1.0 > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    passed=$$((passed + 1)); \
+	    printf 'PASS test=%s (%.1f s)\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL test=%s (%.1f s, exit status %s)\n' $$run $$seconds $$status; \
+	    grep 'BENCH FAIL\|%Error' $$log | head -n 8; \
+	  fi; \
+	done; \
+	echo "BOUNDARY BENCH: $$passed runs passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # The surviving mutant of the tag-discard enable must be proved equal at the
 # outputs of protection_core, and two mutants that change an output must be
 # found different. Any other outcome fails.
