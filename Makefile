@@ -40,7 +40,8 @@ coverage:
 # The second bench of the block, run once for each case as sign-off runs an
 # extra bench. PROTECTION_ROOT points the RTL at another checkout.
 PROTECTION_DIR     := build/protection_bench
-PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_late
+PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_late \
+                      delay_limit delay_limit_swapped
 PROTECTION_JOBS    ?= 4
 PROTECTION_ROOT    ?= .
 PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \

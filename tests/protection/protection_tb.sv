@@ -274,6 +274,45 @@ module protection_tb;
     $display("%0.0f ns: %s (PATH_STATUS %h)", $realtime, what, status_now);
   endtask
 
+  // STATUS HOLD
+  // Once set, every refresh must show the held bits, and the first one that does not is reported
+  bit          holding = 0;
+  logic [15:0] hold_mask = '0;
+  logic [15:0] hold_value = '0;
+  int          hold_breaks = 0;
+  real         hold_break_ns = 0.0;
+
+  initial begin
+    forever begin
+      @(status_read);
+      if (holding && (status_now & hold_mask) != hold_value) begin
+        if (hold_breaks == 0) begin
+          hold_break_ns = $realtime;
+          note_failure($sformatf("PATH_STATUS %h, where the masked bits (%h) must stay %h", status_now, hold_mask,
+                                 hold_value));
+        end
+        hold_breaks++;
+      end
+    end
+  end
+
+  task automatic hold_status(input logic [15:0] mask, input logic [15:0] value);
+    hold_mask = mask;
+    hold_value = value;
+    holding = 1;
+  endtask
+
+  task automatic release_status(input string what);
+    holding = 0;
+    if (hold_breaks > 0) begin
+      note_failure($sformatf("%s: %0d of the refreshes since %0.0f ns broke it, the last PATH_STATUS %h", what,
+                             hold_breaks, hold_break_ns, status_now));
+    end else begin
+      $display("%0.0f ns: %s held", $realtime, what);
+    end
+    hold_breaks = 0;
+  endtask
+
   // CLIENT STREAM IN
   // Beats go round the clients in calendar order, so that every client's rate adapter is refilled at its share
   // of the slots. The length follows from the client and serial number, so a frame can be checked whole at m_axis.
@@ -360,6 +399,35 @@ module protection_tb;
     end
   end
 
+  // A cut frame may end early, but what it carries must be the start of one frame of its own client
+  bit strict_cuts = 0;
+
+  function automatic int unsigned prefix_hash(int client, int unsigned serial, int length, int count);
+    int unsigned hash = hash_start();
+    for (int i = 0; i < count; i++) begin
+      hash = hash_step(hash, frame_byte(client, serial, length, i));
+    end
+    return hash;
+  endfunction
+
+  function automatic void check_cut_frame(int client);
+    int unsigned serial = {8'd0, rx_head[client][3], rx_head[client][1], rx_head[client][0]};
+    int          length;
+
+    if (rx_length[client] >= 3 && rx_head[client][2] != {5'h15, 3'(client)}) begin
+      stop_bench($sformatf("m_axis client %0d: frame of %0d bytes with TUSER[1] does not start as a frame of this client (byte 2 is %h)",
+                           client, rx_length[client], rx_head[client][2]));
+      return;
+    end
+    if (rx_length[client] < 4) return;
+    length = serial >= 1 && serial <= sent_serial[client] ? length_of(client, serial) : 0;
+    if (length == 0 || rx_length[client] > length ||
+        rx_hash[client] != prefix_hash(client, serial, length, rx_length[client])) begin
+      stop_bench($sformatf("m_axis client %0d: frame of %0d bytes with TUSER[1] is not the start of a frame that was sent (header serial %0d, %0d bytes sent)",
+                           client, rx_length[client], serial, length));
+    end
+  endfunction
+
   function automatic void frame_ended(int client, bit cut);
     int unsigned serial = {8'd0, rx_head[client][3], rx_head[client][1], rx_head[client][0]};
     bit          named = rx_length[client] >= 4 && rx_head[client][2] == {5'h15, 3'(client)};
@@ -387,6 +455,7 @@ module protection_tb;
       end
     end
     if (cut) begin
+      if (strict_cuts) check_cut_frame(client);
       cut_frames++;
       cuts_by_client[client]++;
       return;
@@ -690,6 +759,85 @@ module protection_tb;
     $display("%0.0f ns: %0d frames after the relock, %0d cut in all", $realtime, good_frames - good_before, cut_frames);
   endtask
 
+  // Switch under a command while the output is timed
+  task automatic switch_step(input logic [15:0] command, input logic [15:0] chosen, input string what);
+    int good_before = good_frames;
+
+    longest_pause_ns = 0.0;
+    last_beat_ns = $realtime;
+    timing_pause = 1;
+    reg_write(PROTECTION_COMMAND, command);
+    wait_status(STANDBY_CHOSEN, chosen, 1000.0, what, 0);
+    #2000;
+    timing_pause = 0;
+    $display("%0.0f ns: %0d frames in the 2 us after the %s, longest pause at m_axis %0.0f ns", $realtime,
+             good_frames - good_before, what, longest_pause_ns);
+    if (good_frames < good_before + 8) begin
+      note_failure($sformatf("%0d frames left m_axis in the 2 us after the %s", good_frames - good_before, what));
+    end
+    if (longest_pause_ns > 1000.0) begin
+      note_failure($sformatf("m_axis paused %0.0f ns after the %s", longest_pause_ns, what));
+    end
+  endtask
+
+  // Lines 4,062 blocks (5.199 us) apart, within the 5.2 us that a buffer holds. The paths align a lap after
+  // the later one's first word and must stay aligned to 30 us and beyond. A forced switch to standby, a manual
+  // switch back to working and a signal fail of working must then each lose, repeat and cut no frame, as must
+  // the manual switch to working that comes first when standby was selected at start-up.
+  task automatic run_delay_limit(input bit swapped);
+    int  short_delay = swapped ? 150 : 100;
+    int  long_delay = short_delay + 4062;
+    int  cut_before;
+    int  good_before;
+
+    watchdog_ns = 60000.0;
+    strict_cuts = 1;
+    if (swapped) bring_up(long_delay, short_delay, 16'd0);
+    else bring_up(short_delay, long_delay, 16'd0);
+    wait_status(SETTLED, HEALTHY, 20000.0, "both paths aligned, 4,062 blocks apart");
+
+    // From the alignment on, no frame may be lost or cut
+    counting_losses = 1;
+    cut_before = cut_frames;
+    hold_status(SETTLED | WORKING_BEYOND | STANDBY_BEYOND, HEALTHY);
+    if ($realtime < 30000.0) #(30000.0 - $realtime);
+    $display("%0.0f ns: %0d frames delivered, %0d lost and %0d cut since the alignment", $realtime, good_frames,
+             lost_frames, cut_frames - cut_before);
+
+    // Standby is selected when working, the later path, was not usable at start-up
+    if ((status_now & STANDBY_CHOSEN) != 0) begin
+      switch_step(16'h0004, 16'h0000, "manual switch to working");
+      reg_write(PROTECTION_COMMAND, 16'h0000);
+    end
+    switch_step(16'h0002, STANDBY_CHOSEN, "forced switch to standby");
+    reg_write(PROTECTION_COMMAND, 16'h0000);
+    switch_step(16'h0004, 16'h0000, "manual switch to working");
+    reg_write(PROTECTION_COMMAND, 16'h0000);
+    release_status("alignment from the first alignment to the signal fail");
+
+    // Working's line stops, and standby takes over
+    good_before = good_frames;
+    longest_pause_ns = 0.0;
+    last_beat_ns = $realtime;
+    timing_pause = 1;
+    u_loop_working.stopped = 1;
+    $display("%0.0f ns: working's line stopped", $realtime);
+    wait_status(STANDBY_CHOSEN, STANDBY_CHOSEN, 2000.0, "signal-fail switch to standby", 0);
+    #3000;
+    timing_pause = 0;
+    $display("%0.0f ns: %0d frames from standby, longest pause at m_axis %0.0f ns", $realtime,
+             good_frames - good_before, longest_pause_ns);
+    if (good_frames < good_before + 20) begin
+      note_failure($sformatf("%0d frames left m_axis in the 3 us after working's line stopped", good_frames - good_before));
+    end
+    if (longest_pause_ns > 1000.0) begin
+      note_failure($sformatf("m_axis paused %0.0f ns after working's line stopped", longest_pause_ns));
+    end
+    if (lost_frames > 0) note_failure($sformatf("%0d frames lost after the alignment", lost_frames));
+    if (cut_frames > cut_before) note_failure($sformatf("%0d frames ended with TUSER[1] after the alignment",
+                                                       cut_frames - cut_before));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -699,6 +847,8 @@ module protection_tb;
     else if (test_name == "far_sequence") run_far_sequence();
     else if (test_name == "forced_relock") run_forced_relock(0);
     else if (test_name == "forced_relock_late") run_forced_relock(1);
+    else if (test_name == "delay_limit") run_delay_limit(0);
+    else if (test_name == "delay_limit_swapped") run_delay_limit(1);
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
