@@ -41,7 +41,8 @@ coverage:
 # extra bench. PROTECTION_ROOT points the RTL at another checkout.
 PROTECTION_DIR     := build/protection_bench
 PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_late \
-                      delay_limit delay_limit_swapped
+                      delay_limit delay_limit_swapped \
+                      core_restart_0 core_restart_1 core_restart_2 core_restart_3
 PROTECTION_JOBS    ?= 4
 PROTECTION_ROOT    ?= .
 PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \

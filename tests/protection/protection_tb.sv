@@ -347,6 +347,9 @@ module protection_tb;
     int left;
     if (!core_rst_n) begin
       beat_valid = 0;
+
+      // A frame that a core reset cuts at s_axis is given up, and the next beat opens a new one
+      for (int k = 0; k < NUM_CLIENTS; k++) frame_offset[k] = frame_length[k];
     end else begin
       if (beat_valid && s_axis_tready) begin
         frame_offset[beat_client] += 8;
@@ -580,6 +583,17 @@ module protection_tb;
   endtask
 
   // CASES
+  // A run named STEM followed by a number takes that parameter point of the case
+  function automatic int point_of(string stem);
+    string rest;
+    if (test_name.len() <= stem.len() || test_name.substr(0, stem.len() - 1) != stem) return -1;
+    rest = test_name.substr(stem.len(), test_name.len() - 1);
+    foreach (rest[i]) begin
+      if (rest[i] < "0" || rest[i] > "9") return -1;
+    end
+    return rest.atoi();
+  endfunction
+
   // The later path stays beyond a buffer behind R, or within it, while working alone is read. Working's line
   // then stops: no frame may leave twice, and none may be lost or cut.
   task automatic run_failover(input int standby_delay, input bit beyond);
@@ -838,6 +852,90 @@ module protection_tb;
                                                        cut_frames - cut_before));
   endtask
 
+  // Every client must deliver an intact frame that was taken at s_axis after the restart
+  int unsigned restart_serial [NUM_CLIENTS];
+
+  task automatic settle_after_restart(input real timeout_ns, input string what);
+    // The paths relock at least a frame after the restart, so the status is not looked at before that
+    #(3.0 * FRAME_NS);
+    wait_status(SETTLED, HEALTHY, timeout_ns, what);
+    recovered_serial = sent_serial;
+    recovered = 1;
+    #3000;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (last_good[c] <= restart_serial[c]) begin
+        note_failure($sformatf("m_axis client %0d: no frame taken after the restart arrived intact (last intact frame %0d, %0d taken before the restart)",
+                               c, last_good[c], restart_serial[c]));
+      end
+    end
+    $display("%0.0f ns: %0d intact frames and %0d cut in all", $realtime, good_frames, cut_frames);
+  endtask
+
+  // Core reset of this block with the lines looped back. The lines still carry the old stream's last frames
+  // after the reset, a path can lock on them again, and the new stream's first POH then reaches it in the
+  // middle of a frame. No frame may leave on another client, and no frame may take bytes of the new stream.
+  task automatic run_core_restart(input int point);
+    int  working_delays [4] = '{2100, 4200, 3000, 5000};
+    int  standby_delays [4] = '{5100, 2600, 3000, 8000};
+    real widths [4] = '{1.3, 7.0, 4.0, 10.0};
+    real phases [4] = '{700.0, 1900.0, 700.0, 1234.0};
+    real reset_ns;
+    real end_ns [2];
+    bit  relocked_on_old [2];
+    int  order [2];
+
+    if (point < 0 || point > 3) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    #(phases[point]);
+
+    @(posedge clk_core);
+    #0.3;
+    core_rst_n = 1'b0;
+    reset_ns = $realtime;
+    restart_serial = sent_serial;
+    // The lines still carry frames that have left from the earlier path, and the reset clears all that the
+    // block knew of them, so such a frame may leave again
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      rx_open[c] = 0;
+      last_good[c] = 0;
+    end
+    fork
+      begin
+        int silent = 0;
+        @(posedge clk_line);
+        while (line_tx_working_valid === 1'b1) @(posedge clk_line);
+        while (line_tx_working_valid !== 1'b1) begin
+          silent++;
+          @(posedge clk_line);
+        end
+        $display("%0.0f ns: the transmitter sent nothing for %0d clk_line cycles", $realtime, silent);
+      end
+    join_none
+    #(widths[point]);
+    core_rst_n = 1'b1;
+    $display("%0.0f ns: core reset for %0.1f ns", reset_ns, widths[point]);
+
+    // The old stream ends at a line's output a line delay after the reset
+    end_ns[0] = reset_ns + BLOCK_NS * working_delays[point];
+    end_ns[1] = reset_ns + BLOCK_NS * standby_delays[point];
+    order[0] = end_ns[0] <= end_ns[1] ? 0 : 1;
+    order[1] = 1 - order[0];
+    foreach (order[k]) begin
+      if ($realtime < end_ns[order[k]] - 20.0) #(end_ns[order[k]] - 20.0 - $realtime);
+      relocked_on_old[order[k]] = (status_now & (order[k] == 0 ? WORKING_LOCKED : STANDBY_LOCKED)) != 0;
+      $display("%0.0f ns: the old stream ends on the %s line, which is %s", $realtime,
+               order[k] == 0 ? "working" : "standby", relocked_on_old[order[k]] ? "locked on it" : "not locked");
+    end
+    if (!relocked_on_old[0] && !relocked_on_old[1]) begin
+      stop_bench("no path had locked on the old stream again when it ended, so the case was not reached");
+    end
+
+    settle_after_restart(30000.0, "both paths aligned again after the core reset");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -849,6 +947,7 @@ module protection_tb;
     else if (test_name == "forced_relock_late") run_forced_relock(1);
     else if (test_name == "delay_limit") run_delay_limit(0);
     else if (test_name == "delay_limit_swapped") run_delay_limit(1);
+    else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
