@@ -582,6 +582,76 @@ module protection_tb;
     restart_done[path] = 1;
   endtask
 
+  // LINE FRAMES
+  // The restarts are placed by the POHs that the loops find, so each line must show one every 1,024 blocks
+  // with the next sequence until its restart
+  int          line_pohs [2] = '{0, 0};
+  int          line_irregular [2] = '{0, 0};
+  int          line_gap [2] = '{0, 0};          // blocks before the POH, at the last irregular one
+  logic [15:0] line_sequence [2];
+  int          line_since [2] = '{0, 0};
+
+  always @(negedge clk_line) begin
+    int          count;
+    int          since;
+    logic [15:0] last;
+    for (int p = 0; p < 2; p++) begin
+      count = p == 0 ? u_loop_working.poh_passed : u_loop_standby.poh_passed;
+      since = p == 0 ? u_loop_working.since_poh : u_loop_standby.since_poh;
+      last = p == 0 ? u_loop_working.last_sequence : u_loop_standby.last_sequence;
+      if (count != line_pohs[p]) begin
+        if (line_pohs[p] > 0 && !restart_begun[p] && (line_since[p] != 1023 || last != line_sequence[p] + 16'd1)) begin
+          line_irregular[p]++;
+          line_gap[p] = line_since[p];
+        end
+        line_pohs[p] = count;
+        line_sequence[p] = last;
+      end
+      line_since[p] = since;
+    end
+  end
+
+  task automatic check_line_frames();
+    for (int p = 0; p < 2; p++) begin
+      if (line_pohs[p] < 2 || line_irregular[p] > 0) begin
+        stop_bench($sformatf("the %s line does not show a POH every 1,024 blocks with the next sequence (%0d POHs, %0d of them irregular, the last after %0d blocks), so no far-end restart can be placed on it",
+                             p == 0 ? "working" : "standby", line_pohs[p], line_irregular[p], line_gap[p]));
+      end
+    end
+  endtask
+
+  // A far end that stops in the middle of the frame before old_sequence, after the block at cut_position,
+  // sends nothing for idle blocks and starts again with the POH of old_sequence, numbered first_sequence.
+  // The line skips the rest of the frame, which the far end never sent, so it becomes that much shorter.
+  task automatic cut_line(input int path, input logic [15:0] old_sequence, input logic [15:0] first_sequence,
+                          input int cut_position, input int idle);
+    int skip = 1023 - cut_position - idle;
+
+    forever begin
+      @(negedge clk_line);
+      if (path == 0 && u_loop_working.poh_passed > 0 && u_loop_working.last_sequence == 16'(old_sequence - 1) &&
+          u_loop_working.since_poh == cut_position) break;
+      if (path == 1 && u_loop_standby.poh_passed > 0 && u_loop_standby.last_sequence == 16'(old_sequence - 1) &&
+          u_loop_standby.since_poh == cut_position) break;
+    end
+    restart_begun[path] = 1;
+    $display("%0.0f ns: far-end restart reaches the %s line after position %0d, %0d idle blocks, then sequence %0d from original sequence %0d",
+             $realtime, path == 0 ? "working" : "standby", cut_position, idle, first_sequence, old_sequence);
+    if (path == 0) u_loop_working.stopped = 1;
+    else u_loop_standby.stopped = 1;
+    repeat (idle) @(negedge clk_line);
+    if (path == 0) begin
+      u_loop_working.delay -= skip;
+      u_loop_working.sequence_offset = first_sequence - old_sequence;
+      u_loop_working.stopped = 0;
+    end else begin
+      u_loop_standby.delay -= skip;
+      u_loop_standby.sequence_offset = first_sequence - old_sequence;
+      u_loop_standby.stopped = 0;
+    end
+    restart_done[path] = 1;
+  endtask
+
   // CASES
   // A run named STEM followed by a number takes that parameter point of the case
   function automatic int point_of(string stem);
@@ -936,6 +1006,38 @@ module protection_tb;
     settle_after_restart(30000.0, "both paths aligned again after the core reset");
   endtask
 
+  // A far end that restarts in the middle of its frame, at sequence 0 to 6 or far from its old sequence, after
+  // 0 to 15 idle blocks, with the lines 0 to 3,800 blocks apart. The same checks as after a core reset.
+  task automatic run_far_restart(input int point);
+    int          working_delays [5] = '{2000, 1500, 4300, 1800, 3000};
+    int          standby_delays [5] = '{2000, 5300, 2600, 3800, 6800};
+    int          cut_positions [5] = '{517, 211, 800, 1000, 333};
+    int          idles [5] = '{0, 15, 7, 9, 12};
+    int          new_sequences [5] = '{0, 3, -1000, 6, -30000};   // negative: that far above the old sequence
+    logic [15:0] old_sequence;
+    logic [15:0] first_sequence;
+
+    if (point < 0 || point > 4) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    check_line_frames();
+    #1000;
+
+    old_sequence = (u_loop_working.last_sequence > u_loop_standby.last_sequence ? u_loop_working.last_sequence :
+                    u_loop_standby.last_sequence) + 16'd2;
+    first_sequence = new_sequences[point] >= 0 ? 16'(new_sequences[point]) : old_sequence + 16'(-new_sequences[point]);
+    fork
+      cut_line(0, old_sequence, first_sequence, cut_positions[point], idles[point]);
+      cut_line(1, old_sequence, first_sequence, cut_positions[point], idles[point]);
+    join_none
+    wait (restart_begun[0] || restart_begun[1]);
+    restart_serial = sent_serial;
+    wait (restart_done[0] && restart_done[1]);
+    settle_after_restart(30000.0, "both paths aligned again after the far-end restart");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -948,6 +1050,7 @@ module protection_tb;
     else if (test_name == "delay_limit") run_delay_limit(0);
     else if (test_name == "delay_limit_swapped") run_delay_limit(1);
     else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
+    else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
