@@ -43,7 +43,8 @@ PROTECTION_DIR     := build/protection_bench
 PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_late \
                       delay_limit delay_limit_swapped \
                       core_restart_0 core_restart_1 core_restart_2 core_restart_3 \
-                      far_restart_0 far_restart_1 far_restart_2 far_restart_3 far_restart_4
+                      far_restart_0 far_restart_1 far_restart_2 far_restart_3 far_restart_4 \
+                      restart_seven_0 restart_seven_1 restart_seven_2
 PROTECTION_JOBS    ?= 4
 PROTECTION_ROOT    ?= .
 PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \

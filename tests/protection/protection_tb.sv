@@ -1038,6 +1038,68 @@ module protection_tb;
     settle_after_restart(30000.0, "both paths aligned again after the far-end restart");
   endtask
 
+  // The far end restarts at sequence 7 when it has reached sequence 10 to 12, with the lines 2,600 to 3,800
+  // blocks apart and 40 to 120 idle blocks before the new POH. The stream started with the first path's
+  // first word, about 10 us before, so no stream is recent. The earlier path relocks on sequences 7 and 8
+  // while the later one is still steady on the old stream, and the later one then fails at the restart. The
+  // frames open at m_axis then must end with TUSER[1].
+  task automatic run_restart_seven(input int point);
+    int          working_delays [3] = '{100, 3900, 150};
+    int          standby_delays [3] = '{2700, 100, 3150};
+    logic [15:0] reached [3] = '{16'd10, 16'd12, 16'd11};
+    int          gaps [3] = '{40, 120, 80};
+    int          earlier;
+    int          later;
+
+    if (point < 0 || point > 2) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    earlier = working_delays[point] < standby_delays[point] ? 0 : 1;
+    later = 1 - earlier;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    check_line_frames();
+    if (failed) return;
+    if ((earlier == 0 ? u_loop_working.last_sequence : u_loop_standby.last_sequence) >= reached[point]) begin
+      stop_bench($sformatf("the earlier line is past sequence %0d before the restart", reached[point]));
+    end
+
+    fork
+      restart_line(0, reached[point] + 16'd1, 16'd7, gaps[point]);
+      restart_line(1, reached[point] + 16'd1, 16'd7, gaps[point]);
+    join_none
+    wait (restart_begun[earlier]);
+    restart_serial = sent_serial;
+    wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
+                "the earlier path out of lock at the idle blocks");
+    wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED,
+                2.0 * FRAME_NS + 500.0, "the earlier path relocked on sequences 7 and 8");
+    if (restart_begun[later] ||
+        (status_now & (later == 0 ? WORKING_LOCKED | WORKING_FAIL : STANDBY_LOCKED | STANDBY_FAIL)) !=
+        (later == 0 ? WORKING_LOCKED : STANDBY_LOCKED)) begin
+      stop_bench($sformatf("the later path was not steady on the old stream when the earlier one relocked (PATH_STATUS %h)",
+                           status_now));
+    end
+
+    // Frames open at m_axis once the later path's old words have been read
+    wait (restart_begun[later]);
+    #300;
+    watch_open_frames();
+    if (watched_left == 0) stop_bench("no frame was open at m_axis when the later path's old stream ended");
+    $display("%0.0f ns: the later path's old stream ended, %0d frames open at m_axis", $realtime, watched_left);
+    fork
+      begin
+        wait (watched_left == 0);
+      end
+      begin
+        #(2.0 * LAP_NS);
+      end
+    join_any
+    if (watched_left > 0) note_failure($sformatf("%0d frames open when the old stream ended never ended", watched_left));
+    else $display("%0.0f ns: the frames open when the old stream ended ended with TUSER[1]", $realtime);
+    settle_after_restart(30000.0, "both paths aligned again after the restart at sequence 7");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -1051,6 +1113,7 @@ module protection_tb;
     else if (test_name == "delay_limit_swapped") run_delay_limit(1);
     else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
     else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
+    else if (point_of("restart_seven_") >= 0) run_restart_seven(point_of("restart_seven_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
