@@ -274,6 +274,45 @@ module protection_tb;
     $display("%0.0f ns: %s (PATH_STATUS %h)", $realtime, what, status_now);
   endtask
 
+  // STATUS HOLD
+  // Once set, every refresh must show the held bits, and the first one that does not is reported
+  bit          holding = 0;
+  logic [15:0] hold_mask = '0;
+  logic [15:0] hold_value = '0;
+  int          hold_breaks = 0;
+  real         hold_break_ns = 0.0;
+
+  initial begin
+    forever begin
+      @(status_read);
+      if (holding && (status_now & hold_mask) != hold_value) begin
+        if (hold_breaks == 0) begin
+          hold_break_ns = $realtime;
+          note_failure($sformatf("PATH_STATUS %h, where the masked bits (%h) must stay %h", status_now, hold_mask,
+                                 hold_value));
+        end
+        hold_breaks++;
+      end
+    end
+  end
+
+  task automatic hold_status(input logic [15:0] mask, input logic [15:0] value);
+    hold_mask = mask;
+    hold_value = value;
+    holding = 1;
+  endtask
+
+  task automatic release_status(input string what);
+    holding = 0;
+    if (hold_breaks > 0) begin
+      note_failure($sformatf("%s: %0d of the refreshes since %0.0f ns broke it, the last PATH_STATUS %h", what,
+                             hold_breaks, hold_break_ns, status_now));
+    end else begin
+      $display("%0.0f ns: %s held", $realtime, what);
+    end
+    hold_breaks = 0;
+  endtask
+
   // CLIENT STREAM IN
   // Beats go round the clients in calendar order, so that every client's rate adapter is refilled at its share
   // of the slots. The length follows from the client and serial number, so a frame can be checked whole at m_axis.
@@ -308,6 +347,9 @@ module protection_tb;
     int left;
     if (!core_rst_n) begin
       beat_valid = 0;
+
+      // A frame that a core reset cuts at s_axis is given up, and the next beat opens a new one
+      for (int k = 0; k < NUM_CLIENTS; k++) frame_offset[k] = frame_length[k];
     end else begin
       if (beat_valid && s_axis_tready) begin
         frame_offset[beat_client] += 8;
@@ -360,6 +402,35 @@ module protection_tb;
     end
   end
 
+  // A cut frame may end early, but what it carries must be the start of one frame of its own client
+  bit strict_cuts = 0;
+
+  function automatic int unsigned prefix_hash(int client, int unsigned serial, int length, int count);
+    int unsigned hash = hash_start();
+    for (int i = 0; i < count; i++) begin
+      hash = hash_step(hash, frame_byte(client, serial, length, i));
+    end
+    return hash;
+  endfunction
+
+  function automatic void check_cut_frame(int client);
+    int unsigned serial = {8'd0, rx_head[client][3], rx_head[client][1], rx_head[client][0]};
+    int          length;
+
+    if (rx_length[client] >= 3 && rx_head[client][2] != {5'h15, 3'(client)}) begin
+      stop_bench($sformatf("m_axis client %0d: frame of %0d bytes with TUSER[1] does not start as a frame of this client (byte 2 is %h)",
+                           client, rx_length[client], rx_head[client][2]));
+      return;
+    end
+    if (rx_length[client] < 4) return;
+    length = serial >= 1 && serial <= sent_serial[client] ? length_of(client, serial) : 0;
+    if (length == 0 || rx_length[client] > length ||
+        rx_hash[client] != prefix_hash(client, serial, length, rx_length[client])) begin
+      stop_bench($sformatf("m_axis client %0d: frame of %0d bytes with TUSER[1] is not the start of a frame that was sent (header serial %0d, %0d bytes sent)",
+                           client, rx_length[client], serial, length));
+    end
+  endfunction
+
   function automatic void frame_ended(int client, bit cut);
     int unsigned serial = {8'd0, rx_head[client][3], rx_head[client][1], rx_head[client][0]};
     bit          named = rx_length[client] >= 4 && rx_head[client][2] == {5'h15, 3'(client)};
@@ -387,6 +458,7 @@ module protection_tb;
       end
     end
     if (cut) begin
+      if (strict_cuts) check_cut_frame(client);
       cut_frames++;
       cuts_by_client[client]++;
       return;
@@ -510,7 +582,88 @@ module protection_tb;
     restart_done[path] = 1;
   endtask
 
+  // LINE FRAMES
+  // The restarts are placed by the POHs that the loops find, so each line must show one every 1,024 blocks
+  // with the next sequence until its restart
+  int          line_pohs [2] = '{0, 0};
+  int          line_irregular [2] = '{0, 0};
+  int          line_gap [2] = '{0, 0};          // blocks before the POH, at the last irregular one
+  logic [15:0] line_sequence [2];
+  int          line_since [2] = '{0, 0};
+
+  always @(negedge clk_line) begin
+    int          count;
+    int          since;
+    logic [15:0] last;
+    for (int p = 0; p < 2; p++) begin
+      count = p == 0 ? u_loop_working.poh_passed : u_loop_standby.poh_passed;
+      since = p == 0 ? u_loop_working.since_poh : u_loop_standby.since_poh;
+      last = p == 0 ? u_loop_working.last_sequence : u_loop_standby.last_sequence;
+      if (count != line_pohs[p]) begin
+        if (line_pohs[p] > 0 && !restart_begun[p] && (line_since[p] != 1023 || last != line_sequence[p] + 16'd1)) begin
+          line_irregular[p]++;
+          line_gap[p] = line_since[p];
+        end
+        line_pohs[p] = count;
+        line_sequence[p] = last;
+      end
+      line_since[p] = since;
+    end
+  end
+
+  task automatic check_line_frames();
+    for (int p = 0; p < 2; p++) begin
+      if (line_pohs[p] < 2 || line_irregular[p] > 0) begin
+        stop_bench($sformatf("the %s line does not show a POH every 1,024 blocks with the next sequence (%0d POHs, %0d of them irregular, the last after %0d blocks), so no far-end restart can be placed on it",
+                             p == 0 ? "working" : "standby", line_pohs[p], line_irregular[p], line_gap[p]));
+      end
+    end
+  endtask
+
+  // A far end that stops in the middle of the frame before old_sequence, after the block at cut_position,
+  // sends nothing for idle blocks and starts again with the POH of old_sequence, numbered first_sequence.
+  // The line skips the rest of the frame, which the far end never sent, so it becomes that much shorter.
+  task automatic cut_line(input int path, input logic [15:0] old_sequence, input logic [15:0] first_sequence,
+                          input int cut_position, input int idle);
+    int skip = 1023 - cut_position - idle;
+
+    forever begin
+      @(negedge clk_line);
+      if (path == 0 && u_loop_working.poh_passed > 0 && u_loop_working.last_sequence == 16'(old_sequence - 1) &&
+          u_loop_working.since_poh == cut_position) break;
+      if (path == 1 && u_loop_standby.poh_passed > 0 && u_loop_standby.last_sequence == 16'(old_sequence - 1) &&
+          u_loop_standby.since_poh == cut_position) break;
+    end
+    restart_begun[path] = 1;
+    $display("%0.0f ns: far-end restart reaches the %s line after position %0d, %0d idle blocks, then sequence %0d from original sequence %0d",
+             $realtime, path == 0 ? "working" : "standby", cut_position, idle, first_sequence, old_sequence);
+    if (path == 0) u_loop_working.stopped = 1;
+    else u_loop_standby.stopped = 1;
+    repeat (idle) @(negedge clk_line);
+    if (path == 0) begin
+      u_loop_working.delay -= skip;
+      u_loop_working.sequence_offset = first_sequence - old_sequence;
+      u_loop_working.stopped = 0;
+    end else begin
+      u_loop_standby.delay -= skip;
+      u_loop_standby.sequence_offset = first_sequence - old_sequence;
+      u_loop_standby.stopped = 0;
+    end
+    restart_done[path] = 1;
+  endtask
+
   // CASES
+  // A run named STEM followed by a number takes that parameter point of the case
+  function automatic int point_of(string stem);
+    string rest;
+    if (test_name.len() <= stem.len() || test_name.substr(0, stem.len() - 1) != stem) return -1;
+    rest = test_name.substr(stem.len(), test_name.len() - 1);
+    foreach (rest[i]) begin
+      if (rest[i] < "0" || rest[i] > "9") return -1;
+    end
+    return rest.atoi();
+  endfunction
+
   // The later path stays beyond a buffer behind R, or within it, while working alone is read. Working's line
   // then stops: no frame may leave twice, and none may be lost or cut.
   task automatic run_failover(input int standby_delay, input bit beyond);
@@ -690,6 +843,263 @@ module protection_tb;
     $display("%0.0f ns: %0d frames after the relock, %0d cut in all", $realtime, good_frames - good_before, cut_frames);
   endtask
 
+  // Switch under a command while the output is timed
+  task automatic switch_step(input logic [15:0] command, input logic [15:0] chosen, input string what);
+    int good_before = good_frames;
+
+    longest_pause_ns = 0.0;
+    last_beat_ns = $realtime;
+    timing_pause = 1;
+    reg_write(PROTECTION_COMMAND, command);
+    wait_status(STANDBY_CHOSEN, chosen, 1000.0, what, 0);
+    #2000;
+    timing_pause = 0;
+    $display("%0.0f ns: %0d frames in the 2 us after the %s, longest pause at m_axis %0.0f ns", $realtime,
+             good_frames - good_before, what, longest_pause_ns);
+    if (good_frames < good_before + 8) begin
+      note_failure($sformatf("%0d frames left m_axis in the 2 us after the %s", good_frames - good_before, what));
+    end
+    if (longest_pause_ns > 1000.0) begin
+      note_failure($sformatf("m_axis paused %0.0f ns after the %s", longest_pause_ns, what));
+    end
+  endtask
+
+  // Lines 4,062 blocks (5.199 us) apart, within the 5.2 us that a buffer holds. The paths align a lap after
+  // the later one's first word and must stay aligned to 30 us and beyond. A forced switch to standby, a manual
+  // switch back to working and a signal fail of working must then each lose, repeat and cut no frame, as must
+  // the manual switch to working that comes first when standby was selected at start-up.
+  task automatic run_delay_limit(input bit swapped);
+    int  short_delay = swapped ? 150 : 100;
+    int  long_delay = short_delay + 4062;
+    int  cut_before;
+    int  good_before;
+
+    watchdog_ns = 60000.0;
+    strict_cuts = 1;
+    if (swapped) bring_up(long_delay, short_delay, 16'd0);
+    else bring_up(short_delay, long_delay, 16'd0);
+    wait_status(SETTLED, HEALTHY, 20000.0, "both paths aligned, 4,062 blocks apart");
+
+    // From the alignment on, no frame may be lost or cut
+    counting_losses = 1;
+    cut_before = cut_frames;
+    hold_status(SETTLED | WORKING_BEYOND | STANDBY_BEYOND, HEALTHY);
+    if ($realtime < 30000.0) #(30000.0 - $realtime);
+    $display("%0.0f ns: %0d frames delivered, %0d lost and %0d cut since the alignment", $realtime, good_frames,
+             lost_frames, cut_frames - cut_before);
+
+    // Standby is selected when working, the later path, was not usable at start-up
+    if ((status_now & STANDBY_CHOSEN) != 0) begin
+      switch_step(16'h0004, 16'h0000, "manual switch to working");
+      reg_write(PROTECTION_COMMAND, 16'h0000);
+    end
+    switch_step(16'h0002, STANDBY_CHOSEN, "forced switch to standby");
+    reg_write(PROTECTION_COMMAND, 16'h0000);
+    switch_step(16'h0004, 16'h0000, "manual switch to working");
+    reg_write(PROTECTION_COMMAND, 16'h0000);
+    release_status("alignment from the first alignment to the signal fail");
+
+    // Working's line stops, and standby takes over
+    good_before = good_frames;
+    longest_pause_ns = 0.0;
+    last_beat_ns = $realtime;
+    timing_pause = 1;
+    u_loop_working.stopped = 1;
+    $display("%0.0f ns: working's line stopped", $realtime);
+    wait_status(STANDBY_CHOSEN, STANDBY_CHOSEN, 2000.0, "signal-fail switch to standby", 0);
+    #3000;
+    timing_pause = 0;
+    $display("%0.0f ns: %0d frames from standby, longest pause at m_axis %0.0f ns", $realtime,
+             good_frames - good_before, longest_pause_ns);
+    if (good_frames < good_before + 20) begin
+      note_failure($sformatf("%0d frames left m_axis in the 3 us after working's line stopped", good_frames - good_before));
+    end
+    if (longest_pause_ns > 1000.0) begin
+      note_failure($sformatf("m_axis paused %0.0f ns after working's line stopped", longest_pause_ns));
+    end
+    if (lost_frames > 0) note_failure($sformatf("%0d frames lost after the alignment", lost_frames));
+    if (cut_frames > cut_before) note_failure($sformatf("%0d frames ended with TUSER[1] after the alignment",
+                                                       cut_frames - cut_before));
+  endtask
+
+  // Every client must deliver an intact frame that was taken at s_axis after the restart
+  int unsigned restart_serial [NUM_CLIENTS];
+
+  task automatic settle_after_restart(input real timeout_ns, input string what);
+    // The paths relock at least a frame after the restart, so the status is not looked at before that
+    #(3.0 * FRAME_NS);
+    wait_status(SETTLED, HEALTHY, timeout_ns, what);
+    recovered_serial = sent_serial;
+    recovered = 1;
+    #3000;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (last_good[c] <= restart_serial[c]) begin
+        note_failure($sformatf("m_axis client %0d: no frame taken after the restart arrived intact (last intact frame %0d, %0d taken before the restart)",
+                               c, last_good[c], restart_serial[c]));
+      end
+    end
+    $display("%0.0f ns: %0d intact frames and %0d cut in all", $realtime, good_frames, cut_frames);
+  endtask
+
+  // Core reset of this block with the lines looped back. The lines still carry the old stream's last frames
+  // after the reset, a path can lock on them again, and the new stream's first POH then reaches it in the
+  // middle of a frame. No frame may leave on another client, and no frame may take bytes of the new stream.
+  task automatic run_core_restart(input int point);
+    int  working_delays [4] = '{2100, 4200, 3000, 5000};
+    int  standby_delays [4] = '{5100, 2600, 3000, 8000};
+    real widths [4] = '{1.3, 7.0, 4.0, 10.0};
+    real phases [4] = '{700.0, 1900.0, 700.0, 1234.0};
+    real reset_ns;
+    real end_ns [2];
+    bit  relocked_on_old [2];
+    int  order [2];
+
+    if (point < 0 || point > 3) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    #(phases[point]);
+
+    @(posedge clk_core);
+    #0.3;
+    core_rst_n = 1'b0;
+    reset_ns = $realtime;
+    restart_serial = sent_serial;
+    // The lines still carry frames that have left from the earlier path, and the reset clears all that the
+    // block knew of them, so such a frame may leave again
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      rx_open[c] = 0;
+      last_good[c] = 0;
+    end
+    fork
+      begin
+        int silent = 0;
+        @(posedge clk_line);
+        while (line_tx_working_valid === 1'b1) @(posedge clk_line);
+        while (line_tx_working_valid !== 1'b1) begin
+          silent++;
+          @(posedge clk_line);
+        end
+        $display("%0.0f ns: the transmitter sent nothing for %0d clk_line cycles", $realtime, silent);
+      end
+    join_none
+    #(widths[point]);
+    core_rst_n = 1'b1;
+    $display("%0.0f ns: core reset for %0.1f ns", reset_ns, widths[point]);
+
+    // The old stream ends at a line's output a line delay after the reset
+    end_ns[0] = reset_ns + BLOCK_NS * working_delays[point];
+    end_ns[1] = reset_ns + BLOCK_NS * standby_delays[point];
+    order[0] = end_ns[0] <= end_ns[1] ? 0 : 1;
+    order[1] = 1 - order[0];
+    foreach (order[k]) begin
+      if ($realtime < end_ns[order[k]] - 20.0) #(end_ns[order[k]] - 20.0 - $realtime);
+      relocked_on_old[order[k]] = (status_now & (order[k] == 0 ? WORKING_LOCKED : STANDBY_LOCKED)) != 0;
+      $display("%0.0f ns: the old stream ends on the %s line, which is %s", $realtime,
+               order[k] == 0 ? "working" : "standby", relocked_on_old[order[k]] ? "locked on it" : "not locked");
+    end
+    if (!relocked_on_old[0] && !relocked_on_old[1]) begin
+      stop_bench("no path had locked on the old stream again when it ended, so the case was not reached");
+    end
+
+    settle_after_restart(30000.0, "both paths aligned again after the core reset");
+  endtask
+
+  // A far end that restarts in the middle of its frame, at sequence 0 to 6 or far from its old sequence, after
+  // 0 to 15 idle blocks, with the lines 0 to 3,800 blocks apart. The same checks as after a core reset.
+  task automatic run_far_restart(input int point);
+    int          working_delays [5] = '{2000, 1500, 4300, 1800, 3000};
+    int          standby_delays [5] = '{2000, 5300, 2600, 3800, 6800};
+    int          cut_positions [5] = '{517, 211, 800, 1000, 333};
+    int          idles [5] = '{0, 15, 7, 9, 12};
+    int          new_sequences [5] = '{0, 3, -1000, 6, -30000};   // negative: that far above the old sequence
+    logic [15:0] old_sequence;
+    logic [15:0] first_sequence;
+
+    if (point < 0 || point > 4) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    check_line_frames();
+    #1000;
+
+    old_sequence = (u_loop_working.last_sequence > u_loop_standby.last_sequence ? u_loop_working.last_sequence :
+                    u_loop_standby.last_sequence) + 16'd2;
+    first_sequence = new_sequences[point] >= 0 ? 16'(new_sequences[point]) : old_sequence + 16'(-new_sequences[point]);
+    fork
+      cut_line(0, old_sequence, first_sequence, cut_positions[point], idles[point]);
+      cut_line(1, old_sequence, first_sequence, cut_positions[point], idles[point]);
+    join_none
+    wait (restart_begun[0] || restart_begun[1]);
+    restart_serial = sent_serial;
+    wait (restart_done[0] && restart_done[1]);
+    settle_after_restart(30000.0, "both paths aligned again after the far-end restart");
+  endtask
+
+  // The far end restarts at sequence 7 when it has reached sequence 10 to 12, with the lines 2,600 to 3,800
+  // blocks apart and 40 to 120 idle blocks before the new POH. The stream started with the first path's
+  // first word, about 10 us before, so no stream is recent. The earlier path relocks on sequences 7 and 8
+  // while the later one is still steady on the old stream, and the later one then fails at the restart. The
+  // frames open at m_axis then must end with TUSER[1].
+  task automatic run_restart_seven(input int point);
+    int          working_delays [3] = '{100, 3900, 150};
+    int          standby_delays [3] = '{2700, 100, 3150};
+    logic [15:0] reached [3] = '{16'd10, 16'd12, 16'd11};
+    int          gaps [3] = '{40, 120, 80};
+    int          earlier;
+    int          later;
+
+    if (point < 0 || point > 2) stop_bench($sformatf("no parameter point %0d", point));
+    watchdog_ns = 70000.0;
+    strict_cuts = 1;
+    earlier = working_delays[point] < standby_delays[point] ? 0 : 1;
+    later = 1 - earlier;
+    bring_up(working_delays[point], standby_delays[point], 16'd0);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    check_line_frames();
+    if (failed) return;
+    if ((earlier == 0 ? u_loop_working.last_sequence : u_loop_standby.last_sequence) >= reached[point]) begin
+      stop_bench($sformatf("the earlier line is past sequence %0d before the restart", reached[point]));
+    end
+
+    fork
+      restart_line(0, reached[point] + 16'd1, 16'd7, gaps[point]);
+      restart_line(1, reached[point] + 16'd1, 16'd7, gaps[point]);
+    join_none
+    wait (restart_begun[earlier]);
+    restart_serial = sent_serial;
+    wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
+                "the earlier path out of lock at the idle blocks");
+    wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED,
+                2.0 * FRAME_NS + 500.0, "the earlier path relocked on sequences 7 and 8");
+    if (restart_begun[later] ||
+        (status_now & (later == 0 ? WORKING_LOCKED | WORKING_FAIL : STANDBY_LOCKED | STANDBY_FAIL)) !=
+        (later == 0 ? WORKING_LOCKED : STANDBY_LOCKED)) begin
+      stop_bench($sformatf("the later path was not steady on the old stream when the earlier one relocked (PATH_STATUS %h)",
+                           status_now));
+    end
+
+    // Frames open at m_axis once the later path's old words have been read
+    wait (restart_begun[later]);
+    #300;
+    watch_open_frames();
+    if (watched_left == 0) stop_bench("no frame was open at m_axis when the later path's old stream ended");
+    $display("%0.0f ns: the later path's old stream ended, %0d frames open at m_axis", $realtime, watched_left);
+    fork
+      begin
+        wait (watched_left == 0);
+      end
+      begin
+        #(2.0 * LAP_NS);
+      end
+    join_any
+    if (watched_left > 0) note_failure($sformatf("%0d frames open when the old stream ended never ended", watched_left));
+    else $display("%0.0f ns: the frames open when the old stream ended ended with TUSER[1]", $realtime);
+    settle_after_restart(30000.0, "both paths aligned again after the restart at sequence 7");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -699,6 +1109,11 @@ module protection_tb;
     else if (test_name == "far_sequence") run_far_sequence();
     else if (test_name == "forced_relock") run_forced_relock(0);
     else if (test_name == "forced_relock_late") run_forced_relock(1);
+    else if (test_name == "delay_limit") run_delay_limit(0);
+    else if (test_name == "delay_limit_swapped") run_delay_limit(1);
+    else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
+    else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
+    else if (point_of("restart_seven_") >= 0) run_restart_seven(point_of("restart_seven_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
