@@ -407,7 +407,7 @@ signoff-record: finish generated
 # CI
 # Each step is run even when an earlier one fails, so that the log shows every
 # result; the summary line counts them.
-CI_STEPS := test-model bench protection-bench latency mutants coverage synth place equivalence-placed early check-floorplan
+CI_STEPS := test-model bench protection-bench boundary-bench latency mutants coverage synth place equivalence-placed early check-floorplan
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
