@@ -48,8 +48,10 @@ module async_fifo #(
   logic       overflow_toggle;
 
   // Full is registered so that wr_ready leaves from flops. It sees a freed
-  // word one cycle late, which the depth covers.
-  assign wr_ready        = ~full & ~wr_reset;
+  // word one cycle late, which the depth covers. The reset, asserted at
+  // once, is kept out of wr_ready and the word enables, so it reaches only
+  // registers that it clears. A word written at the reset edge is never read.
+  assign wr_ready        = ~full;
   assign write_gray_next = write ? to_gray(write_binary + 4'd1) : write_gray;
   assign write           = wr_valid & wr_ready;
   assign drop            = wr_valid & full & ~wr_reset;

@@ -39,8 +39,10 @@ module line_transmitter (
     end
   end
 
+  // The block register loads whenever the line is not quiet, so no reset
+  // reaches its enable. Its content counts only with block_valid.
   always_ff @(posedge clk) begin
-    if (fifo_valid & ~quiet) begin
+    if (~quiet) begin
       block <= fifo_block;
     end
   end
