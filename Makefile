@@ -36,6 +36,16 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# RESET CROSSINGS
+# The crossing entry of the core reset names every register that the reset
+# reaches and clears, from the crossings table of the routed netlist. The
+# crossings run fails while the entry is out of date, but still writes its
+# table.
+.PHONY: reset-clears
+reset-clears:
+	-signoff run $(CONFIG) --only crossings --out build/signoff/crossings
+	python3 scripts/reset_clears.py build/signoff/crossings/crossings/crossings.tsv signoff/reset_clears.toml
+
 # PROTECTION BENCH
 # The second bench of the block, run once for each case as sign-off runs an
 # extra bench. PROTECTION_ROOT points the RTL at another checkout.

@@ -1,4 +1,4 @@
-include = ["signoff/ranchi_mta.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml"]
+include = ["signoff/ranchi_mta.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml", "signoff/reset_clears.toml"]
 design = "design.json"
 
 [files]
@@ -109,11 +109,13 @@ to = ["u_core_reset_sync.release_stage", "u_core_reset_line_sync.release_stage",
 modes = ["func"]
 reason = "each reset input clears its reset_sync chains at once and is released through their two stages"
 
+# In capture the reset bypass passes the tester's reset straight to every
+# register, and the tester holds it through the capture window.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "line_rst_n", "ring_rst_n"]
-modes = ["func", "capture"]
-reason = "the assertion reaches the synchronous resets through the clear of the reset_sync stages and is held for many cycles, so every register settles at its reset value before the timed release; in capture the reset bypass passes the tester's reset, which is held through the capture window"
+modes = ["capture"]
+reason = "in capture the reset bypass passes the tester's reset, which is set during shift and held through the capture window"
 
 [[crossing]]
 scheme = "static"
