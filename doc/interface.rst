@@ -364,8 +364,10 @@ locked, has written a word since it locked, and either
   which is also locked and has written a word since it locked.
 
 A path more than a buffer behind the read pointer is also shown in signal
-fail. Such a path is not used while the other path is, and is never jumped
-back to. When the other path fails, the output pauses until the later path's
+fail. Such a path is not used while the other path is. It is jumped back to
+only as a far-end restart: a new stream whose first word lies below word
+6,144, or a path two buffers or more behind the read pointer. Otherwise, when
+the other path fails, the output pauses until the later path's
 words reach the read pointer, and no frame is delivered twice. A path of the
 second case alone is not in signal fail for it, and can be the path that the
 read pointer follows (0x018B, with the standby line the earlier one and the
