@@ -4,6 +4,7 @@ module client_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_held,   // the reset chain, without the test bypass
   input  logic                   scan_en,
 
   input  logic [63:0]            s_axis_tdata,
@@ -65,10 +66,12 @@ module client_ingress #(
     input_select[s_axis_tid] = 1'b1;
   end
 
-  // TREADY falls with the reset itself, which is asserted at once, so no beat
+  // TREADY falls with the reset chain, which is cleared at once, so no beat
   // transfers at the first edge of a reset. The beat taken inside at that
-  // edge is cleared with the entries.
-  assign s_axis_tready = input_ready & ~reset;
+  // edge is cleared with the entries. The chain is used rather than the
+  // reset, so that the test bypass gives no path from the reset port to
+  // TREADY.
+  assign s_axis_tready = input_ready & ~reset_held;
   assign accept        = s_axis_tvalid & input_ready;
   assign main_valid    = (count != 2'd0);
   assign main_beat     = entry_beat[read_index];

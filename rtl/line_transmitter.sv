@@ -2,7 +2,7 @@
 module line_transmitter (
   input  logic        clk,
   input  logic        reset,
-  input  logic        core_reset,   // registered, also part of reset
+  input  logic        core_reset,   // the core reset's register in this domain
 
   input  logic        fifo_valid,
   output logic        fifo_ready,

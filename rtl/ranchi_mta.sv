@@ -99,6 +99,7 @@ module ranchi_mta #(
 
   // RESETS
   logic core_reset;
+  logic core_reset_held;
   logic line_reset;
   logic ring_reset;
   logic line_reset_in_core;
@@ -108,21 +109,24 @@ module ranchi_mta #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset)
+    .reset     (core_reset),
+    .held      (core_reset_held)
   );
 
   reset_sync u_line_reset_sync (
     .clk       (line_clk),
     .rst_n     (line_rst_n),
     .test_mode (test_mode),
-    .reset     (line_reset)
+    .reset     (line_reset),
+    .held      ()
   );
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
-    .reset     (ring_reset)
+    .reset     (ring_reset),
+    .held      ()
   );
 
   // The other domain's reset is asserted at once in its synchronizer, so it
@@ -139,14 +143,16 @@ module ranchi_mta #(
     .clk       (core_clk),
     .rst_n     (line_rst_n),
     .test_mode (test_mode),
-    .reset     (line_reset_core_raw)
+    .reset     (line_reset_core_raw),
+    .held      ()
   );
 
   reset_sync u_core_reset_line_sync (
     .clk       (line_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset_line_raw)
+    .reset     (core_reset_line_raw),
+    .held      ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -289,6 +295,7 @@ module ranchi_mta #(
   ) u_client_ingress (
     .clk           (core_clk),
     .reset         (core_reset),
+    .reset_held    (core_reset_held),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
@@ -397,7 +404,7 @@ module ranchi_mta #(
   line_transmitter u_line_transmitter (
     .clk           (line_clk),
     .reset         (fifo_line_reset),
-    .core_reset    (core_reset_in_line),
+    .core_reset    (core_reset_line_flop),
     .fifo_valid    (tx_line_valid),
     .fifo_ready    (tx_line_ready),
     .fifo_block    (tx_line_block),

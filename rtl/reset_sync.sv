@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic held      // the chain alone, without the test bypass
 );
 
   logic [1:0] release_stage;
@@ -18,5 +19,6 @@ module reset_sync (
 
   // The tester drives the reset directly in test modes.
   assign reset = test_mode ? ~rst_n : ~release_stage[1];
+  assign held  = ~release_stage[1];
 
 endmodule
