@@ -24,8 +24,8 @@ def held_copy():
         text = (ROOT / name).read_text()
         if name.endswith("ranchi_mta.sv"):
             replaced = [
-                ("    .reset     (core_reset)\n", "    .reset     ()\n"),
-                ("    .reset     (core_reset_line_raw)\n", "    .reset     ()\n"),
+                ("    .reset     (core_reset),\n    .held      (core_reset_held)\n", "    .reset     (),\n    .held      (core_reset_held)\n"),
+                ("    .reset     (core_reset_line_raw),\n", "    .reset     (),\n"),
                 ("    core_reset_line_flop <= core_reset_line_raw;\n", "    core_reset_line_unused <= core_reset_line_raw;\n"),
                 ("  logic core_reset_line_flop;\n", "  logic core_reset_line_unused;\n  logic core_reset_line_flop;\n  assign core_reset_line_flop = 1'b1;\n"),
                 ("  logic core_reset;\n", "  logic core_reset;\n  assign core_reset = 1'b1;\n"),
