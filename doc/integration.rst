@@ -8,8 +8,22 @@ blocks, one per protected 50G MTN group pair, chained on one register ring.
 Ports and registers are specified in the interface document and the design
 in the specification.
 
-The next base, release 2.0, is not yet released, and its first build (run
-19) changes three things that the chip will see:
+The next base, release 2.0, is not yet released. Its RTL as of run 20
+changes these things that the chip will see:
+
+- The line blocks carry IEEE 802.3's sync header (49.2.4.3): with bit 0 sent
+  first, a data block has bits 1:0 at 2'b10 and a control block at 2'b01.
+  Release 1.3 sent the reverse, so a far end of release 1.3 and one of
+  release 2.0 do not understand each other.
+- The tolerated differential delay is 4,064 blocks (5.202 us), up from
+  4,054 blocks.
+- After a core or line reset the line stays idle for 24 ``clk_line`` cycles
+  after the release, so every far end drops its lock and relocks.
+- ``s_axis_tready`` falls as soon as ``core_rst_n`` falls, and
+  ``line_tx_*_valid`` is low from the second ``clk_line`` edge of either
+  reset (the third when the port falls within a register's setup time of
+  the first edge). The interface document (Resets) gives every output's
+  edge.
 
 - ``PATH_STATUS`` has two new bits, 8 and 9, for a working or standby
   path beyond the buffer (interface document, Register map). Software that
