@@ -4,7 +4,7 @@ module client_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   reset_held,   // the reset chain, without the test bypass
+  input  logic                   reset_held,   // the reset chain, low in test modes
   input  logic                   scan_en,
 
   input  logic [63:0]            s_axis_tdata,

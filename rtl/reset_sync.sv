@@ -4,7 +4,7 @@ module reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic reset,
-  output logic held      // the chain alone, without the test bypass
+  output logic held      // the chain alone, low in test modes
 );
 
   logic [1:0] release_stage;
@@ -19,6 +19,8 @@ module reset_sync (
 
   // The tester drives the reset directly in test modes.
   assign reset = test_mode ? ~rst_n : ~release_stage[1];
-  assign held  = ~release_stage[1];
+  // The chain's own reset reaches nothing in test modes, where the bypass
+  // stands in for it.
+  assign held  = ~test_mode & ~release_stage[1];
 
 endmodule
