@@ -957,11 +957,21 @@ proc name_matches {patterns name} {
   return 0
 }
 
-# The [[crossing]] entries of the sign-off configuration, as dicts.
+# The [[crossing]] entries of the sign-off configuration and the files that
+# it includes, as dicts.
 proc crossing_entries {config} {
   package require json
   if {![file readable $config]} { error "$config is missing" }
-  set reader {import json, sys, tomllib; print(json.dumps(tomllib.load(open(sys.argv[1], "rb")).get("crossing", [])))}
+  set reader {
+import json, pathlib, sys, tomllib
+config = pathlib.Path(sys.argv[1])
+data = tomllib.loads(config.read_text())
+entries = list(data.get("crossing", []))
+included = data.get("include", [])
+for name in [included] if isinstance(included, str) else included:
+    entries += tomllib.loads((config.parent.parent / name).read_text()).get("crossing", [])
+print(json.dumps(entries))
+}
   set entries [json::json2dict [exec python3 -c $reader $config]]
   if {![llength $entries]} { error "$config has no \[\[crossing\]\] entry" }
   return $entries
