@@ -63,13 +63,23 @@ def cleared_registers(module, reached):
         if cell["type"] in ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$aldff"):
             for q_bit, d_bit in zip(cell["connections"]["Q"], cell["connections"]["D"]):
                 data_of[q_bit] = d_bit
+    # The clock tree clones clock gates under names made from the gate's own
+    # (brackets and dots as underscores), and a clone shares its enable
+    mangled = {}
+    for name in module["netnames"]:
+        if name.endswith("u_icg.ENA"):
+            mangled[re.sub(r"[][.]", "_", name[:-len(".ENA")])] = name
     cleared, kept, unknown = [], [], []
-    for register in reached:
+    for original in reached:
+        register = original
+        clone = re.fullmatch(r"clone_\d+_(.*)\.ENA", register)
+        if clone and clone.group(1) in mangled:
+            register = mangled[clone.group(1)]
         match = re.fullmatch(r"(.*?)(\[(\d+)\])?", register)
         name, index = match.group(1), int(match.group(3) or 0)
         net = module["netnames"].get(name) or module["netnames"].get(register)
         if net is None or (register not in module["netnames"] and index >= len(net["bits"])):
-            unknown.append(register)
+            unknown.append(original)
             continue
         bit = net["bits"][0 if register in module["netnames"] else index]
         if name.endswith("u_icg.ENA"):
@@ -77,9 +87,9 @@ def cleared_registers(module, reached):
         elif bit in data_of:
             data = data_of[bit]
         else:
-            unknown.append(register)
+            unknown.append(original)
             continue
-        (cleared if isinstance(data, str) else kept).append(register)
+        (cleared if isinstance(data, str) else kept).append(original)
     return cleared, kept, unknown
 
 
@@ -103,6 +113,7 @@ def main():
     for register in unknown:
         print(f"  not found: {register}")
     # A bus is named once when none of its reached bits is left out
+    listed = sorted({re.sub(r"^clone_\d+_", "clone_*_", register) for register in listed})
     buses = {}
     for register in listed:
         buses.setdefault(re.sub(r"\[\d+\]$", "", register), []).append(register)

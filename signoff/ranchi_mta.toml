@@ -147,12 +147,14 @@ plusargs = ["+test=beyond", "+test=inside", "+test=far_sequence", "+test=forced_
 timescale = "1ns/1ps"
 
 # The block's boundaries: the sync header on the line, short line resets seen
-# by a far end, TREADY at a core reset's first edge, and each reset's entry
-# into the other domain.
+# by a far end, and TREADY at a core reset's first edge. The run
+# reset_crossing probes instances inside the block, which mutants and
+# netlists do not keep, so it runs in make boundary-bench alone.
 [[extra_bench]]
 top = "boundary_tb"
 files = ["tb/bench_pkg.sv", "tb/line_loop.sv", "tests/boundary/boundary_tb.sv"]
-plusargs = ["+test=header", "+test=line_reset_short", "+test=tready_reset_edge", "+test=reset_crossing"]
+plusargs = ["+test=header", "+test=line_reset_short", "+test=tready_reset_edge"]
+defines = ["NO_PROBES"]
 timescale = "1ns/1ps"
 
 # OWN CHECKS AGAINST PLANTED FAULTS

@@ -753,12 +753,17 @@ module boundary_tb;
     end
   endfunction
 
+  // Sign-off's extra benches build this file against mutants and netlists, where
+  // these instances do not exist, so the probes and the run that reads them are
+  // left out there (NO_PROBES) and run by make boundary-bench alone.
+`ifndef NO_PROBES
   always @(dut.u_line_transmitter.fifo_valid) probe_changed(0, dut.u_line_transmitter.fifo_valid);
   always @(dut.g_path[0].u_rx_fifo.rd_valid) probe_changed(1, dut.g_path[0].u_rx_fifo.rd_valid);
   always @(dut.g_path[1].u_rx_fifo.rd_valid) probe_changed(2, dut.g_path[1].u_rx_fifo.rd_valid);
   always @(dut.u_tx_fifo.wr_ready) probe_changed(3, dut.u_tx_fifo.wr_ready);
   always @(dut.g_path[0].u_path_demapper.fifo_flush) probe_changed(4, dut.g_path[0].u_path_demapper.fifo_flush);
   always @(dut.g_path[1].u_path_demapper.fifo_flush) probe_changed(5, dut.g_path[1].u_path_demapper.fifo_flush);
+`endif
 
   // Moves the present time off the edges of both clocks by at least 20 ps
   task automatic clear_of_edges();
