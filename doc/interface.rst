@@ -417,10 +417,11 @@ output's clock after the reset port falls:
      - ``core_rst_n``
      - the second ``clk_line`` edge, or the third when the port falls within
        a register's setup time of the first edge. The block sent at the
-       first edge is a whole block from before the reset While ``test_mode`` is high the
-synchronizers are bypassed: each reset port drives its domain's reset
-directly, so the tester asserts and releases it with its other pins, and a
-reset pulse acts in the same cycle.
+       first edge is a whole block from before the reset
+
+While ``test_mode`` is high the synchronizers are bypassed: each reset port
+drives its domain's reset directly, so the tester asserts and releases it
+with its other pins, and a reset pulse acts in the same cycle.
 
 .. list-table::
    :header-rows: 1

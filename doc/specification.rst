@@ -62,7 +62,11 @@ north edge:
 #. ``calendar_mapper`` fills the ten slots, inserts the POH block and
    computes BIP-8.
 #. ``async_fifo`` carries the blocks to ``clk_line``, and
-   ``line_transmitter`` drives the same block onto both line outputs.
+   ``line_transmitter`` drives the same block onto both line outputs. After
+   a core or line reset it keeps the line idle for 24 ``clk_line`` cycles
+   (30.7 ns), longer than a far end's no-valid timeout of 24 core cycles
+   plus a core cycle of its crossing, so a far end always drops its lock
+   and never demaps the blocks that follow at shifted positions.
 
 The sink (receive) side runs from the north edge to the south edge:
 
@@ -227,6 +231,8 @@ way.
 Lock is lost:
 
 - after three bad POHs in a row;
+- at once at a POH candidate away from position 0 whose sequence is
+  neither the frame's own nor the next one (a far-end restart);
 - at once when the receive FIFO is flushed by a line reset, or overflows;
 - at once when no block has arrived for 24 core cycles (no-valid timeout);
 - at once when no position 0 has arrived for 1,400 core cycles (missing POH
@@ -234,9 +240,13 @@ Lock is lost:
 
 Lock is lost after 24 consecutive core cycles without a block, and when
 1,400 cycles have passed since the last position 0, so a POH spacing of 1,400
-cycles keeps lock. After a failed check, a third bad POH or a timeout, hunt
-starts from the block in hand when it is a candidate. After a flush or an
-overflow it does not.
+cycles keeps lock. After a failed check, a third bad POH, a foreign POH or a
+timeout, hunt starts from the block in hand when it is a candidate. After a
+flush or an overflow it does not. A candidate away from position 0 with the
+frame's own or the next sequence is a POH that a lost or added block has
+moved, and is left to the check at position 0, so three such frames are
+still needed to lose lock. The foreign candidate is not written to the
+buffer, since it belongs to the new stream.
 
 Errors that leave the sync header valid are seen only by the POH and BIP-8
 checks. Such a block is written and delivered as it arrived, so a frame that
@@ -2395,7 +2405,15 @@ the status handshake, and the three reset inputs.
 
 Each domain's reset is asserted asynchronously and released by
 ``reset_sync``. All other flops reset synchronously. A reset of either side of
-a FIFO flushes both sides. What a reset of each domain alone does is in the
+a FIFO flushes both sides. In the other domain the reset passes one more
+register of that domain's clock before it reaches logic that it does not
+clear (the FIFO's valid, the transmitter, the demappers' lock), so it never
+reaches such logic between two edges. A register that goes metastable at
+the asynchronous assertion has a whole cycle to settle, and the reset is
+then held for at least two more edges. Within its own domain a reset reaches
+only registers that it clears, and the crossing entry of the core reset
+lists each of them (``make reset-clears``). ``s_axis_tready`` takes the core
+reset chain itself, so it is low at the first ``clk_core`` edge of a reset. What a reset of each domain alone does is in the
 interface document. In ``shift`` the resets are tester pins like the others,
 timed against ``scan_clk``, and the clears of the ``reset_sync`` stages are
 false paths there: with ``test_mode`` high each synchronizer passes its input
