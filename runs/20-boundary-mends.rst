@@ -1,11 +1,13 @@
-Run 20: mends at the line, reset and protection boundaries
-==========================================================
+Runs 20 and 21: mends at the line, reset and protection boundaries
+==================================================================
 
 Driving main at its ports (run 19's RTL) showed seven faults at the line,
 reset and protection boundaries. All their mends went into one change of
-RTL, documents and sign-off configuration, and the block was laid out once
-after it, from a fresh clone of COMMIT_RUN20 with an empty ``build/`` at
-``FLOW_THREADS=8`` by ``make signoff SIGNOFF_FLAGS=--record``.
+RTL, documents and sign-off configuration, and the block was laid out again
+after it, each time from a fresh clone with an empty ``build/`` at
+``FLOW_THREADS=8`` by ``make signoff SIGNOFF_FLAGS=--record``: run 20 on
+2f28abb, stopped once its findings were in, and run 21 on 3d8c4c2, the
+record run.
 
 Each fault got a run in the project's own benches that fails on the RTL
 before the mends (c3b9495, which is run 19's RTL with the locked bench of
@@ -123,7 +125,95 @@ Benches before and after
 Sign-off of the layout
 ----------------------
 
-RESULTS_RUN20
+Run 20 (2f28abb) found four things, each mended before run 21:
+
+- The layout's repair reported -4.2 ns on paths from the reset ports to
+  ``s_axis_tready`` and ``line_tx_*_valid`` in the first build of the mends,
+  because the masks took the muxed reset, whose test bypass passes the port
+  straight through; the layout's constraints bound the reset ports at
+  1,000 ps and the outputs carry the tester's 5,000 ps. TREADY now takes
+  the reset chain gated off in test modes, and the line outputs the core
+  reset's register (5a7d800, ba2a765). The clock report's reset bypass
+  proof had also failed on the chain reaching TREADY in test mode.
+- The crossings check found 68 clock-gate clones of the tree (``clone_6_g_path_1__u_path_demapper_u_input_gate_u_icg.ENA``
+  and the like) that the list made from the placed netlist did not name.
+  ``scripts/reset_clears.py`` now maps a clone to its gate and lists it with
+  a wildcard for the clone number; on run 20's routed netlist all 1,244
+  registers reached are cleared, and the check passed 12 of 12.
+- The clock report's crossing bounds read only the main configuration file,
+  not the generated one that it includes (d119d41).
+- 2,431 hold cells against the limit of 2,200: 1,175 of them at the ports
+  in capture, nearly all at ``tm_in_data`` into the pass-through bus's west
+  registers. The port-register stage found the 512 west registers under one
+  subtree and brought the latest only 17.8 ps ahead of the mean, short of
+  its 20 ps aim (run 17 had eight subtrees). Not mended.
+
+Insertion delay met its limit in run 20 (345.7 ps for ``clk_core`` at SS
+in func, skew 47.4 ps), where run 19 had 363.2 ps.
+
+Run 21 (3d8c4c2) is the record run of the mends. Routed DEF MD5
+046fd40b24bbaf975263f908ef49f638. Sign-off gave SIGNOFF FAIL on
+``rebuilt`` alone, as in run 19: the pin placer moved 378 of 1,530 pins
+along their edges (README, Open). From its report::
+
+  FAIL  rebuilt      10 of 11 items passed, 0 s
+          fail doc/pin_order.rst: differs from build/generated/pin_order.rst
+  PASS  slack        60 of 60 items passed, 209 s
+  PASS  crossings    12 of 12 items passed, 250 s
+  PASS  bench        18 of 18 items passed, 738 s
+  PASS  mutants      2 of 2 items passed, 1570 s
+  PASS  gatesim      24 of 24 items passed, 1920 s
+  SIGNOFF FAIL ranchi_mta (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19 (610c191)
+     - Run 21 (3d8c4c2)
+     - Limit
+   * - Setup, worst of every mode and corner
+     - +89.6 ps
+     - +66.4 ps
+     - at least +50 ps at SS in func and capture
+   * - Hold, worst of every mode and corner
+     - +6.3 ps
+     - +6.0 ps
+     - at least 0
+   * - Block's own power at SS
+     - 18.06 mW
+     - 18.11 mW
+     - at most 20.4 mW
+   * - Cell area
+     - 8,763 um2
+     - 8,772 um2
+     -
+   * - Hold cells
+     - 1,890
+     - 1,621
+     - at most 2,200
+   * - SLVT share
+     - 4.65%
+     - 4.58%
+     - at most 35%
+   * - ``clk_core`` insertion, SS
+     - 363.2 ps (miss)
+     - 349.8 ps
+     - at most 350 ps
+   * - ``scan_clk`` insertion, SS
+     - not among its misses
+     - 359.1 ps in shift, 358.1 ps in capture (miss)
+     - at most 350 ps
+   * - Pins moved against the committed order
+     - 328
+     - 378
+     - 0
+
+Own checks of run 21: latency (RTL and routed netlist), scan shift, X
+check, capture simulation, targets and pin order passed; the clock report
+missed on ``scan_clk``'s insertion. CI on a fresh clone of 3d8c4c2 passed
+12 of 12 steps (1,001 s of steps). No ``make views``, abstract comparison
+or release run was made, since the layout's pins are not release 1.3's.
 
 What stays open
 ---------------

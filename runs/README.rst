@@ -192,3 +192,12 @@ stage does not give.
      - 2 tracks on 2 edges
      - 0
      - 8,763 cells + 27,096 SRAM
+   * - `20 and 21 boundary mends <20-boundary-mends.rst>`_
+     - 2f28abb, 3d8c4c2
+     - run 20 stopped after its findings (crossing clones, reset paths to outputs, 2,431 hold cells); run 21 full sign-off SIGNOFF FAIL (rebuilt: 378 pins moved); clock report misses ``scan_clk`` insertion (359.1 ps)
+     - +66.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - not read
+     - 0
+     - 8,772 cells + 27,096 SRAM
