@@ -1,6 +1,7 @@
 // Eight-word asynchronous FIFO with Gray-coded pointers.
 module async_fifo #(
-  parameter int WIDTH = 66
+  parameter int WIDTH        = 66,
+  parameter bit WRITER_WAITS = 1'b0   // wr_ready stays low through a write-side reset
 ) (
   input  logic             wr_clk,
   input  logic             wr_reset,
@@ -51,7 +52,21 @@ module async_fifo #(
   // word one cycle late, which the depth covers. The reset, asserted at
   // once, is kept out of wr_ready and the word enables, so it reaches only
   // registers that it clears. A word written at the reset edge is never read.
-  assign wr_ready        = ~full;
+  // A writer that waits on wr_ready is held by reset_hold, a register loaded
+  // from the reset, from the first edge in reset to the first edge after it,
+  // so that no word offered meanwhile is taken and lost. A writer that does
+  // not wait gets no hold, since its words in reset are lost either way.
+  logic reset_hold;
+
+  if (WRITER_WAITS) begin : g_reset_hold
+    always_ff @(posedge wr_clk) begin
+      reset_hold <= wr_reset;
+    end
+  end else begin : g_no_reset_hold
+    assign reset_hold = 1'b0;
+  end
+
+  assign wr_ready        = ~full & ~reset_hold;
   assign write_gray_next = write ? to_gray(write_binary + 4'd1) : write_gray;
   assign write           = wr_valid & wr_ready;
   assign drop            = wr_valid & full & ~wr_reset;

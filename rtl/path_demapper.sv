@@ -30,6 +30,7 @@ module path_demapper #(
   localparam logic [7:0]  POH_TYPE    = 8'h4B;
   localparam int          IDLE_LIMIT  = 24;
   localparam int          POH_LIMIT   = 1400;
+  localparam int          MOVE_LIMIT  = 3;     // positions that lost or added blocks may move a POH
 
   // The block is taken whenever the FIFO has one.
   assign rx_ready = 1'b1;
@@ -37,8 +38,9 @@ module path_demapper #(
   // INPUT REGISTER
   // The POH tests are made on the block as it comes from the FIFO, so the
   // lock logic starts from flops. The expected sequence that they use lags a
-  // new frame by up to two cycles, which only affects the blocks at positions
-  // 1 and 2, where it is never used.
+  // new frame by up to two cycles, so at positions 1 and 2 it still holds the
+  // last frame's values. Those include the sequence of a POH that added
+  // blocks have moved there, the only use made of it at those positions.
   logic        in_valid;
   logic [65:0] in_block;
   logic        in_header_valid;
@@ -123,6 +125,7 @@ module path_demapper #(
   logic        lose;
   logic        foreign;
   logic        position_zero;
+  logic        position_near;
   logic        bip_match;
   logic        lock_now;
   logic        start_verify;
@@ -138,12 +141,14 @@ module path_demapper #(
   assign lose           = fifo_flush | fifo_overflow | idle_timeout | poh_timeout;
   assign abort_now      = lose && first_pending && !in_valid;
   assign position_zero  = (position == 10'd0);
+  assign position_near  = (position <= 10'(MOVE_LIMIT)) || (position >= 10'(1024 - MOVE_LIMIT));
 
-  // A POH away from position 0 with a sequence that the frame does not
-  // expect is a far-end restart, so the lock ends at once and the hunt
-  // starts from it. An early or late POH of the expected sequence (a block
-  // lost or added on the line) is left to the position 0 checks.
-  assign foreign = in_valid && locked && !position_zero && candidate && !sequence_known;
+  // A POH away from position 0 is a far-end restart, so the lock ends at
+  // once and the hunt starts from it. The exception is a POH within
+  // MOVE_LIMIT positions of position 0 with the frame's own or the next
+  // sequence, which lost or added blocks on the line can have moved; it is
+  // left to the position 0 checks.
+  assign foreign = in_valid && locked && !position_zero && candidate && !(sequence_known && position_near);
   assign bip_match      = (block_bip == bip_parity);
 
   // Hunt takes any candidate as position 0. A failed check at the next

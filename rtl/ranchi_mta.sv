@@ -385,7 +385,8 @@ module ranchi_mta #(
   logic        tx_overflow_unused;
 
   async_fifo #(
-    .WIDTH (66)
+    .WIDTH        (66),
+    .WRITER_WAITS (1'b1)
   ) u_tx_fifo (
     .wr_clk      (core_clk),
     .wr_reset    (fifo_core_reset),
