@@ -54,7 +54,9 @@ PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_lat
                       delay_limit delay_limit_swapped \
                       core_restart_0 core_restart_1 core_restart_2 core_restart_3 \
                       far_restart_0 far_restart_1 far_restart_2 far_restart_3 far_restart_4 \
-                      restart_seven_0 restart_seven_1 restart_seven_2
+                      restart_seven_0 restart_seven_1 restart_seven_2 \
+                      same_restart_0 same_restart_1 same_restart_2 same_restart_3 same_restart_4 \
+                      same_restart_5 same_restart_6 same_restart_7
 PROTECTION_JOBS    ?= 4
 PROTECTION_ROOT    ?= .
 PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \
@@ -95,7 +97,7 @@ protection-bench:
 # protection bench is. BOUNDARY_ROOT points the RTL at another checkout, whose
 # own design file gives the list of RTL files.
 BOUNDARY_DIR     := build/boundary_bench
-BOUNDARY_RUNS    := header line_reset_short tready_reset_edge reset_crossing
+BOUNDARY_RUNS    := header line_reset_short tready_reset_edge reset_crossing startup_order line_reset_long
 BOUNDARY_JOBS    ?= 4
 BOUNDARY_ROOT    ?= .
 BOUNDARY_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BOUNDARY_ROOT)/design.json'))['files']))")

@@ -704,6 +704,161 @@ module boundary_tb;
     end
   end
 
+  // LINE POSITIONS ACROSS LINE RESETS
+  // Each valid block on line_tx_working gets its absolute position, the frame sequence times 1024 plus its
+  // position in the frame. The first frame has sequence 0 and phase 0, so the slot of every calendar position
+  // follows from it. A line reset leaves a gap of unknown length on the line, so the blocks after the gap are
+  // held until the next POH gives their positions. The positions lost are those from the gap to that POH less
+  // the blocks received in between, which is the count of valid blocks between the two POHs around the reset
+  // against 1024 a frame.
+  bit          positions_judged = 0;
+  bit          positions_started = 0;
+  bit          positions_known = 0;
+  bit          line_reset_pending = 0;   // set by a run as it asserts line_rst_n
+  int          line_absolute = 0;        // position of the next valid block
+  int          gap_start = 0;
+  logic [65:0] gap_blocks [$];
+  bit          may_skip [TID_VALUES];    // the client's next block may lie beyond blocks lost in the gap
+  int          gaps_closed = 0;
+  int          gap_lost = 0;             // positions lost in the latest gap
+  int          gap_skipped = 0;          // client blocks lost in the latest gap
+  int          position_faults = 0;
+  int          output_mismatches = 0;
+  int          beats_in_reset = 0;       // beats taken at s_axis while line_rst_n is low
+
+  initial begin
+    for (int c = 0; c < TID_VALUES; c++) begin
+      may_skip[c] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (line_rst_n === 1'b0 && s_axis_tvalid_pin === 1'b1 && s_axis_tready === 1'b1) beats_in_reset++;
+  end
+
+  // The line starts before the ring is programmed, so the group identifier is not judged here
+  function automatic bit poh_any_group(logic [65:0] block);
+    return block[1:0] == 2'b01 && block[9:2] == TYPE_POH && block[65:46] == '0;
+  endfunction
+
+  function automatic int slot_at(int absolute);
+    return (absolute - absolute / 1024 - 1) % 10;
+  endfunction
+
+  function automatic void position_fault(string why);
+    position_faults++;
+    if (position_faults <= SHOWN) note_failure(why);
+  endfunction
+
+  function automatic void judge_position(int absolute, logic [65:0] block);
+    logic [63:0] payload = block[65:2];
+    int          frame = absolute / 1024;
+    int          client;
+    int          depth;
+    int          found = -1;
+    int          kind;
+
+    if (absolute % 1024 == 0) begin
+      if (!poh_any_group(block) || block[25:10] != 16'(frame) || block[29:26] != 4'(slot_at(absolute + 1))) begin
+        position_fault($sformatf("line_tx: block %h at %0.3f ns stands at position 0 of frame %0d and is not its POH (sequence %0d, phase %0d)",
+                                 block, $realtime, frame, 16'(frame), slot_at(absolute + 1)));
+        return;
+      end
+      judge_header(POH_BLOCK, block, $sformatf(" (sequence %0d)", 16'(frame)));
+      return;
+    end
+
+    client = SLOT_CLIENT[slot_at(absolute)];
+    if (payload == IDLE_PAYLOAD) begin
+      judge_header(IDLE_BLOCK, block, "");
+      return;
+    end
+    depth = may_skip[client] ? gap_lost + 1 : 1;
+    for (int k = 0; k < depth && k < expected_blocks[client].size(); k++) begin
+      if (expected_blocks[client][k][63:0] == payload) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      position_fault($sformatf("line_tx: block %h at position %0d of frame %0d (%0.3f ns), a slot of client %0d, is neither the client's next block nor an idle block",
+                               block, absolute % 1024, frame, $realtime, client));
+      return;
+    end
+    if (expected_blocks[client][found][64]) kind = DATA_BLOCK;
+    else if (payload[7:0] == TYPE_START) kind = START_BLOCK;
+    else kind = TERMINATE_BLOCK;
+    gap_skipped += found;
+    for (int k = 0; k <= found; k++) begin
+      void'(expected_blocks[client].pop_front());
+    end
+    may_skip[client] = 0;
+    judge_header(kind, block, $sformatf(" of client %0d", client));
+  endfunction
+
+  // The POH after a gap fixes the positions of the blocks held since the gap
+  function automatic void close_gap(logic [65:0] poh);
+    int frame = gap_start / 1024;
+    int ahead = int'(16'(poh[25:10] - 16'(frame)));
+    int poh_absolute = (frame + ahead) * 1024;
+    int blocks = gap_blocks.size();
+
+    gap_lost = poh_absolute - gap_start - blocks;
+    gap_skipped = 0;
+    if (gap_lost < 0) begin
+      position_fault($sformatf("line_tx: POH %0d at %0.3f ns follows %0d blocks after the gap, more than the %0d positions from position %0d of frame %0d",
+                               poh[25:10], $realtime, blocks, poh_absolute - gap_start, gap_start % 1024, frame));
+    end else begin
+      for (int c = 0; c < TID_VALUES; c++) begin
+        may_skip[c] = 1;
+      end
+      for (int j = 0; j < blocks; j++) begin
+        judge_position(poh_absolute - blocks + j, gap_blocks[j]);
+      end
+    end
+    gap_blocks.delete();
+    judge_position(poh_absolute, poh);
+    line_absolute = poh_absolute + 1;
+    positions_known = 1;
+    gaps_closed++;
+  endfunction
+
+  always @(negedge clk_line) begin
+    logic [65:0] block;
+    if (positions_judged) begin
+      if (line_tx_standby_valid !== line_tx_working_valid ||
+          (line_tx_working_valid && line_tx_standby_data !== line_tx_working_data)) begin
+        output_mismatches++;
+        if (output_mismatches <= SHOWN) note_failure($sformatf("line_tx: standby differs from working at %0.3f ns",
+                                                               $realtime));
+      end
+      block = line_tx_working_data;
+      if (line_tx_working_valid !== 1'b1) begin
+        if (positions_known && line_reset_pending) begin
+          positions_known = 0;
+          gap_start = line_absolute;
+          line_reset_pending = 0;
+        end
+      end else if (!positions_started) begin
+        if (!poh_any_group(block) || block[25:10] != 16'd0 || block[29:26] != 4'd0) begin
+          stop_bench($sformatf("line_tx: the first valid block %h is not the POH of sequence 0 and phase 0", block));
+        end
+        positions_started = 1;
+        positions_known = 1;
+        judge_position(0, block);
+        line_absolute = 1;
+      end else if (positions_known) begin
+        judge_position(line_absolute, block);
+        line_absolute++;
+      end else if (poh_any_group(block)) begin
+        close_gap(block);
+      end else begin
+        gap_blocks.push_back(block);
+        if (gap_blocks.size() > 1024) stop_bench("line_tx: 1025 valid blocks after a line reset without a POH");
+      end
+    end
+  end
+
   // RESET CROSSING PROBES
   // Ports that only a flop of their own clock may change, while the other domain's reset is asserted.
   // A domain's own reset is asserted at once, so its changes are not judged during its own reset.
@@ -979,6 +1134,291 @@ module boundary_tb;
     if (crossing_faults > 0) note_failure($sformatf("%0d probe changes between clock edges", crossing_faults));
   endtask
 
+  // The two clocks line up again after a whole number of both periods (32 ns at 1.0 and 1.28 ns)
+  function automatic real clock_pattern_ns();
+    longint core_ps = longint'(core_period * 1000.0);
+    longint line_ps = longint'(LINE_PERIOD * 1000.0);
+    longint a = core_ps;
+    longint b = line_ps;
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return real'(core_ps / a * line_ps) / 1000.0;
+  endfunction
+
+  task automatic wait_pattern(real offset_ns);
+    real pattern = clock_pattern_ns();
+    real target = pattern * ($floor($realtime / pattern) + 1.0) + offset_ns;
+    #(target - $realtime);
+  endtask
+
+  // The upstream restarts with the core, so every TID begins again with the first beat of a frame
+  function automatic void restart_upstream();
+    sending = 0;
+    offered = 0;
+    slot_turn = 0;
+    for (int c = 0; c < TID_VALUES; c++) begin
+      frame_offset[c] = frame_length[c];
+      preemptable[c] = 0;
+      expected_blocks[c].delete();
+      line_open[c] = 0;
+    end
+  endfunction
+
+  function automatic bit first_poh(logic [65:0] block);
+    return poh_contents(block) && block[1:0] == 2'b01 && block[25:10] == 16'd0 && block[29:26] == 4'd0;
+  endfunction
+
+  function automatic int blocks_outstanding();
+    int total = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      total += expected_blocks[c].size();
+    end
+    return total;
+  endfunction
+
+  // Start-ups in which core_rst_n rises 8 to 12 ns before line_rst_n, with beats waiting on s_axis from
+  // before the core leaves reset. The first valid block on each line output must be the POH of sequence 0,
+  // and the header judge then checks every position, slot and client block of the next frames.
+  task automatic run_startup_order();
+    real         leads [4] = '{8.0, 9.5, 10.5, 12.0};
+    real         phases [4] = '{0.15, 0.40, 0.65, 0.90};   // of a clk_core period after its edge
+    string       outputs [2] = '{"line_tx_working", "line_tx_standby"};
+    real         core_release_ns;
+    real         line_release_ns;
+    real         start;
+    logic [65:0] first_block [2];
+    bit          first_seen [2];
+    logic        valid_now;
+    logic [65:0] data_now;
+    int          waited;
+    int          clean_startups = 0;
+    int          starts_before;
+    int          data_before;
+    int          left;
+
+    watchdog_ns = 60000.0;
+    for (int k = 0; k < 4; k++) begin
+      // Whole block in reset
+      header_judged = 0;
+      core_rst_n = 1'b0;
+      line_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      restart_upstream();
+      #(40.0 + 7.3 * k);
+
+      // Ring released and programmed while the core and line stay in reset
+      @(posedge clk_ring);
+      #0.3;
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge clk_ring);
+      reg_write(0, CALENDAR_0, calendar_register(0));
+      reg_write(0, CALENDAR_1, calendar_register(1));
+      reg_write(0, CALENDAR_2, calendar_register(2));
+      reg_write(0, GROUP_ID, GROUP);
+      reg_write(0, CALENDAR_COMMIT, 16'h0001);
+      reg_write(0, CALENDAR_COMMIT, 16'h0000);
+      reg_write(0, CLIENT_ENABLE, 16'(ALL_CLIENTS));
+      sending = 1;
+      #(23.0 + 3.1 * k);
+
+      // Core first, then the line
+      @(posedge clk_core);
+      #(phases[k] * core_period);
+      clear_of_edges();
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+      #(leads[k]);
+      clear_of_edges();
+      line_rst_n = 1'b1;
+      line_release_ns = $realtime;
+      $display("%0.3f ns: start-up %0d, core_rst_n rose at %0.3f ns (%0.2f of a clk_core period after an edge), line_rst_n %0.3f ns later (%0.3f ns after a clk_line edge)",
+               line_release_ns, k + 1, core_release_ns, phases[k], line_release_ns - core_release_ns,
+               line_release_ns - line_edge_ns);
+
+      // First valid block of each output. It is sampled before the falling edge, so the header judge, which
+      // samples there, takes the same block as position 0.
+      first_seen = '{0, 0};
+      waited = 0;
+      starts_before = class_count[START_BLOCK];
+      data_before = class_count[DATA_BLOCK];
+      while (!(first_seen[0] && first_seen[1])) begin
+        @(posedge clk_line);
+        #(0.25 * LINE_PERIOD);
+        waited++;
+        if (waited > 200) stop_bench($sformatf("start-up %0d: no valid block on the line within 200 clk_line cycles",
+                                               k + 1));
+        for (int o = 0; o < 2; o++) begin
+          valid_now = o == 0 ? line_tx_working_valid : line_tx_standby_valid;
+          data_now = o == 0 ? line_tx_working_data : line_tx_standby_data;
+          if (!first_seen[o] && valid_now === 1'b1) begin
+            first_seen[o] = 1;
+            first_block[o] = data_now;
+            if (o == 0 && first_poh(data_now)) begin
+              tx_started = 0;
+              tx_sequence = '0;
+              header_judged = 1;
+            end
+          end
+        end
+      end
+      for (int o = 0; o < 2; o++) begin
+        if (first_poh(first_block[o])) begin
+          $display("%0.3f ns: start-up %0d, the first valid block on %s is the POH of sequence 0", $realtime,
+                   k + 1, outputs[o]);
+        end else begin
+          note_failure($sformatf("start-up %0d: the first valid block on %s after line_rst_n rose is %h (header 2'b%b, type %h, bits 25:10 %0d), not the POH of sequence 0 at position 0",
+                                 k + 1, outputs[o], first_block[o], first_block[o][1:0], first_block[o][9:2],
+                                 first_block[o][25:10]));
+        end
+      end
+      if (!header_judged) continue;
+
+      // Three frames judged, then the upstream stops and every block built must reach the line
+      start = $realtime;
+      while (tx_sequence < 3) begin
+        @(negedge clk_line);
+        if ($realtime - start > 5.0 * FRAME_NS) stop_bench($sformatf("start-up %0d: POH 2 not seen", k + 1));
+      end
+      sending = 0;
+      while (offered) @(posedge clk_core);
+      #(FRAME_NS);
+      left = blocks_outstanding();
+      if (left > 0) begin
+        note_failure($sformatf("start-up %0d: %0d client blocks built from beats taken at s_axis never reached the line",
+                               k + 1, left));
+      end
+      if (class_count[START_BLOCK] == starts_before || class_count[DATA_BLOCK] == data_before) begin
+        note_failure($sformatf("start-up %0d: no client frame was judged on the line", k + 1));
+      end
+      $display("%0.0f ns: start-up %0d, POH 0 to %0d judged with %0d start and %0d data blocks between, %0d blocks outstanding",
+               $realtime, k + 1, tx_sequence - 1, class_count[START_BLOCK] - starts_before,
+               class_count[DATA_BLOCK] - data_before, left);
+      if (left == 0) clean_startups++;
+      header_judged = 0;
+    end
+
+    $display("SUMMARY %0d start-ups, %0d began with the POH of sequence 0 and lost no block; %0d POH, %0d idle, %0d start, %0d data, %0d terminate blocks judged",
+             4, clean_startups, class_count[POH_BLOCK], class_count[IDLE_BLOCK], class_count[START_BLOCK],
+             class_count[DATA_BLOCK], class_count[TERMINATE_BLOCK]);
+    for (int k = 0; k < 6; k++) begin
+      if (class_wrong[k] > 0) begin
+        note_failure($sformatf("%0d of %0d %s blocks left line_tx with the wrong sync header", class_wrong[k],
+                               class_count[k], CLASS_NAME[k]));
+      end
+    end
+  endtask
+
+  // Line resets of one cycle and of about 20, 150 and 400 ns in mid-traffic. By the interface document only
+  // the transmit FIFO's content is lost, so a long reset may lose no more positions than a one-cycle reset.
+  // The FIFO's fill depends on the phase of the two clocks, so every reset of a set falls at the same point
+  // of their common pattern and is held to the one-cycle reset of its set, with no slack.
+  task automatic run_line_reset_long();
+    real widths [4] = '{1.40, 20.30, 150.70, 400.90};
+    real offsets [3] = '{3.30, 11.02, 26.07};   // ns into the clock pattern
+    int  lost [3][4];
+    int  skipped [3][4];
+    int  taken [3][4];
+    real start;
+    real fall_ns;
+    real held_ns;
+    int  closed_before;
+    int  intact_before;
+    int  left;
+
+    watchdog_ns = 200000.0;
+    u_loop_working.delay = 20;
+    u_loop_standby.delay = 20;
+    u_far_working.delay = 30;
+    u_far_standby.delay = 30;
+    positions_judged = 1;
+    bring_up();
+    far_judged = 1;
+    sending = 1;
+    start = $realtime;
+    while (far_intact < 20 && $realtime - start < 20000.0) @(posedge clk_line);
+    if (far_intact < 20) stop_bench($sformatf("the far end delivered %0d intact frames in 20 us", far_intact));
+    $display("%0.0f ns: the far end delivers, %0d intact frames, clock pattern %0.3f ns", $realtime, far_intact,
+             clock_pattern_ns());
+
+    for (int p = 0; p < 3; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        closed_before = gaps_closed;
+        intact_before = far_intact;
+        far_wrong_window = 0;
+        wait_pattern(offsets[p]);
+        clear_of_edges();
+        fall_ns = $realtime;
+        beats_in_reset = 0;
+        line_reset_pending = 1;
+        line_rst_n = 1'b0;
+        #(widths[w]);
+        clear_of_edges();
+        line_rst_n = 1'b1;
+        held_ns = $realtime - fall_ns;
+        taken[p][w] = beats_in_reset;
+
+        // The gap closes at the first POH after the release
+        start = $realtime;
+        while (gaps_closed == closed_before && $realtime - start < 3.0 * FRAME_NS) @(negedge clk_line);
+        if (gaps_closed == closed_before) stop_bench($sformatf("no POH on line_tx within 3 frames of the line reset at %0.3f ns",
+                                                              fall_ns));
+        lost[p][w] = gap_lost;
+
+        // Time for the far end to find the gap, relock and read a lap of its buffer
+        start = $realtime;
+        #(2.0 * FRAME_NS);
+        while (far_intact < intact_before + 10 && $realtime - start < 30000.0) @(posedge clk_line);
+
+        // A client's blocks lost in the gap are counted at its first block after the gap, which can come
+        // after the POH, so they are read only now
+        skipped[p][w] = gap_skipped;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+          if (may_skip[c]) note_failure($sformatf("client %0d sent no block on the line after the line reset at %0.3f ns",
+                                                  c, fall_ns));
+        end
+        $display("%0.3f ns: line reset from %0.3f ns into the clock pattern, %0.2f ns low: %0d positions lost, %0d client blocks among them, %0d beats taken at s_axis during the reset",
+                 fall_ns, offsets[p], held_ns, lost[p][w], skipped[p][w], taken[p][w]);
+        if (far_intact < intact_before + 10) begin
+          note_failure($sformatf("the far end delivered %0d intact frames in 30 us after the line reset at %0.3f ns",
+                                 far_intact - intact_before, fall_ns));
+        end
+        if (far_wrong_window > 0) begin
+          note_failure($sformatf("%0d frames left the far end without TUSER[1] on the wrong TID or not whole after the line reset at %0.3f ns",
+                                 far_wrong_window, fall_ns));
+        end
+      end
+    end
+
+    // The far end discards what arrives while it relocks, so client frames are accounted for on the line:
+    // every block built from a beat taken at s_axis must have left, or be counted lost in a gap.
+    sending = 0;
+    while (offered) @(posedge clk_core);
+    #(2.0 * FRAME_NS);
+    left = blocks_outstanding();
+    if (left > 0) note_failure($sformatf("%0d client blocks built from beats taken at s_axis never reached the line", left));
+
+    for (int p = 0; p < 3; p++) begin
+      $display("SUMMARY positions lost at %0.2f ns into the clock pattern: %0d (1.40 ns), %0d (20.30 ns), %0d (150.70 ns), %0d (400.90 ns); client blocks lost %0d, %0d, %0d, %0d",
+               offsets[p], lost[p][0], lost[p][1], lost[p][2], lost[p][3], skipped[p][0], skipped[p][1],
+               skipped[p][2], skipped[p][3]);
+      for (int w = 1; w < 4; w++) begin
+        if (lost[p][w] > lost[p][0]) begin
+          note_failure($sformatf("a line reset of %0.2f ns lost %0d positions, the one-cycle reset at the same clock phase %0d",
+                                 widths[w], lost[p][w], lost[p][0]));
+        end
+        if (skipped[p][w] > lost[p][0]) begin
+          note_failure($sformatf("a line reset of %0.2f ns lost %0d client blocks, more than the %0d positions of the one-cycle reset at the same clock phase",
+                                 widths[w], skipped[p][w], lost[p][0]));
+        end
+      end
+    end
+    $display("SUMMARY %0d line resets, far end %0d intact, %0d cut, %0d wrong", 12, far_intact, far_cut, far_wrong);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("RUN test=%s clk_core period %0.3f ns", test_name, core_period);
@@ -986,6 +1426,8 @@ module boundary_tb;
     else if (test_name == "line_reset_short") run_line_reset_short();
     else if (test_name == "tready_reset_edge") run_tready_reset_edge();
     else if (test_name == "reset_crossing") run_reset_crossing();
+    else if (test_name == "startup_order") run_startup_order();
+    else if (test_name == "line_reset_long") run_line_reset_long();
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (failures > 0) stop_bench($sformatf("%0d checks failed", failures));
     else if (!stopped) $display("BENCH PASS");

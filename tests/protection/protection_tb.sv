@@ -382,6 +382,8 @@ module protection_tb;
   int          cut_frames = 0;
   int          lost_frames = 0;
   int          watched_left = 0;
+  bit          draining = 0;            // watched frames may still end whole until the first cut
+  int          watched_cut = 0;
   bit          counting_losses = 0;
   real         last_beat_ns = 0.0;
   real         longest_pause_ns = 0.0;
@@ -451,13 +453,16 @@ module protection_tb;
     if (watched[client]) begin
       watched[client] = 0;
       watched_left--;
-      if (!cut) begin
-        stop_bench($sformatf("m_axis client %0d: frame %0d, open when the reads stopped, ended without TUSER[1]",
-                             client, serial));
+      if (cut) begin
+        watched_cut++;
+      end else if (!draining) begin
+        stop_bench($sformatf("m_axis client %0d: frame %0d, open when the reads stopped, ended without TUSER[1] (%0d bytes, %s)",
+                             client, serial, rx_length[client], intact ? "intact" : "not a frame that was sent"));
         return;
       end
     end
     if (cut) begin
+      draining = 0;
       if (strict_cuts) check_cut_frame(client);
       cut_frames++;
       cuts_by_client[client]++;
@@ -505,6 +510,7 @@ module protection_tb;
 
   function automatic void watch_open_frames();
     watched_left = 0;
+    watched_cut = 0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       watched[c] = rx_open[c];
       if (rx_open[c]) watched_left++;
@@ -1100,6 +1106,133 @@ module protection_tb;
     settle_after_restart(30000.0, "both paths aligned again after the restart at sequence 7");
   endtask
 
+  // The far end has reached frame s (0 to 7, or 0xFFFF after a wrap) and restarts in the middle of it at
+  // sequence s or s + 1, after 0 to 15 idle cycles, with the lines 0 to 3,800 blocks apart. Such a POH carries
+  // a sequence that the frame expects, so a path that took it for a POH moved by lost or added blocks would go
+  // on demapping the new stream under the old positions. Each path must drop its lock at the restart, the
+  // frames open at m_axis when the old stream's words run out must end with TUSER[1], and the paths must
+  // align again. In the last point the standby line is down through the restart and comes back after it.
+  task automatic run_same_restart(input int point);
+    int          working_delays [8] = '{2000, 1500, 4300, 1800, 3000, 2500, 5000, 2000};
+    int          standby_delays [8] = '{2000, 5300, 2600, 3800, 6800, 2200, 1200, 2400};
+    logic [15:0] reached [8] = '{16'd0, 16'd0, 16'd3, 16'd5, 16'd7, 16'hFFFF, 16'd6, 16'd2};
+    bit          advance [8] = '{0, 1, 0, 1, 0, 1, 0, 1};       // new stream at s + 1, else at s
+    int          cut_positions [8] = '{517, 211, 800, 950, 333, 50, 644, 702};
+    int          idles [8] = '{0, 15, 7, 9, 12, 3, 15, 5};
+    bit          standby_down;
+    logic [15:0] old_sequence = 16'd20;   // original sequence of the new stream's first POH
+    logic [15:0] far_first;
+    logic [15:0] first_sequence;
+    logic [15:0] newest;
+    int          earlier;
+    int          later;
+
+    if (point < 0 || point > 7) stop_bench($sformatf("no parameter point %0d", point));
+    standby_down = point == 7;
+    watchdog_ns = standby_down ? 90000.0 : 70000.0;
+    strict_cuts = 1;
+    far_first = reached[point] + 16'd1 - old_sequence;
+    first_sequence = reached[point] + 16'(advance[point]);
+    earlier = working_delays[point] <= standby_delays[point] ? 0 : 1;
+    later = 1 - earlier;
+    bring_up(working_delays[point], standby_delays[point], far_first);
+    wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
+    check_line_frames();
+    if (failed) return;
+
+    // The restart is placed at original sequence 20, so the paths must have aligned well before it
+    newest = u_loop_working.last_sequence > u_loop_standby.last_sequence ? u_loop_working.last_sequence :
+             u_loop_standby.last_sequence;
+    if (newest + 16'd3 > old_sequence) begin
+      stop_bench($sformatf("a line is already at original sequence %0d, too late for the restart at %0d", newest,
+                           old_sequence));
+    end
+
+    // Standby's line goes down before the restart and stays down through it
+    if (standby_down) begin
+      u_loop_standby.stopped = 1;
+      $display("%0.0f ns: standby's line stopped", $realtime);
+      wait_status(STANDBY_LOCKED, 16'h0000, 1000.0, "standby out of lock");
+      earlier = 0;
+      later = 0;
+    end
+
+    $display("%0.0f ns: far end at sequence %0d restarts at sequence %0d after position %0d", $realtime,
+             reached[point], first_sequence, cut_positions[point]);
+    fork
+      cut_line(0, old_sequence, first_sequence, cut_positions[point], idles[point]);
+    join_none
+    if (!standby_down) begin
+      fork
+        cut_line(1, old_sequence, first_sequence, cut_positions[point], idles[point]);
+      join_none
+    end
+    wait (restart_begun[earlier]);
+    restart_serial = sent_serial;
+    fork
+      // A lock that outlives the restart by a frame demaps the new stream under the old positions
+      begin
+        wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
+                    $sformatf("the %s path out of lock at the restart", earlier == 0 ? "working" : "standby"), 0);
+        if (later != earlier) begin
+          wait (restart_begun[later]);
+          wait_status(later == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
+                      $sformatf("the %s path out of lock at the restart", later == 0 ? "working" : "standby"), 0);
+        end
+      end
+
+      // Frames open when the later path's old stream ends. Those whose last words are still on their way
+      // out end whole, and every one still open at the first cut after this must be closed by it.
+      begin
+        wait (restart_begun[later]);
+        draining = 1;
+        watch_open_frames();
+        if (watched_left == 0) stop_bench("no frame was open at m_axis when the old stream ended");
+        $display("%0.0f ns: the old stream ended, %0d frames open at m_axis", $realtime, watched_left);
+        fork
+          begin
+            wait (watched_left == 0);
+          end
+          begin
+            #(2.0 * LAP_NS);
+          end
+        join_any
+        draining = 0;
+        if (watched_left > 0) begin
+          note_failure($sformatf("%0d frames open when the old stream ended never ended", watched_left));
+        end else if (watched_cut == 0) begin
+          note_failure("no frame open when the old stream ended was closed with TUSER[1]");
+        end else begin
+          $display("%0.0f ns: %0d of the frames open when the old stream ended ended with TUSER[1]", $realtime,
+                   watched_cut);
+        end
+      end
+    join
+
+    // Working alone carries the new stream, then standby's line comes back on the same stream
+    if (standby_down) begin
+      wait (restart_done[0]);
+      #(3.0 * FRAME_NS);
+      wait_status(WORKING_LOCKED | READ_VALID, WORKING_LOCKED | READ_VALID, 20000.0,
+                  "working relocked on the new stream and read");
+      #3000;
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (last_good[c] <= restart_serial[c]) begin
+          note_failure($sformatf("m_axis client %0d: no frame taken after the restart arrived intact from working alone (last intact frame %0d)",
+                                 c, last_good[c]));
+        end
+      end
+      u_loop_standby.delay = u_loop_working.delay + standby_delays[point] - working_delays[point];
+      u_loop_standby.sequence_offset = u_loop_working.sequence_offset;
+      u_loop_standby.stopped = 0;
+      $display("%0.0f ns: standby's line back, %0d intact frames so far", $realtime, good_frames);
+      restart_serial = sent_serial;
+    end
+
+    wait (restart_done[0] && (standby_down || restart_done[1]));
+    settle_after_restart(30000.0, "both paths aligned again after the same-sequence restart");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -1114,6 +1247,7 @@ module protection_tb;
     else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
     else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
     else if (point_of("restart_seven_") >= 0) run_restart_seven(point_of("restart_seven_"));
+    else if (point_of("same_restart_") >= 0) run_same_restart(point_of("same_restart_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
