@@ -30,7 +30,15 @@ changes these things that the chip will see:
   compares the whole register must mask them.
 - A far end that restarts must start its new stream at sequence 0 to 7 or
   more than eight frames from where its old stream was (interface
-  document), which replaces release 1.3's condition of sequence 0.
+  document), which replaces release 1.3's condition of sequence 0. A new
+  stream at the old stream's last sequence or the next one must not begin
+  within three valid blocks of an old position 0 unless the line was idle
+  for 24 ``clk_line`` cycles before it. Any other restart in mid-frame ends
+  the lock at once.
+- A line reset loses only the transmit FIFO's content, whatever its length,
+  because the core waits through it. The first line block after a start-up
+  is the POH of sequence 0, in whichever order the core and line resets are
+  released.
 - The block carries 69 spare cell groups for metal-only ECOs
   (``doc/spare_cells.rst``), with inputs tied low and outputs open; their
   flops have the clock tied low and sit on no scan chain.
@@ -722,7 +730,8 @@ and each pin drives its domain's reset directly.
      - ``clk_line``, and ``clk_core`` at the FIFOs
      - Flushes the FIFOs and drives both ``line_tx_*_valid`` low from the
        second ``clk_line`` edge of the reset. Both paths lose lock and the
-       core keeps its state. After the release the line stays idle for 24
+       core keeps its state and waits, so only the transmit FIFO's content is
+       lost. After the release the line stays idle for 24
        ``clk_line`` cycles, longer than a far end's no-valid timeout, so the
        far end relocks.
    * - ``ring_rst_n``

@@ -377,8 +377,14 @@ A far end that restarts its stream must start the new stream at sequence 0
 to 7, or more than eight frames from the sequence that its old stream had
 reached. A new stream that starts at sequence 8 or above within eight frames
 of the old one cannot be told from a change of the line delay, and can be
-joined to the old stream without a cut when the other path fails. This
-block's own transmitter starts at sequence 0 after every core reset.
+joined to the old stream without a cut when the other path fails. A new
+stream whose first POH has the sequence of the old stream's last frame or
+the next one must also not begin within three valid blocks of a position 0
+of the old stream, unless the line was idle for at least 24 ``clk_line``
+cycles before it. Such a POH cannot be told from one that lost or added
+blocks have moved, so the demapper keeps the old positions for up to three
+frames. This block's own transmitter starts at sequence 0 after every core
+reset, and keeps its line idle for 24 ``clk_line`` cycles first.
 
 Resets
 ------
@@ -450,8 +456,10 @@ with its other pins, and a reset pulse acts in the same cycle.
    * - ``line_rst_n``
      - Flushes the three line FIFOs on both sides and drives both
        ``line_tx_*_valid`` low. Both demappers lose lock at once. The core
-       side keeps its state, and the transmitter resumes at the block that
-       follows the last one accepted into the FIFO. The line stays idle for
+       side keeps its state and waits, and the transmitter resumes at the
+       block that follows the last one accepted into the FIFO. Only the
+       FIFO's content and the block offered at the first edge of the reset
+       are lost, whatever the length of the reset. The line stays idle for
        24 ``clk_line`` cycles after the release, longer than a far end's
        no-valid timeout, so the far end loses lock and relocks.
    * - ``ring_rst_n``

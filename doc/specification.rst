@@ -202,7 +202,9 @@ Calendar mapper
 ~~~~~~~~~~~~~~~
 
 ``calendar_mapper`` writes one block into the transmit FIFO in every cycle in
-which the FIFO has room, so the line drains it at the block rate. It counts
+which the FIFO has room, so the line drains it at the block rate. The FIFO
+shows no room while its write side is in reset and for one cycle after, so
+the mapper waits through a line reset and no block built meanwhile is lost. It counts
 positions and slots, and at each calendar position takes one block from the
 slot's client if the adapter is not empty, else an idle block. It computes
 BIP-8 on the blocks that it sends. A two-entry output queue keeps the FIFO's
@@ -231,8 +233,9 @@ way.
 Lock is lost:
 
 - after three bad POHs in a row;
-- at once at a POH candidate away from position 0 whose sequence is
-  neither the frame's own nor the next one (a far-end restart);
+- at once at a POH candidate more than three positions from position 0,
+  or nearer with a sequence that is neither the frame's own nor the next
+  one (a far-end restart);
 - at once when the receive FIFO is flushed by a line reset, or overflows;
 - at once when no block has arrived for 24 core cycles (no-valid timeout);
 - at once when no position 0 has arrived for 1,400 core cycles (missing POH
@@ -242,11 +245,14 @@ Lock is lost after 24 consecutive core cycles without a block, and when
 1,400 cycles have passed since the last position 0, so a POH spacing of 1,400
 cycles keeps lock. After a failed check, a third bad POH, a foreign POH or a
 timeout, hunt starts from the block in hand when it is a candidate. After a
-flush or an overflow it does not. A candidate away from position 0 with the
-frame's own or the next sequence is a POH that a lost or added block has
-moved, and is left to the check at position 0, so three such frames are
-still needed to lose lock. The foreign candidate is not written to the
-buffer, since it belongs to the new stream.
+flush or an overflow it does not. A candidate one to three positions from
+position 0 with the frame's own or the next sequence is taken as a POH that
+lost or added blocks have moved, and is left to the check at position 0, so
+three such frames are still needed to lose lock. A far end that restarts
+that near a frame boundary at one of those sequences cannot be told from it,
+and the interface document excludes such a restart. Any other candidate
+away from position 0 is foreign. It is not written to the buffer, since it
+belongs to the new stream.
 
 Errors that leave the sync header valid are seen only by the POH and BIP-8
 checks. Such a block is written and delivered as it arrived, so a frame that
@@ -2408,10 +2414,12 @@ Each domain's reset is asserted asynchronously and released by
 a FIFO flushes both sides. In the other domain the reset passes one more
 register of that domain's clock before it reaches logic that it does not
 clear (the FIFO's valid, the transmitter, the demappers' lock), so it never
-reaches such logic between two edges. A register that goes metastable at
+reaches such logic between two edges. The transmit FIFO's ``wr_ready`` is
+held low by a register loaded from the write-side reset, not by the reset
+itself, for the same reason. A register that goes metastable at
 the asynchronous assertion has a whole cycle to settle, and the reset is
 then held for at least two more edges. Within its own domain a reset reaches
-only registers that it clears, and the crossing entry of the core reset
+only registers that it clears or sets, and the crossing entry of the core reset
 lists each of them (``make reset-clears``). ``s_axis_tready`` takes the core
 reset chain itself, so it is low at the first ``clk_core`` edge of a reset. What a reset of each domain alone does is in the
 interface document. In ``shift`` the resets are tester pins like the others,
