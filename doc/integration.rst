@@ -8,7 +8,7 @@ blocks, one per protected 50G MTN group pair, chained on one register ring.
 Ports and registers are specified in the interface document and the design
 in the specification.
 
-The next base, release 2.0, is not yet released. Its RTL as of run 20
+The next base, release 2.0, is not yet released. Its RTL as of run 23
 changes these things that the chip will see:
 
 - The line blocks carry IEEE 802.3's sync header (49.2.4.3): with bit 0 sent
@@ -43,8 +43,8 @@ changes these things that the chip will see:
   (``doc/spare_cells.rst``), with inputs tied low and outputs open; their
   flops have the clock tied low and sit on no scan chain.
 
-The abstract is to stay release 1.3's. Run 19's layout kept the outline
-and every pin's edge, but 328 pins moved along their edges, so that layout
+The abstract is to stay release 1.3's. Run 23's layout kept the outline
+and every pin's edge, but 341 pins moved along their edges, so that layout
 is not one to hand over.
 
 Every figure names the run that made it. The layout that is handed over is

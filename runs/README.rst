@@ -201,3 +201,12 @@ stage does not give.
      - not read
      - 0
      - 8,772 cells + 27,096 SRAM
+   * - `22 and 23 transmit FIFO reset and same-sequence restart <22-fifo-reset-and-same-restart.rst>`_
+     - a3dec64, ef98184
+     - run 22 to the routed database for the core reset's crossing list; run 23 full sign-off SIGNOFF FAIL (rebuilt: 341 pins moved), every own check passed
+     - +104.9 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0 edges
+     - 0
+     - 8,738 cells + 27,096 SRAM
