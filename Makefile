@@ -51,6 +51,7 @@ reset-clears:
 # extra bench. PROTECTION_ROOT points the RTL at another checkout.
 PROTECTION_DIR     := build/protection_bench
 PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_late \
+                      forced_wait forced_wait_express later_followed \
                       delay_limit delay_limit_swapped \
                       core_restart_0 core_restart_1 core_restart_2 core_restart_3 \
                       far_restart_0 far_restart_1 far_restart_2 far_restart_3 far_restart_4 \

@@ -323,6 +323,7 @@ module protection_tb;
   int          frame_offset [NUM_CLIENTS];
   int          frame_length [NUM_CLIENTS];
   int unsigned sent_serial [NUM_CLIENTS];
+  int          express_client = -1;    // every frame of this client is sent as an express frame
 
   function automatic int length_of(int client, int unsigned serial);
     logic [31:0] mix = serial * 32'h9E3779B1 + client * 32'h85EBCA77;
@@ -366,7 +367,7 @@ module protection_tb;
         s_axis_tdata[8*i +: 8] <= i < left ? frame_byte(c, sent_serial[c], frame_length[c], frame_offset[c] + i) : 8'h00;
       end
       s_axis_tid <= 3'(c);
-      s_axis_tuser <= 1'b0;
+      s_axis_tuser <= 1'(c == express_client);
       s_axis_tlast <= left <= 8;
     end
   end
@@ -376,6 +377,7 @@ module protection_tb;
   int          rx_length [NUM_CLIENTS];
   int unsigned rx_hash [NUM_CLIENTS];
   logic [7:0]  rx_head [NUM_CLIENTS][4];
+  bit          rx_express [NUM_CLIENTS];
   int unsigned last_good [NUM_CLIENTS]; // serial of the last intact frame
   bit          watched [NUM_CLIENTS];   // open when the reads stopped, must end with TUSER[1]
   int          good_frames = 0;
@@ -403,6 +405,10 @@ module protection_tb;
       cuts_by_client[c] = 0;
     end
   end
+
+  // An express frame that must leave whole, and whether it has
+  int unsigned kept_serial = 0;
+  bit          kept_ended = 0;
 
   // A cut frame may end early, but what it carries must be the start of one frame of its own client
   bit strict_cuts = 0;
@@ -463,6 +469,10 @@ module protection_tb;
     end
     if (cut) begin
       draining = 0;
+      if (client == express_client && named && serial == kept_serial) begin
+        stop_bench($sformatf("m_axis client %0d: express frame %0d, begun at m_axis before the forced switch was requested, ended with TUSER[1] (%0d bytes)",
+                             client, serial, rx_length[client]));
+      end
       if (strict_cuts) check_cut_frame(client);
       cut_frames++;
       cuts_by_client[client]++;
@@ -472,6 +482,10 @@ module protection_tb;
       stop_bench($sformatf("m_axis client %0d: frame of %0d bytes without TUSER[1] is not a frame that was sent (header serial %0d, %0d bytes expected)",
                            client, rx_length[client], serial, named ? length_of(client, serial) : 0));
     end
+    if (rx_express[client] != (client == express_client)) begin
+      stop_bench($sformatf("m_axis client %0d: frame %0d left with TUSER[0] %0d", client, serial, rx_express[client]));
+    end
+    if (client == express_client && serial == kept_serial) kept_ended = 1;
     if (counting_losses && last_good[client] != 0) lost_frames += serial - last_good[client] - 1;
     if (recovered && last_good[client] != 0 && serial > last_good[client] + 1 &&
         serial - 1 > recovered_serial[client]) begin
@@ -493,6 +507,7 @@ module protection_tb;
         rx_length[c] = 0;
         rx_hash[c] = hash_start();
         rx_head[c] = '{default: 8'h00};
+        rx_express[c] = m_axis_tuser[0];
       end
       for (int i = 0; i < 8; i++) begin
         if (m_axis_tkeep[i]) begin
@@ -847,6 +862,126 @@ module protection_tb;
     end
     wait_status(SETTLED | STANDBY_CHOSEN, HEALTHY | STANDBY_CHOSEN, 2000.0, "working aligned again, standby selected");
     $display("%0.0f ns: %0d frames after the relock, %0d cut in all", $realtime, good_frames - good_before, cut_frames);
+  endtask
+
+  // Standby's line is down, so the paths are not aligned when a forced switch to standby is requested. Reads
+  // pause, and the switch then waits for the express frames open at R. With express frames (every frame of
+  // client 0), the request comes as a long express frame begins at m_axis. That frame must end whole, and
+  // PATH_STATUS bit 6 must be seen while it is read. Without them the switch is carried out after the pause.
+  // Nothing leaves from standby while it is down, and once it is back every frame open at m_axis after the
+  // switch must end with TUSER[1].
+  task automatic run_forced_wait(input bit express);
+    int unsigned serial;
+    int          cycles = 0;
+    int          good_before;
+
+    watchdog_ns = 50000.0;
+    strict_cuts = 1;
+    if (express) express_client = 0;
+    bring_up(20, 20, 16'd0);
+    wait_status(SETTLED, HEALTHY, LAP_NS + 8000.0, "both paths aligned, equal line delays");
+
+    u_loop_standby.stopped = 1;
+    $display("%0.0f ns: standby's line stopped", $realtime);
+    wait_status(STANDBY_LOCKED | ALIGNED, 16'h0000, 2000.0, "standby out of lock, the paths not aligned");
+    #500;
+
+    // A frame of at least 1,200 bytes takes 640 ns at client 0's three slots, far longer than the ring write
+    // and the pause
+    if (express) begin
+      forever begin
+        @(negedge clk_core);
+        if (m_axis_tvalid && m_axis_tready && m_axis_tid == 3'(express_client) && !rx_open[express_client] &&
+            m_axis_tkeep[0]) begin
+          serial = {8'd0, m_axis_tdata[31:24], m_axis_tdata[15:8], m_axis_tdata[7:0]};
+          if (serial >= 1 && serial <= sent_serial[express_client] && length_of(express_client, serial) >= 1200) break;
+        end
+        cycles++;
+        if (cycles > 20000) stop_bench("no express frame of 1,200 bytes or more began at m_axis");
+      end
+      kept_serial = serial;
+      $display("%0.0f ns: express frame %0d of %0d bytes begins at m_axis", $realtime, serial,
+               length_of(express_client, serial));
+    end
+    // The wait is at most one frame of 1,464 bytes, about 780 ns at client 0's share
+    status_seen = '0;
+    reg_write(PROTECTION_COMMAND, 16'h0002);
+    wait_status(FORCED_WAITING | STANDBY_CHOSEN, STANDBY_CHOSEN, express ? 1500.0 : 500.0,
+                "forced switch to standby carried out", 0);
+    if (express && !(status_seen & FORCED_WAITING)) note_failure("PATH_STATUS bit 6 never seen during the wait");
+
+    // The output stops once the words read before the switch have left
+    #300;
+    if (express && !kept_ended) begin
+      stop_bench($sformatf("express frame %0d had not ended 300 ns after the forced switch", kept_serial));
+    end
+    watch_open_frames();
+    good_before = good_frames;
+    $display("%0.0f ns: %0d frames open at m_axis after the switch", $realtime, watched_left);
+    #2000;
+    if (good_frames != good_before || watched_cut > 0) begin
+      note_failure($sformatf("%0d frames ended at m_axis while standby, selected, was down",
+                             good_frames - good_before + watched_cut));
+    end
+
+    // Standby back, read from R on after a cut
+    u_loop_standby.stopped = 0;
+    $display("%0.0f ns: standby's line back", $realtime);
+    wait_status(STANDBY_LOCKED, STANDBY_LOCKED, 3.0 * FRAME_NS, "standby relocked");
+    wait_status(SETTLED | STANDBY_CHOSEN, HEALTHY | STANDBY_CHOSEN, LAP_NS + 4000.0, "both paths aligned, standby selected");
+    fork
+      begin
+        wait (watched_left == 0);
+      end
+      begin
+        #2000;
+      end
+    join_any
+    if (watched_left > 0) note_failure($sformatf("%0d frames open after the switch never ended", watched_left));
+    else $display("%0.0f ns: the frames open after the switch ended with TUSER[1]", $realtime);
+    #3000;
+    if (good_frames < good_before + 10) stop_bench($sformatf("%0d frames left m_axis from standby", good_frames - good_before));
+    $display("%0.0f ns: %0d frames from standby", $realtime, good_frames - good_before);
+  endtask
+
+  // Both lines start 4,420 blocks long and the paths align, with neither shown beyond the buffer. Standby's
+  // line then goes down and comes back 4,400 blocks (2,200 words) shorter, so it relocks more than a buffer
+  // ahead of R, which follows working. Standby is full and not usable, and keeps the margin. Working, whose
+  // write pointer is now a buffer or more behind standby's, must be shown beyond the buffer and not in signal
+  // fail while R follows it (PATH_STATUS 0x018B), and no frame may be lost or cut.
+  task automatic run_later_followed();
+    int cut_before;
+    int good_before;
+
+    watchdog_ns = 50000.0;
+    bring_up(4420, 4420, 16'd0);
+    wait_status(SETTLED, HEALTHY, 20000.0, "both paths aligned, equal line delays");
+    hold_status(16'h03DF, HEALTHY);
+    #2000;
+    release_status("PATH_STATUS 0x0093 or 0x00B3 with both paths aligned");
+
+    counting_losses = 1;
+    cut_before = cut_frames;
+    good_before = good_frames;
+    u_loop_standby.stopped = 1;
+    $display("%0.0f ns: standby's line stopped", $realtime);
+    wait_status(STANDBY_LOCKED, 16'h0000, 2000.0, "standby out of lock");
+    u_loop_standby.delay = 20;
+    u_loop_standby.stopped = 0;
+    $display("%0.0f ns: standby's line back, 4,400 blocks shorter", $realtime);
+    wait_status(STANDBY_LOCKED, STANDBY_LOCKED, 3.0 * FRAME_NS, "standby relocked");
+
+    // Standby's first word is on probation for a lap, and the status must not change when it ends
+    wait_status(16'h03FF, 16'h018B, 2000.0, "working shown beyond the buffer with R following it", 0);
+    hold_status(16'h03FF, 16'h018B);
+    #(LAP_NS + 3000.0);
+    release_status("PATH_STATUS 0x018B through standby's probation and after it");
+
+    if (good_frames < good_before + 50) stop_bench($sformatf("%0d frames left m_axis from working", good_frames - good_before));
+    if (lost_frames > 0) note_failure($sformatf("%0d frames lost after standby's line stopped", lost_frames));
+    if (cut_frames > cut_before) note_failure($sformatf("%0d frames ended with TUSER[1] after standby's line stopped",
+                                                       cut_frames - cut_before));
+    $display("%0.0f ns: %0d frames from working since standby's line stopped", $realtime, good_frames - good_before);
   endtask
 
   // Switch under a command while the output is timed
@@ -1244,6 +1379,9 @@ module protection_tb;
     else if (test_name == "forced_relock_late") run_forced_relock(1);
     else if (test_name == "delay_limit") run_delay_limit(0);
     else if (test_name == "delay_limit_swapped") run_delay_limit(1);
+    else if (test_name == "forced_wait") run_forced_wait(0);
+    else if (test_name == "forced_wait_express") run_forced_wait(1);
+    else if (test_name == "later_followed") run_later_followed();
     else if (point_of("core_restart_") >= 0) run_core_restart(point_of("core_restart_"));
     else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
     else if (point_of("restart_seven_") >= 0) run_restart_seven(point_of("restart_seven_"));
