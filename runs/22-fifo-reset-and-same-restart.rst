@@ -172,6 +172,21 @@ insertion moved by 31.6 ps with the placement alone, so its margin of
 CI on a fresh clone of ef98184, run as CI runs it, passed 12 of 12 steps
 (938 s of steps).
 
+Run 23's control draw of mutants left two survivors, as run 21's had: the
+forced switch's wait condition inverted (``path_selector.sv:67``) and
+``spread`` never loaded (``aligner.sv:56``). Three protection bench runs
+were added after the run (8fe4e23): ``forced_wait`` and
+``forced_wait_express`` force a switch between paths that are not aligned,
+and ``later_followed`` brings standby back 4,400 blocks earlier than
+working while ``R`` follows working, where ``PATH_STATUS`` must read
+0x018B. On hand-made copies of the two mutants::
+
+  BENCH FAIL forced_wait: forced switch to standby carried out: PATH_STATUS 00c9 after 500 ns (at 8085 ns)
+  BENCH FAIL later_followed: working shown beyond the buffer with R following it: PATH_STATUS 008b after 2000 ns (at 19275 ns)
+
+``make mutants`` at 8fe4e23 then caught both (``control``: 20 of 20;
+``all``: 29 of 30, the survivor in ``age`` as before).
+
 What stays open
 ---------------
 
