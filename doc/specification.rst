@@ -2767,8 +2767,8 @@ FIFOs):
      - ``odd_load``
      - 39%
    * - ``path_demapper``, each path
-     - ``frame_sequence``
-     - 16 (1)
+     - ``frame_sequence``, ``next_sequence``
+     - 32 (1)
      - reset, a new verification, or position 0 in lock or verification
      - once a frame
    * - ``delay_buffer``, each path
@@ -2883,9 +2883,6 @@ The ungated banks of 16 bits or more:
    * - ``u_path_selector.sel_block`` and ``odd_block``
      - 132
      - as for the aligner (about 40 uW)
-   * - ``g_path[*].u_path_demapper.next_sequence``
-     - 16 a path
-     - no enable: it follows ``frame_sequence`` in every cycle
    * - ``u_status_bridge.copy_count`` and ``copy_status``
      - 184
      - ring domain (see below)

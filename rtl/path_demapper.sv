@@ -36,11 +36,11 @@ module path_demapper #(
   assign rx_ready = 1'b1;
 
   // INPUT REGISTER
-  // The POH tests are made on the block as it comes from the FIFO, so the
-  // lock logic starts from flops. The expected sequence that they use lags a
-  // new frame by up to two cycles, so at positions 1 and 2 it still holds the
-  // last frame's values. Those include the sequence of a POH that added
-  // blocks have moved there, the only use made of it at those positions.
+  // The POH tests at position 0 are made on the block as it comes from the
+  // FIFO, so the lock logic starts from flops. Position 0 lies at least 1,023
+  // blocks after the last load of the expected sequence, so it is settled by
+  // then. The test near position 0 is made in the lock stage instead, because
+  // a block at position 1 can follow the load by one cycle.
   logic        in_valid;
   logic [65:0] in_block;
   logic        in_header_valid;
@@ -81,7 +81,6 @@ module path_demapper #(
     in_header_valid <= (rx_block[0] ^ rx_block[1]) && !abort_now;
     candidate       <= (rx_block[1:0] == 2'b01) && (rx_block[9:2] == POH_TYPE) && (rx_block[45:38] == group_id);
     sequence_match  <= (rx_block[25:10] == next_sequence);
-    sequence_known  <= (rx_block[25:10] == next_sequence) || (rx_block[25:10] == frame_sequence);
   end
 
   // BLOCK DECODE
@@ -93,6 +92,7 @@ module path_demapper #(
   assign block          = in_header_valid ? in_block : ERROR_BLOCK;
   assign block_sequence = in_block[25:10];
   assign block_bip      = in_block[37:30];
+  assign sequence_known = (block_sequence == frame_sequence) || (block_sequence == next_sequence);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -324,16 +324,14 @@ module path_demapper #(
   always_ff @(posedge sequence_clk) begin
     if (reset) begin
       frame_sequence <= 16'd0;
+      next_sequence  <= 16'd1;
     end else if (start_verify) begin
       frame_sequence <= block_sequence;
+      next_sequence  <= block_sequence + 16'd1;
     end else begin
       frame_sequence <= next_sequence;
+      next_sequence  <= next_sequence + 16'd1;
     end
-  end
-
-  // The expected sequence of the next POH is kept ready in a register.
-  always_ff @(posedge clk) begin
-    next_sequence <= frame_sequence + 16'd1;
   end
 
   // ERROR INJECTION
