@@ -57,7 +57,9 @@ PROTECTION_RUNS    := beyond inside far_sequence forced_relock forced_relock_lat
                       far_restart_0 far_restart_1 far_restart_2 far_restart_3 far_restart_4 \
                       restart_seven_0 restart_seven_1 restart_seven_2 \
                       same_restart_0 same_restart_1 same_restart_2 same_restart_3 same_restart_4 \
-                      same_restart_5 same_restart_6 same_restart_7
+                      same_restart_5 same_restart_6 same_restart_7 \
+                      behind_restart_0 behind_restart_1 behind_restart_2 behind_restart_3 \
+                      behind_restart_4 behind_restart_5 behind_restart_6 behind_restart_7
 PROTECTION_JOBS    ?= 4
 PROTECTION_ROOT    ?= .
 PROTECTION_SOURCES  = $(addprefix $(PROTECTION_ROOT)/,$(RTL_FILES)) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v) \

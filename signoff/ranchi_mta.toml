@@ -139,13 +139,14 @@ built = "build/generated/pin_order.rst"
 # The protection cases beyond the locked bench: paths beyond a buffer apart,
 # a far end that restarts at another sequence, forced switches while both
 # paths relock (design review E-1, E-2, E-4), the differential delay at
-# 5.2 us, far-end restarts in mid-frame, at sequence 7, and at the
-# sequence of the old stream's last frame or the next one, forced switches
-# between paths that are not aligned, and a later path that R follows.
+# 5.2 us, far-end restarts in mid-frame, at sequence 7, at the sequence of
+# the old stream's last frame or the next one, and at the sequence before it
+# right behind a POH, forced switches between paths that are not aligned,
+# and a later path that R follows.
 [[extra_bench]]
 top = "protection_tb"
 files = ["tb/bench_pkg.sv", "tb/line_loop.sv", "tests/protection/protection_tb.sv"]
-plusargs = ["+test=beyond", "+test=inside", "+test=far_sequence", "+test=forced_relock", "+test=forced_relock_late", "+test=delay_limit", "+test=delay_limit_swapped", "+test=core_restart_0", "+test=core_restart_1", "+test=core_restart_2", "+test=core_restart_3", "+test=far_restart_0", "+test=far_restart_1", "+test=far_restart_2", "+test=far_restart_3", "+test=far_restart_4", "+test=restart_seven_0", "+test=restart_seven_1", "+test=restart_seven_2", "+test=same_restart_0", "+test=same_restart_1", "+test=same_restart_2", "+test=same_restart_3", "+test=same_restart_4", "+test=same_restart_5", "+test=same_restart_6", "+test=same_restart_7", "+test=forced_wait", "+test=forced_wait_express", "+test=later_followed"]
+plusargs = ["+test=beyond", "+test=inside", "+test=far_sequence", "+test=forced_relock", "+test=forced_relock_late", "+test=delay_limit", "+test=delay_limit_swapped", "+test=core_restart_0", "+test=core_restart_1", "+test=core_restart_2", "+test=core_restart_3", "+test=far_restart_0", "+test=far_restart_1", "+test=far_restart_2", "+test=far_restart_3", "+test=far_restart_4", "+test=restart_seven_0", "+test=restart_seven_1", "+test=restart_seven_2", "+test=same_restart_0", "+test=same_restart_1", "+test=same_restart_2", "+test=same_restart_3", "+test=same_restart_4", "+test=same_restart_5", "+test=same_restart_6", "+test=same_restart_7", "+test=behind_restart_0", "+test=behind_restart_1", "+test=behind_restart_2", "+test=behind_restart_3", "+test=behind_restart_4", "+test=behind_restart_5", "+test=behind_restart_6", "+test=behind_restart_7", "+test=forced_wait", "+test=forced_wait_express", "+test=later_followed"]
 timescale = "1ns/1ps"
 
 # The block's boundaries: the sync header on the line, short and long line

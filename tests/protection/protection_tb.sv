@@ -325,6 +325,29 @@ module protection_tb;
   int unsigned sent_serial [NUM_CLIENTS];
   int          express_client = -1;    // every frame of this client is sent as an express frame
 
+  // Clients 0 to clients - 1 are enabled and carry traffic. A three-client run uses a calendar of its own, in
+  // which no slot has the client of the slot before it or five before it.
+  localparam int THREE_SLOT_CLIENT [10] = '{0, 1, 2, 0, 1, 2, 0, 1, 2, 0};
+  int          clients = NUM_CLIENTS;
+  int          slot_client [10];
+
+  initial begin
+    foreach (slot_client[s]) slot_client[s] = SLOT_CLIENT[s];
+  end
+
+  function automatic void use_three_clients();
+    clients = 3;
+    foreach (slot_client[s]) slot_client[s] = THREE_SLOT_CLIENT[s];
+  endfunction
+
+  function automatic logic [15:0] calendar_word(int index);
+    logic [15:0] value = '0;
+    for (int k = 0; k < 4 && 4 * index + k < 10; k++) begin
+      value[4*k +: 4] = {1'b1, 3'(slot_client[4*index + k])};
+    end
+    return value;
+  endfunction
+
   function automatic int length_of(int client, int unsigned serial);
     logic [31:0] mix = serial * 32'h9E3779B1 + client * 32'h85EBCA77;
     mix = mix ^ (mix >> 13);
@@ -332,7 +355,7 @@ module protection_tb;
   endfunction
 
   function automatic void choose_beat();
-    int c = SLOT_CLIENT[slot_turn];
+    int c = slot_client[slot_turn];
     slot_turn = (slot_turn + 1) % 10;
     if (frame_offset[c] >= frame_length[c]) begin
       sent_serial[c]++;
@@ -547,18 +570,18 @@ module protection_tb;
     core_rst_n <= 1'b1;
     repeat (4) @(posedge clk_ring);
 
-    reg_write(CALENDAR_0, calendar_register(0));
-    reg_write(CALENDAR_1, calendar_register(1));
-    reg_write(CALENDAR_2, calendar_register(2));
+    reg_write(CALENDAR_0, calendar_word(0));
+    reg_write(CALENDAR_1, calendar_word(1));
+    reg_write(CALENDAR_2, calendar_word(2));
     reg_write(GROUP_ID, 16'h005A);
     reg_write(CALENDAR_COMMIT, 16'h0001);
     reg_write(CALENDAR_COMMIT, 16'h0000);
-    reg_write(CLIENT_ENABLE, 16'(ALL_CLIENTS));
+    reg_write(CLIENT_ENABLE, 16'((1 << clients) - 1));
     #100;
     polling = 1;
     sending = 1;
-    $display("%0.0f ns: configured, line delays %0d and %0d blocks, far end from sequence %0d", $realtime,
-             working_delay, standby_delay, far_first);
+    $display("%0.0f ns: configured, line delays %0d and %0d blocks, far end from sequence %0d, %0d clients",
+             $realtime, working_delay, standby_delay, far_first, clients);
   endtask
 
   // FAR-END RESTART
@@ -1073,7 +1096,7 @@ module protection_tb;
     recovered_serial = sent_serial;
     recovered = 1;
     #3000;
-    for (int c = 0; c < NUM_CLIENTS; c++) begin
+    for (int c = 0; c < clients; c++) begin
       if (last_good[c] <= restart_serial[c]) begin
         note_failure($sformatf("m_axis client %0d: no frame taken after the restart arrived intact (last intact frame %0d, %0d taken before the restart)",
                                c, last_good[c], restart_serial[c]));
@@ -1241,41 +1264,68 @@ module protection_tb;
     settle_after_restart(30000.0, "both paths aligned again after the restart at sequence 7");
   endtask
 
-  // The far end has reached frame s (0 to 7, or 0xFFFF after a wrap) and restarts in the middle of it at
-  // sequence s or s + 1, after 0 to 15 idle cycles, with the lines 0 to 3,800 blocks apart. Such a POH carries
-  // a sequence that the frame expects, so a path that took it for a POH moved by lost or added blocks would go
-  // on demapping the new stream under the old positions. Each path must drop its lock at the restart, the
-  // frames open at m_axis when the old stream's words run out must end with TUSER[1], and the paths must
-  // align again. In the last point the standby line is down through the restart and comes back after it.
-  task automatic run_same_restart(input int point);
-    int          working_delays [8] = '{2000, 1500, 4300, 1800, 3000, 2500, 5000, 2000};
-    int          standby_delays [8] = '{2000, 5300, 2600, 3800, 6800, 2200, 1200, 2400};
-    logic [15:0] reached [8] = '{16'd0, 16'd0, 16'd3, 16'd5, 16'd7, 16'hFFFF, 16'd6, 16'd2};
-    bit          advance [8] = '{0, 1, 0, 1, 0, 1, 0, 1};       // new stream at s + 1, else at s
-    int          cut_positions [8] = '{517, 211, 800, 950, 333, 50, 644, 702};
-    int          idles [8] = '{0, 15, 7, 9, 12, 3, 15, 5};
-    bit          standby_down;
-    logic [15:0] old_sequence = 16'd20;   // original sequence of the new stream's first POH
-    logic [15:0] far_first;
-    logic [15:0] first_sequence;
-    logic [15:0] newest;
-    int          earlier;
-    int          later;
+  // Each path that the restart reaches must drop its lock within 1,000 ns. When the new POH follows the old
+  // stream's last POH at once (behind), hunt must start from it, so the path locks again at the next POH, a
+  // frame later, and not two frames later.
+  task automatic watch_restart_lock(input int path, input bit behind);
+    logic [15:0] locked = path == 0 ? WORKING_LOCKED : STANDBY_LOCKED;
+    string       name = path == 0 ? "working" : "standby";
+    real         begun_ns;
 
-    if (point < 0 || point > 7) stop_bench($sformatf("no parameter point %0d", point));
-    standby_down = point == 7;
+    wait (restart_begun[path]);
+    begun_ns = $realtime;
+    wait_status(locked, 16'h0000, 1000.0, $sformatf("the %s path out of lock at the restart", name), 0);
+    if (!behind || (status_now & locked) != 0) return;
+    wait_status(locked, locked, begun_ns + FRAME_NS + 600.0 - $realtime,
+                $sformatf("the %s path locked again at the new stream's second POH", name), 0);
+  endtask
+
+  // The far end's new POH must leave the line in the clk_line cycle after the old stream's last POH
+  task automatic check_behind_poh(input int path, input logic [15:0] reached, input logic [15:0] first_sequence);
+    string name = path == 0 ? "working" : "standby";
+    logic [65:0] block;
+    logic        valid;
+
+    wait (restart_begun[path]);
+    for (int k = 0; k < 2; k++) begin
+      block = path == 0 ? u_loop_working.rx_data : u_loop_standby.rx_data;
+      valid = path == 0 ? u_loop_working.rx_valid : u_loop_standby.rx_valid;
+      if (valid !== 1'b1 || !is_poh(block) || block[25:10] != (k == 0 ? reached : first_sequence)) begin
+        stop_bench($sformatf("the %s line does not carry the POH of sequence %0d %s (valid %b, block %h)", name,
+                             k == 0 ? reached : first_sequence, k == 0 ? "at the restart" : "in the next cycle",
+                             valid, block));
+      end
+      if (k == 0) begin
+        @(posedge clk_line);
+        #0.1;
+      end
+    end
+    $display("%0.0f ns: the %s line carries the POH of sequence %0d right behind that of %0d", $realtime, name,
+             first_sequence, reached);
+  endtask
+
+  // The far end has reached frame s and restarts after the block at cut_position of it, with idle blocks
+  // before the new stream's first POH, and the lines as far apart as the delays give. The restart is placed at
+  // original sequence 20, whose calendar phase is 0. Each path must drop its lock at the restart, the frames
+  // open at m_axis when the old stream's words run out must end with TUSER[1], and the paths must align again.
+  // With standby down, the standby line is down through the restart and comes back after it.
+  task automatic restart_in_frame(input int working_delay, input int standby_delay, input logic [15:0] reached,
+                                  input logic [15:0] first_sequence, input int cut_position, input int idle,
+                                  input bit standby_down, input string what);
+    bit          behind = cut_position == 0 && idle == 0;
+    logic [15:0] old_sequence = 16'd20;   // original sequence of the new stream's first POH
+    logic [15:0] far_first = reached + 16'd1 - old_sequence;
+    logic [15:0] newest;
+    int          earlier = working_delay <= standby_delay ? 0 : 1;
+    int          later = 1 - earlier;
+
     watchdog_ns = standby_down ? 90000.0 : 70000.0;
     strict_cuts = 1;
-    far_first = reached[point] + 16'd1 - old_sequence;
-    first_sequence = reached[point] + 16'(advance[point]);
-    earlier = working_delays[point] <= standby_delays[point] ? 0 : 1;
-    later = 1 - earlier;
-    bring_up(working_delays[point], standby_delays[point], far_first);
+    bring_up(working_delay, standby_delay, far_first);
     wait_status(SETTLED, HEALTHY, 25000.0, "both paths aligned");
     check_line_frames();
     if (failed) return;
 
-    // The restart is placed at original sequence 20, so the paths must have aligned well before it
     newest = u_loop_working.last_sequence > u_loop_standby.last_sequence ? u_loop_working.last_sequence :
              u_loop_standby.last_sequence;
     if (newest + 16'd3 > old_sequence) begin
@@ -1292,57 +1342,55 @@ module protection_tb;
       later = 0;
     end
 
-    $display("%0.0f ns: far end at sequence %0d restarts at sequence %0d after position %0d", $realtime,
-             reached[point], first_sequence, cut_positions[point]);
+    $display("%0.0f ns: far end at sequence %0d restarts at sequence %0d after position %0d", $realtime, reached,
+             first_sequence, cut_position);
     fork
-      cut_line(0, old_sequence, first_sequence, cut_positions[point], idles[point]);
+      cut_line(0, old_sequence, first_sequence, cut_position, idle);
+      watch_restart_lock(0, behind);
     join_none
     if (!standby_down) begin
       fork
-        cut_line(1, old_sequence, first_sequence, cut_positions[point], idles[point]);
+        cut_line(1, old_sequence, first_sequence, cut_position, idle);
+        watch_restart_lock(1, behind);
       join_none
+    end
+    if (behind) begin
+      fork
+        check_behind_poh(0, reached, first_sequence);
+      join_none
+      if (!standby_down) begin
+        fork
+          check_behind_poh(1, reached, first_sequence);
+        join_none
+      end
     end
     wait (restart_begun[earlier]);
     restart_serial = sent_serial;
-    fork
-      // A lock that outlives the restart by a frame demaps the new stream under the old positions
-      begin
-        wait_status(earlier == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
-                    $sformatf("the %s path out of lock at the restart", earlier == 0 ? "working" : "standby"), 0);
-        if (later != earlier) begin
-          wait (restart_begun[later]);
-          wait_status(later == 0 ? WORKING_LOCKED : STANDBY_LOCKED, 16'h0000, 1000.0,
-                      $sformatf("the %s path out of lock at the restart", later == 0 ? "working" : "standby"), 0);
-        end
-      end
 
-      // Frames open when the later path's old stream ends. Those whose last words are still on their way
-      // out end whole, and every one still open at the first cut after this must be closed by it.
+    // Frames open when the later path's old stream ends. Those whose last words are still on their way out end
+    // whole, and every one still open at the first cut after this must be closed by it.
+    wait (restart_begun[later]);
+    draining = 1;
+    watch_open_frames();
+    if (watched_left == 0) stop_bench("no frame was open at m_axis when the old stream ended");
+    $display("%0.0f ns: the old stream ended, %0d frames open at m_axis", $realtime, watched_left);
+    fork
       begin
-        wait (restart_begun[later]);
-        draining = 1;
-        watch_open_frames();
-        if (watched_left == 0) stop_bench("no frame was open at m_axis when the old stream ended");
-        $display("%0.0f ns: the old stream ended, %0d frames open at m_axis", $realtime, watched_left);
-        fork
-          begin
-            wait (watched_left == 0);
-          end
-          begin
-            #(2.0 * LAP_NS);
-          end
-        join_any
-        draining = 0;
-        if (watched_left > 0) begin
-          note_failure($sformatf("%0d frames open when the old stream ended never ended", watched_left));
-        end else if (watched_cut == 0) begin
-          note_failure("no frame open when the old stream ended was closed with TUSER[1]");
-        end else begin
-          $display("%0.0f ns: %0d of the frames open when the old stream ended ended with TUSER[1]", $realtime,
-                   watched_cut);
-        end
+        wait (watched_left == 0);
       end
-    join
+      begin
+        #(2.0 * LAP_NS);
+      end
+    join_any
+    draining = 0;
+    if (watched_left > 0) begin
+      note_failure($sformatf("%0d frames open when the old stream ended never ended", watched_left));
+    end else if (watched_cut == 0) begin
+      note_failure("no frame open when the old stream ended was closed with TUSER[1]");
+    end else begin
+      $display("%0.0f ns: %0d of the frames open when the old stream ended ended with TUSER[1]", $realtime,
+               watched_cut);
+    end
 
     // Working alone carries the new stream, then standby's line comes back on the same stream
     if (standby_down) begin
@@ -1351,13 +1399,13 @@ module protection_tb;
       wait_status(WORKING_LOCKED | READ_VALID, WORKING_LOCKED | READ_VALID, 20000.0,
                   "working relocked on the new stream and read");
       #3000;
-      for (int c = 0; c < NUM_CLIENTS; c++) begin
+      for (int c = 0; c < clients; c++) begin
         if (last_good[c] <= restart_serial[c]) begin
           note_failure($sformatf("m_axis client %0d: no frame taken after the restart arrived intact from working alone (last intact frame %0d)",
                                  c, last_good[c]));
         end
       end
-      u_loop_standby.delay = u_loop_working.delay + standby_delays[point] - working_delays[point];
+      u_loop_standby.delay = u_loop_working.delay + standby_delay - working_delay;
       u_loop_standby.sequence_offset = u_loop_working.sequence_offset;
       u_loop_standby.stopped = 0;
       $display("%0.0f ns: standby's line back, %0d intact frames so far", $realtime, good_frames);
@@ -1365,7 +1413,46 @@ module protection_tb;
     end
 
     wait (restart_done[0] && (standby_down || restart_done[1]));
-    settle_after_restart(30000.0, "both paths aligned again after the same-sequence restart");
+    settle_after_restart(30000.0, $sformatf("both paths aligned again after the %s", what));
+  endtask
+
+  // The far end has reached frame s (0 to 7, or 0xFFFF after a wrap) and restarts in the middle of it at
+  // sequence s or s + 1, after 0 to 15 idle cycles, with the lines 0 to 3,800 blocks apart. Such a POH carries
+  // a sequence that the frame expects, so a path that took it for a POH moved by lost or added blocks would go
+  // on demapping the new stream under the old positions. In the last point the standby line is down.
+  task automatic run_same_restart(input int point);
+    int          working_delays [8] = '{2000, 1500, 4300, 1800, 3000, 2500, 5000, 2000};
+    int          standby_delays [8] = '{2000, 5300, 2600, 3800, 6800, 2200, 1200, 2400};
+    logic [15:0] reached [8] = '{16'd0, 16'd0, 16'd3, 16'd5, 16'd7, 16'hFFFF, 16'd6, 16'd2};
+    bit          advance [8] = '{0, 1, 0, 1, 0, 1, 0, 1};       // new stream at s + 1, else at s
+    int          cut_positions [8] = '{517, 211, 800, 950, 333, 50, 644, 702};
+    int          idles [8] = '{0, 15, 7, 9, 12, 3, 15, 5};
+
+    if (point < 0 || point > 7) stop_bench($sformatf("no parameter point %0d", point));
+    restart_in_frame(working_delays[point], standby_delays[point], reached[point],
+                     reached[point] + 16'(advance[point]), cut_positions[point], idles[point], point == 7,
+                     "same-sequence restart");
+  endtask
+
+  // The far end sends the POH of frame N (1 to 8) and, in the next clk_line cycle, the first POH of a new
+  // stream at sequence N - 1, which the interface document allows. The new POH lies one position after the
+  // old position 0 with a sequence that the old frame held a cycle before. It must be taken as foreign at
+  // once, or the new stream is demapped one position off and frames leave with another client's bytes and
+  // without TUSER[1]. Three-client points enable clients 0 to 2 only. In the last point the standby line is
+  // down through the restart. The bench's clocks repeat their phase every 25 clk_line cycles, and the old
+  // stream's last POH and the new one leave the receive FIFO in consecutive core cycles only at 18 of the 25
+  // phases, so the delays are chosen by their remainder modulo 25 and point 5 has its earlier line at another
+  // phase.
+  task automatic run_behind_restart(input int point);
+    int          working_delays [8] = '{2001, 1502, 4309, 1813, 5006, 2520, 1317, 2023};
+    int          standby_delays [8] = '{2001, 5302, 2609, 3805, 1216, 2200, 1317, 2423};
+    logic [15:0] reached [8] = '{16'd1, 16'd8, 16'd4, 16'd2, 16'd6, 16'd3, 16'd7, 16'd5};
+    bit          three [8] = '{0, 0, 1, 0, 1, 0, 1, 0};
+
+    if (point < 0 || point > 7) stop_bench($sformatf("no parameter point %0d", point));
+    if (three[point]) use_three_clients();
+    restart_in_frame(working_delays[point], standby_delays[point], reached[point], reached[point] - 16'd1, 0, 0,
+                     point == 7, "restart behind a POH");
   endtask
 
   initial begin
@@ -1386,6 +1473,7 @@ module protection_tb;
     else if (point_of("far_restart_") >= 0) run_far_restart(point_of("far_restart_"));
     else if (point_of("restart_seven_") >= 0) run_restart_seven(point_of("restart_seven_"));
     else if (point_of("same_restart_") >= 0) run_same_restart(point_of("same_restart_"));
+    else if (point_of("behind_restart_") >= 0) run_behind_restart(point_of("behind_restart_"));
     else stop_bench($sformatf("unknown test '%s'", test_name));
     if (verdicts.size() > 0) stop_bench($sformatf("%0d checks failed", verdicts.size()));
     if (!failed) begin
