@@ -224,7 +224,11 @@ proc offenders {swapped setup_target setup_floors hold_target hold_floors} {
 
 # THRESHOLD SWAPS
 # Cells are swapped in rounds, those of most slack first, and each round's
-# swaps are taken back wherever a path ends under a floor.
+# swaps are taken back wherever a path ends under a floor. The route and
+# extraction at the end took 1.5 ps from a path of swapped cells that the
+# rounds had left at 100.1 ps, so the rounds keep the same 2 ps above the
+# floor as the downsizing below.
+set swap_target [expr {$setup_target + 2}]
 set swapped [dict create]
 set refused [dict create]
 foreach guard {400 200 100 50 20 0} {
@@ -241,7 +245,7 @@ foreach guard {400 200 100 50 20 0} {
     replace_cell $name [lindex $entry 1]
   }
   set taken_back 0
-  while {[llength [set names [offenders $round $setup_target $setup_floors $hold_target $hold_floors]]]} {
+  while {[llength [set names [offenders $round $swap_target $setup_floors $hold_target $hold_floors]]]} {
     foreach name $names {
       replace_cell $name [lindex [dict get $round $name] 0]
       dict set refused $name 1
