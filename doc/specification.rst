@@ -2947,8 +2947,12 @@ mean arrival, so that every bit needed two or three delay cells for hold
 built, each subtree whose registers all capture ``tm_in_data`` or
 ``tm_in_valid`` gets a buffer of its own beside the driver of an ancestor
 net, with the trunk rule and layers on its net, chosen so that the
-subtree's registers clock at least 20 ps and at most 30 ps before the mean
-at FF by the layout's estimate (``flow/port_registers.tcl``). On the routed
+subtree's registers clock at least 25 ps and at most 35 ps before the mean
+at FF by the layout's estimate (``flow/port_registers.tcl``). The estimate
+is taken on the placement and came 2.5 to 5 ps early against one routed
+layout, so the lead is 5 ps above the 20 ps that hold needs. The branch
+buffer is tried in every size of the kit from BUFx16f to BUFx3, since a
+group's window is only a few picoseconds wide. On the routed
 layout of run 17 they clock 12.0 to 27.5 ps before the mean at FF and 5.0
 to 37.3 ps at SS, and the skew of ``clk_core`` is 66.0 ps at SS with them.
 The other input buses keep their place: their first registers feed the

@@ -238,8 +238,14 @@ proc common_ancestors {members} {
 # the strongest down, until every register of the group has the lead and
 # none is ahead by more than the limit. Where none gives the lead, the
 # earliest within the limit stays.
+# A group's registers can spread over 4 ps, which leaves a window of about
+# 6 ps for its latest register, and five sizes stepped past it: one group of
+# 128 registers went from 26.6 ps ahead with BUFx8 to 18.5 ps with BUFx4.
+# Every buffer size of the kit from BUFx16f to BUFx3 is therefore tried.
 # Its net takes the trunk rule and layers from the start.
-set branch_masters [lmap name {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4} { [ord::get_db] findMaster ${name}_ASAP7_75t_SL }]
+set branch_masters [lmap name {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
+  [ord::get_db] findMaster ${name}_ASAP7_75t_SL
+}]
 set branches 0
 dict for {key members} $groups {
   set registers {}
