@@ -8,7 +8,7 @@ blocks, one per protected 50G MTN group pair, chained on one register ring.
 Ports and registers are specified in the interface document and the design
 in the specification.
 
-The next base, release 2.0, is not yet released. Its RTL as of run 23
+The next base, release 2.0, is not yet released. Its RTL as of run 25
 changes these things that the chip will see:
 
 - The line blocks carry IEEE 802.3's sync header (49.2.4.3): with bit 0 sent

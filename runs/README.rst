@@ -210,3 +210,12 @@ stage does not give.
      - 0 edges
      - 0
      - 8,738 cells + 27,096 SRAM
+   * - `24 and 25 restart behind a POH <24-restart-behind-poh.rst>`_
+     - 0387172 to 2c967a4
+     - run 24: builds in the working tree (leakage recovery stop, 2,337 and 2,220 hold cells, lead fixes); run 25 full sign-off SIGNOFF FAIL (rebuilt: 331 pins moved; clocks: port skew 55.4 ps), clock report misses skew (81.6 ps)
+     - +107.1 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 1 track on 1 edge
+     - 0
+     - 8,722 cells + 27,096 SRAM
