@@ -2941,20 +2941,20 @@ which leaves it room for its own margin. At 40 ps it balanced with extra
 levels and took the latest register to 350.2 ps (run 11).
 
 The registers that capture the pass-through bus's inputs stand at the west
-edge, 137 um from the controllers, and the tree reached them after the
-mean arrival, so that every bit needed two or three delay cells for hold
-(the port budgets count from the mean). After the tree is
-built, each subtree whose registers all capture ``tm_in_data`` or
-``tm_in_valid`` gets a buffer of its own beside the driver of an ancestor
-net, with the trunk rule and layers on its net, chosen so that the
-subtree's registers clock at least 25 ps and at most 35 ps before the mean
-at FF by the layout's estimate (``flow/port_registers.tcl``). The estimate
-is taken on the placement and came 2.5 to 5 ps early against one routed
-layout, so the lead is 5 ps above the 20 ps that hold needs. The branch
-buffer is tried in every size of the kit from BUFx16f to BUFx3, since a
-group's window is only a few picoseconds wide. On the routed
-layout of run 17 they clock 12.0 to 27.5 ps before the mean at FF and 5.0
-to 37.3 ps at SS, and the skew of ``clk_core`` is 66.0 ps at SS with them.
+edge, 137 um from the controllers. The port budgets count from the mean
+clock arrival, so a register there that clocks after the mean would need
+two or three delay cells a bit for hold. After the tree is built, each
+subtree whose registers all capture ``tm_in_data`` or ``tm_in_valid`` gets
+a buffer of its own beside the driver of an ancestor net, with the trunk
+rule and layers on its net (``flow/port_registers.tcl``). The stage
+chooses the net and the buffer size, from BUFx16f to BUFx3, so that the
+subtree's latest register clocks at least 25 ps before the mean at FF and
+no register clocks more than 45 ps before the mean at any corner, by the
+layout's estimate on the placement. Hold at FF needs about 20 ps of lead,
+and the routed registers come a few ps later than estimated. A lead grows
+with the corner's delays, to about 1.6 times at SS what it is at FF, so the
+bound at SS is the one that binds; the port skew bound is 5% of the period
+(50 ps) at every corner.
 The other input buses keep their place: their first registers feed the
 next stage over short paths, and clocked ahead in a trial they moved the
 hold cells there.

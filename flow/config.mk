@@ -112,18 +112,17 @@ export HOLD_SLACK_MARGIN      = 0
 # The registers that capture the pass-through bus clock ahead of the mean
 # arrival by what their hold needs at FF: the derates of both clock paths
 # (about 19 ps), the hold uncertainty of 8 ps and the hold time, less the
-# port's own buffer. The stage judges the lead on placement estimates. On
-# the first routed layout of 0387172 the registers came 2.5 to 5 ps later
-# than estimated, 16.5 to 21.4 ps ahead of the mean, and the hold repair gave
-# 849 cells to the 512 registers (338 in run 23, where they stood 18.5 to
-# 25.4 ps ahead), so the stage aims 5 ps further. The limit keeps the skew
-# of clk_core under 80 ps at SS.
+# port's own buffer. The stage judges the lead on placement estimates, and
+# routed registers come a few ps later than estimated, so it aims at 25 ps.
+# The limit holds at every corner and keeps 5 ps below the port skew bound,
+# 5% of the period or 50 ps from the mean; at SS a lead is about 1.6 times
+# what it is at FF.
 # The client and line inputs keep their place in the tree: their capturing
 # registers feed the next stage over short paths, and clocked ahead they
 # moved the hold cells there one for one (ingress: 99 fewer at the ports, 118
 # more into the encoder).
 export PORT_CLOCK_BUSES       = tm_in_data tm_in_valid
 export PORT_CLOCK_LEAD        = 25
-export PORT_CLOCK_LEAD_LIMIT  = 35
+export PORT_CLOCK_LEAD_LIMIT  = 45
 
 

@@ -6,7 +6,9 @@
 # the tree whose registers all capture the buses of PORT_CLOCK_BUSES gets a
 # branch from an ancestor net instead, so that its registers clock at least
 # PORT_CLOCK_LEAD ps before the mean at the fast corner, and none more than
-# PORT_CLOCK_LEAD_LIMIT ps before it, which bounds the skew.
+# PORT_CLOCK_LEAD_LIMIT ps before the mean at any corner, which bounds the
+# port skew. A lead grows with the corner's delays: about 1.6 times at the
+# slow corner what it is at the fast one.
 set block [ord::get_db_block]
 array unset ::below
 set lead $::env(PORT_CLOCK_LEAD)
@@ -88,16 +90,16 @@ proc registers_below {inst} {
   return $found
 }
 
-# The arrival of a register's clock at the fast corner, midway between early
-# and late, as the constraints' helper measures it.
-proc fast_arrival {name} {
+# The arrival of a register's clock at a corner, midway between early and
+# late, as the constraints' helper measures it.
+proc arrival {name corner} {
   set pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $name] findITerm CLK]]
   set clock [dict get $::register_clock $name]
-  with_output_to_variable text [list report_arrival -scene $::fast_corner -digits 6 $pin]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-    utl::error FLW 962 "No arrival of $clock at $name."
+    utl::error FLW 962 "No arrival of $clock at $name at $corner."
   }
   return [expr {($early + $late) / 2}]
 }
@@ -168,32 +170,46 @@ foreach name [dict keys $::port_registers] {
 }
 
 # MEANS BEFORE THE MOVES
-# The fast corner is the one of the least mean.
-set ::register_clock [dict create]
-set ::means [dict create]
-set ::fast_corner ""
-foreach clock {clk_core clk_line clk_ring} {
-  set least ""
-  dict for {corner pins} [::clock_arrival::sinks $clock] {
-    set value [::clock_arrival::mean $pins]
-    if {$least eq "" || $value < $least} {
-      set least $value
-      set ::fast_corner $corner
-    }
-    dict for {pin time} $pins {
-      dict set ::register_clock [[[sta::sta_to_db_pin $pin] getInst] getName] $clock
+# Each clock's mean at each corner. The fast corner is the one of the least
+# mean.
+proc take_means {} {
+  set ::means [dict create]
+  foreach clock {clk_core clk_line clk_ring} {
+    set least ""
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set value [::clock_arrival::mean $pins]
+      dict set ::means $clock $corner $value
+      if {$least eq "" || $value < $least} {
+        set least $value
+        set ::fast_corner $corner
+      }
+      dict for {pin time} $pins {
+        dict set ::register_clock [[[sta::sta_to_db_pin $pin] getInst] getName] $clock
+      }
     }
   }
-  dict set ::means $clock $least
 }
+set ::register_clock [dict create]
+set ::fast_corner ""
+take_means
+set ::corners [dict keys [dict get $::means clk_core]]
 
-# The offsets of the latest and the earliest register from their means.
+# The offset of the latest register from its mean at the fast corner, and
+# the largest lead, as a negative offset, of any register at any corner.
 proc offsets {registers} {
-  set found {}
+  set latest {}
+  set earliest {}
   foreach name $registers {
-    lappend found [expr {[fast_arrival $name] - [dict get $::means [dict get $::register_clock $name]]}]
+    set clock [dict get $::register_clock $name]
+    foreach corner $::corners {
+      set offset [expr {[arrival $name $corner] - [dict get $::means $clock $corner]}]
+      if {$corner eq $::fast_corner} {
+        lappend latest $offset
+      }
+      lappend earliest $offset
+    }
   }
-  return [list [tcl::mathfunc::max {*}$found] [tcl::mathfunc::min {*}$found]]
+  return [list [tcl::mathfunc::max {*}$latest] [tcl::mathfunc::min {*}$earliest]]
 }
 
 proc offset {registers} {
@@ -238,10 +254,12 @@ proc common_ancestors {members} {
 # the strongest down, until every register of the group has the lead and
 # none is ahead by more than the limit. Where none gives the lead, the
 # earliest within the limit stays.
-# A group's registers can spread over 4 ps, which leaves a window of about
-# 6 ps for its latest register, and five sizes stepped past it: one group of
-# 128 registers went from 26.6 ps ahead with BUFx8 to 18.5 ps with BUFx4.
-# Every buffer size of the kit from BUFx16f to BUFx3 is therefore tried.
+# A group's registers can spread over 4 ps at the fast corner, and the limit
+# holds at the slow corner, where leads are about 1.6 times longer: that
+# leaves a window of a few ps for the latest register, narrower than the
+# steps between some sizes (one group of 128 registers stood 26.6 ps ahead
+# with BUFx8 and 18.5 ps with BUFx4). Every buffer size of the kit from
+# BUFx16f to BUFx3 is therefore tried.
 # Its net takes the trunk rule and layers from the start.
 set branch_masters [lmap name {BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
   [ord::get_db] findMaster ${name}_ASAP7_75t_SL
@@ -286,8 +304,8 @@ dict for {key members} $groups {
         $branch swapMaster $master
         estimate_parasitics -placement
         lassign [offsets $registers] trial earliest
-        utl::info FLW 964 [format "Port group %s: %s from %s, registers %.1f to %.1f ps from the mean." \
-          $key [$master getName] [$upper getName] $earliest $trial]
+        utl::info FLW 964 [format "Port group %s: %s from %s, latest register %.1f ps from the mean at %s, largest lead %.1f ps at any corner." \
+          $key [$master getName] [$upper getName] $trial $::fast_corner [expr {-$earliest}]]
         if {$earliest < -$lead_limit} continue
         set within 1
         if {$trial < $after} {
@@ -335,18 +353,12 @@ utl::info FLW 961 "Branches for $branches of [dict size $groups] port groups; [d
 
 # RESULT
 # Every group again against the new means, with all branches in place.
-foreach clock {clk_core clk_line clk_ring} {
-  dict for {corner pins} [::clock_arrival::sinks $clock] {
-    if {$corner eq $::fast_corner} {
-      dict set ::means $clock [::clock_arrival::mean $pins]
-    }
-  }
-}
+take_means
 dict for {key members} $groups {
   set registers {}
   foreach root $members {
     lappend registers {*}[registers_below $root]
   }
   lassign [offsets $registers] latest earliest
-  utl::info FLW 963 [format "Port group %s: registers %.1f to %.1f ps from the new mean." $key $earliest $latest]
+  utl::info FLW 963 [format "Port group %s: latest register %.1f ps from the new mean at %s, largest lead %.1f ps at any corner." $key $latest $::fast_corner [expr {-$earliest}]]
 }
