@@ -2954,7 +2954,10 @@ layout's estimate on the placement. Hold at FF needs about 20 ps of lead,
 and the routed registers come a few ps later than estimated. A lead grows
 with the corner's delays, to about 1.6 times at SS what it is at FF, so the
 bound at SS is the one that binds; the port skew bound is 5% of the period
-(50 ps) at every corner.
+(50 ps) at every corner. On the routed layout of run 26 the largest lead,
+which sign-off reads as the port skew of ``clk_core``, is 45.8 ps at SS and
+30.2 ps at FF, and the skew of ``clk_core`` over all its registers is 69.0
+ps at SS.
 The other input buses keep their place: their first registers feed the
 next stage over short paths, and clocked ahead in a trial they moved the
 hold cells there.

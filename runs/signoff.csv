@@ -7,20 +7,20 @@ ranchi_mta,bench_reset_cut_frames,5
 ranchi_mta,bench_restart_resume_ns,6645
 ranchi_mta,bench_rx_fill_pct,78.126
 ranchi_mta,bench_tx_fill_pct,78.125
-ranchi_mta,block_power_mw,17.7613
-ranchi_mta,cell_area_um2,8722.22
+ranchi_mta,block_power_mw,17.8198
+ranchi_mta,cell_area_um2,8773.25
 ranchi_mta,core_area_um2,65960
 ranchi_mta,die_area_um2,68207.2
 ranchi_mta,excepted_endpoints,8066
 ranchi_mta,exceptions,36
-ranchi_mta,hold_slack_ns,0.00137
+ranchi_mta,hold_slack_ns,0.00816
 ranchi_mta,max_delays_ns,2.28
 ranchi_mta,period_ns,1
-ranchi_mta,power_mw,66.1673
-ranchi_mta,setup_slack_ns,0.107056
+ranchi_mta,power_mw,66.228
+ranchi_mta,setup_slack_ns,0.101994
 ranchi_mta,synth_cells,34931
 ranchi_mta,timed_endpoints,98471
-ranchi_mta,wire_length_um,564530
+ranchi_mta,wire_length_um,564377
 ranchi_mta-eco1,bench_cycles,37775
 ranchi_mta-eco1,bench_double_cut_frames,5
 ranchi_mta-eco1,bench_fill_window_end_ns,35376
