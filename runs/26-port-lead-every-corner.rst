@@ -1,5 +1,5 @@
-Run 26: the port registers' lead bounded at every corner
-========================================================
+Runs 26 and 27: the port registers' lead bounded at every corner
+================================================================
 
 Run 25 (2c967a4) failed sign-off's ``clocks`` check on the port skew of
 ``clk_core`` at SS, in ``func`` and ``capture``::
@@ -61,9 +61,16 @@ TT and 30.2 ps at FF (``west_data[54]``), against 50 ps. That of
 ``scan_clk`` in ``shift`` is 47.1 ps at SS, against 500 ps.
 
 The pin table's miss is now a row of ``tb/pending`` (5f0d278), with its
-figure. With that row, ``signoff run --only rebuilt,lock`` on run 26's
-build gave ``OPEN rebuilt`` with the difference still printed, and ``LOCK
-PASS``; a whole sign-off with the row was not run.
+figure. Run 27, ``make signoff FLOW_THREADS=8`` without ``--record`` in a
+fresh clone of 107f8bf, which holds that row, built the same routed DEF
+(same MD5) and ended::
+
+  OPEN  rebuilt      10 of 11 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN ranchi_mta (not signed off): 30 passed; open: rebuilt; not applicable: frozen, antenna, levels
+
+with the difference still printed under ``rebuilt``, 8 of 8 own checks
+passing and ``make signoff`` exiting 0.
 
 Own checks: 8 of 8 passed. ``make clock-report`` passed all 154 rows: skew
 69.8 ps at most (``scan_clk`` in ``shift`` at SS; ``clk_core`` 69.0 ps at

@@ -219,9 +219,9 @@ stage does not give.
      - 1 track on 1 edge
      - 0
      - 8,722 cells + 27,096 SRAM
-   * - `26 port lead at every corner <26-port-lead-every-corner.rst>`_
-     - 3443bb9
-     - full sign-off SIGNOFF FAIL (rebuilt: 331 pins moved, since listed in ``tb/pending``); port skew 45.8 ps; every own check passed
+   * - `26 and 27 port lead at every corner <26-port-lead-every-corner.rst>`_
+     - 3443bb9, 107f8bf
+     - run 26 full sign-off SIGNOFF FAIL (rebuilt: 331 pins moved); port skew 45.8 ps; every own check passed; run 27 the same layout with the pin row in ``tb/pending``: SIGNOFF OPEN
      - +102.0 (sign-off)
      - 0
      - +8.2 (sign-off)
